@@ -1,0 +1,41 @@
+# Jayapura-EQ
+
+SHELL := /bin/bash
+CONFIG := signoff/jayapura_eq.toml
+THREADS ?= 8
+
+.PHONY: ci lint model cases bench mutants lanes early check-floorplan signoff-run
+
+# landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module jayapura_eq \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v
+
+# reference model checks
+model:
+	python3 model/test_model.py
+
+# bench vectors from the reference model
+cases:
+	python3 scripts/make_cases.py
+
+# bench, lock and design checks
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench -j $(THREADS)
+
+# bench with mutants
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants -j $(THREADS)
+
+# bench at LANES 6, 7 and 8
+lanes:
+	bash scripts/check_lanes.sh
+
+# flow stages
+-include flow/flow.mk
