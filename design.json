@@ -7,12 +7,14 @@
     "rtl/jeq_clock_gate.sv",
     "rtl/jeq_sram_256x32.sv",
     "rtl/jeq_sram_256x128.sv",
+    "rtl/jeq_staging.sv",
     "rtl/jeq_input_stage.sv",
     "rtl/jeq_noise_tables.sv",
     "rtl/jeq_scheduler.sv",
     "rtl/jeq_weight_fetch.sv",
     "rtl/jeq_mac_lane.sv",
     "rtl/jeq_lane_sum.sv",
+    "rtl/jeq_seed_table.sv",
     "rtl/jeq_estimator.sv",
     "rtl/jeq_reciprocal.sv",
     "rtl/jeq_equalizer.sv",
@@ -24,18 +26,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9765625, "target_ns": 0.9765625},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9765625,
+      "target_ns": 0.9765625
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "jayapura_eq_tb",
-    "files": ["tb/jayapura_eq_tb.sv"],
+    "files": [
+      "tb/jayapura_eq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -54,9 +76,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/jayapura_eq_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_elements_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_elements_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

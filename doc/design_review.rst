@@ -1,0 +1,167 @@
+=========================
+Jayapura-EQ design review
+=========================
+
+The architecture was reviewed before any design work by reviewers who had no
+part in it and worked only from the requirements and the plan. They worked
+concrete cases through it and reported only faults they could show, each with
+its failing case (R1 to R14). A second review of the bridge across a core
+reset added C1 and C2. The table gives each fault, the fix now in the
+specification and the run that covers it. Bench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Full minislots at the 288-cycle spacing at six lanes. A minislot
+       started only after the previous one had issued its last tap, so each
+       took 289 cycles, latency grew by one cycle per minislot past 310 at
+       the eighth, and throughput fell to 498 per 1000 cycles.
+     - high
+     - Lanes register their operands at the end of the tap cycle, and the
+       next minislot's pilots are copied on that same edge, so its first tap
+       follows with no idle cycle. Latency is 305.
+     - ``+test=workload`` (latency goal, no drift, estimator never idle
+       while a minislot waits), ``+test=short_mixed``
+   * - R2
+     - A core register write lands on the ring just after ``rst_n`` falls,
+       before the ring sees the core in reset. The core carried it out in its
+       first cycles after reset, so an access accepted during the reset ran
+       after it.
+     - high
+     - A request that is high and unacknowledged when the core's reset ends
+       is answered with a refused acknowledge (0x03) and not carried out. The
+       core's reset state is a listed crossing into the ring domain.
+     - ``+test=core_reset`` (a write in each ring cycle around the reset, a
+       read in the first cycle after it)
+   * - R3
+     - A weight write packet starts one ring cycle after ``ring_rst_n`` is
+       released, while the node is still in reset behind its synchronizer.
+       Its first bytes were lost, and the node took a data byte for a header,
+       which could write a noise entry that software never wrote.
+     - high
+     - Packets are separated by an idle ring cycle, and after a ring reset
+       the node ignores bytes until it samples ``ring_in_valid`` low.
+     - ``+test=ring_reset`` (release in each byte position of a packet)
+   * - R4
+     - From a random start the lane-sum gate's enable is reset to 0 while
+       valid bits behind it are 1. The gated clock gives no edge during reset
+       and they later drive ``out_valid``.
+     - high
+     - The clock-gate wrapper ORs the synchronized reset into the enable, and
+       the minimum reset length covers the gate's latch and one clearing
+       edge.
+     - ``scripts/reset_xsim.sh`` (no control output unknown after reset),
+       sign-off gate simulation from random starts
+   * - R5
+     - Two staging banks side by side with pins east put one bank's 75 pins
+       against the other's body, and at eight lanes the first sketch needed
+       about 300 µm of width against 278 to 288 µm.
+     - high
+     - Every memory is in a facing pair with a 14 µm pin channel, and the
+       floorplan is drawn for the lane count chosen at the first synthesis
+       with every channel in the width budget before the outline is fixed.
+     - ``scripts/check_floorplan.py``, global route run with no overflow at
+       the chosen lane count
+   * - R6
+     - Lane 0 reads word 5 in one cycle and a ring write to word 40 takes the
+       next. A tap register that loads every cycle took the write cycle's
+       read data and used wrong taps for five positions.
+     - medium
+     - Memory read data go into a register through only a load-enable
+       select, captured only in the cycle after a read.
+     - ``+test=ring_traffic``, ``+test=wset_rewrite``, bit exact against the
+       model
+   * - R7
+     - Two short register writes back to back. The bridge is busy for
+       several ring cycles per access, so the second could not be served and
+       a read's data slot right after its address could not be filled.
+     - medium
+     - The packet format is derived from the handshake. Eight gap bytes put
+       every response 5 ring cycles ahead of its slot, one idle cycle between
+       packets is enough, and an access that finds the bridge busy is refused
+       with 0x03.
+     - ``+test=ring_spacing`` (least spacing, reads at the least offset,
+       random phase between the clocks)
+   * - R8
+     - At seven lanes one cycle holds taps of two estimates, so a pair sum
+       added them together and four estimates in seven were wrong.
+     - medium
+     - Every adder of the lane sum carries two partial sums split at the
+       estimate boundary. Seven lanes hold all 12 pilots per lane and are
+       costed so.
+     - ``scripts/check_lanes.sh`` (``+test=vectors`` at ``LANES`` 6, 7 and 8)
+   * - R9
+     - A first minislot that ends with a pilot has its last output two cycles
+       early, and the throughput figure reads 499.8 although nothing slipped.
+     - medium
+     - Workload minislots end with a data element, the figure is printed to
+       three decimals, and latency drift is asserted separately.
+     - ``+test=workload`` with the throughput goal of 500
+   * - R10
+     - Rewriting a set over the ring takes about 150 minislots. Minislots
+       that name it mixed old and new words by synchronizer timing, which no
+       model can predict.
+     - medium
+     - Each set has an enable sampled at the first element. A disabled set
+       gives zero taps and is counted, and a write to an enabled or in-use
+       set is refused with 0x02.
+     - ``+test=wset_rewrite`` (disable, rewrite, enable under traffic, and a
+       refused write to an enabled set)
+   * - R11
+     - Memory inputs need 50 ps of hold plus 8 ps of uncertainty. A 40 ps
+       early memory clock at the slow corner is about 23 ps at the fast one,
+       and 1,164 inputs miss hold by up to 30 ps.
+     - medium
+     - Memory clock pins hang one tree level above their registers' leaves,
+       and up to five hold buffers per memory input are budgeted in the
+       channels, about 5% of cell area.
+     - Sign-off timing with hold at the fast corner on the routed design,
+       hold-buffer area of the clock tree and route runs
+   * - R12
+     - The denominator adder, the 32-bit leading-zero count and the shift
+       take about 22 logic levels, 946 ps against about 825 ps available.
+     - medium
+     - The step takes two cycles from the reserve, and latency is 305 at six
+       lanes.
+     - Global placement run, timing at the slow corner
+   * - R13
+     - A 20 µm channel holding two whole lanes, their hold buffers and 534
+       memory pins fills 60 to 90% of its area.
+     - medium
+     - A channel holds only the memory input, read-data and tap registers
+       and the tap selects. Multipliers, lane pilot registers and the lane
+       sum sit in the band below.
+     - Global placement and global route runs (density and congestion maps)
+   * - R14
+     - The cell limit of 100,000 lets synthesis reach twice the planned size
+       of about 50,000.
+     - medium
+     - No change. The limit is a ceiling at twice the plan because synthesis
+       settings alone move the count by half, and the size is reached by
+       setting ``LANES`` at the first synthesis.
+     - Synthesis run, cell count recorded in the run table
+   * - C1
+     - A core reset arrives while the core's acknowledge is high. The reset
+       cleared the response registers before the ring side captured them, so
+       the ring node took a cleared response as a good one.
+     - high
+     - The core side's acknowledge and response registers are not cleared by
+       a core reset while its synchronized request is high.
+     - ``+test=core_reset`` (reset in each ring cycle of the acknowledge),
+       ``+test=both_resets``
+   * - C2
+     - After a core reset a packet at the legal spacing raised a new request
+       while the bridge was still finishing the interrupted access, and took
+       its stale acknowledge.
+     - high
+     - The node refuses every core access (0x03) until its request and the
+       synchronized acknowledge are both low.
+     - ``+test=core_reset``, ``+test=ring_spacing``

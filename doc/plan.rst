@@ -1,0 +1,896 @@
+=========================
+Jayapura-EQ specification
+=========================
+
+Jayapura-EQ is the per-minislot channel estimator and MMSE equalizer of a
+headend upstream OFDMA receiver. The remote-PHY node chip carries two
+instances, and each serves four 96 MHz OFDMA channels at 50 kHz subcarrier
+spacing. The block takes one minislot at a time from the frame memory,
+estimates the channel at every element position from the minislot's pilots
+with a precomputed Wiener filter, and sends the equalized symbol and its LLR
+scale for each data element to the demapper. It is one flat ASAP7 block, runs
+its datapath on the 1.024 GHz core clock ``clk`` and is built around 14 SRAM
+macros at the planned six lanes. A register ring on its own 100 MHz clock
+``ring_clk`` writes the weights and noise tables.
+
+What you see at the ports and registers, and every rule that a testbench
+checks there, is given in the Jayapura-EQ interface document.
+
+Design
+======
+
+Data flows west to east. The units below are listed in that order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - Input stage
+     - Port registers, framing checks, element counter, a context for each
+       staging bank (channel, minislot index, weight set and its enable,
+       length, σ², 1/σ²), pilot capture registers (12 × 24 bits)
+   * - Staging banks
+     - Four 256x32 memories used in rotation, one minislot per bank, one
+       element per word
+   * - Estimate scheduler
+     - Starts the next complete minislot, copies its pilots to the lanes,
+       sequences positions, weight addresses and staging reads
+   * - Weight fetch
+     - One 256x128 memory per lane, a read-data register, a 120-bit tap
+       register and a six-way tap select
+   * - MAC lanes
+     - ``LANES`` lanes, each with the pilot registers it uses and a
+       12 × 10 bit complex multiplier in two stages
+   * - Lane sum
+     - Adder tree over the lanes with two partial sums per node, and the
+       accumulation over 12 / LANES cycles
+   * - MMSE equalizer
+     - Rounding of h, \|h\|², conj(h)·y, the denominator, the product with
+       the reciprocal
+   * - Reciprocal
+     - Leading-zero normalization, a 64-entry seed table and one
+       Newton-Raphson step
+   * - LLR scaling
+     - \|h\|² × 1/σ², and the four 256x32 noise tables, one per channel
+   * - Output stage
+     - Output port registers and the tag
+   * - Register ring
+     - The ring node in the ring domain, the bridge to the core domain and
+       the core registers
+
+``LANES`` is a parameter of the RTL package. It is planned at 6 and may be set
+from 6 to 8 at the first synthesis. Throughput is LANES / 12 estimates per
+cycle, so six lanes give one estimate every two cycles, which is 512 M
+elements/s against the 384 M/s that four full channels need.
+
+Function
+========
+
+Minislots
+---------
+
+A minislot is 1 to 144 elements (8 subcarriers by up to 18 symbols) that
+arrive one per cycle. The channel, the minislot index and the weight set are
+taken from its first element. Pilots are flagged elements that the frame
+memory has already de-rotated, so each one is a least-squares observation of
+the channel. pilot(k) is the k-th pilot in arrival order, for k from 0 to 11,
+and a pilot register that the minislot does not fill reads as zero. Minislots
+start at least 288 cycles apart.
+
+Channel estimate
+----------------
+
+The estimate at position p of a minislot that uses weight set s is
+
+.. math::
+
+   H(p) = \sum_{k=0}^{11} w(s, p, k) \cdot \mathrm{pilot}(k)
+
+where w is a complex tap of 10 bits per part. Tap t = 12p + k is processed by
+lane t mod ``LANES`` in estimation cycle ⌊t / LANES⌋ of the minislot. The
+estimator walks positions 0 to L−1 of a minislot of length L, pilots included,
+and takes ⌈12L / LANES⌉ cycles. At six lanes an estimate takes exactly two
+cycles and lane j uses pilots j and j+6. At eight lanes each lane uses three
+pilots, and at seven lanes every lane needs all 12.
+
+The next complete minislot starts on the edge that ends the previous one's
+last estimation cycle. A lane reads its pilot registers in the tap cycle and
+registers the operands at the end of it, and the next minislot's pilots are
+copied into the lanes on that same edge. Its tap 0 is therefore in lane 0 of
+the next cycle, and the estimator has no idle cycle while a complete minislot
+waits. At seven and eight lanes one cycle can hold taps of two estimates, so
+every adder of the lane sum carries two partial sums split at the estimate
+boundary. At six lanes the second partial sum is constant zero and synthesis
+removes it. In the last cycle of a minislot the lanes that hold no tap of it
+(t ≥ 12L) add nothing.
+
+Equalizer and LLR scale
+-----------------------
+
+For each data position the equalizer gives
+
+.. math::
+
+   \hat{x} = \frac{\overline{h}\, y}{|h|^2 + \sigma^2}, \qquad
+   \mathrm{scale} = |h|^2 \cdot \frac{1}{\sigma^2}
+
+where y is the element and σ² and 1/σ² come from the noise table of the
+minislot's channel at its minislot index. Software writes both values, so LLR
+scaling is a product and the only divider is the reciprocal of \|h\|² + σ².
+Pilot positions give no output.
+
+Weight sets and their enables
+-----------------------------
+
+The weight memories hold up to four weight sets (pilot pattern and
+delay-spread class). Each set has an enable bit in the core register
+``WSET_ENABLE``, sampled when a minislot's first element is accepted. A
+minislot that names a disabled set is estimated with all-zero taps, so its
+outputs are zero with a zero LLR scale, and it is counted. A ring write to a
+set that is enabled, or still in use by a minislot in flight, is refused. To
+change a set, you disable it, rewrite it and enable it again, so every minislot
+sees one whole set and the outputs stay reproducible bit for bit.
+
+Number formats and arithmetic
+=============================
+
+Formats are written Qm.n, with m integer bits (the sign included for signed
+values) and n fraction bits. An operator ``>>`` on a signed value is an
+arithmetic shift, which rounds toward minus infinity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 10 42
+
+   * - Quantity
+     - Format
+     - Bits
+     - Range and note
+   * - Element y and pilot, each part
+     - Q1.11 signed
+     - 12
+     - [−1, 1)
+   * - Tap w, each part
+     - Q1.9 signed
+     - 10
+     - [−1, 1)
+   * - Estimate sum H, each part
+     - Q7.20 signed
+     - 27
+     - \|H\| < 2²⁵, so 26 bits hold it and one bit is spare
+   * - Estimate h, each part
+     - Q5.11 signed
+     - 16
+     - [−16, 16), saturated
+   * - \|h\|²
+     - Q10.22 unsigned
+     - 32
+     - at most 2³¹
+   * - conj(h)·y, each part
+     - Q7.22 signed
+     - 29
+     - \|value\| ≤ 2²⁷
+   * - σ²
+     - Q0.16 unsigned
+     - 16
+     - [0, 1), in the units of \|y\|²
+   * - 1/σ²
+     - Q10.6 unsigned
+     - 16
+     - [0, 1024)
+   * - Denominator \|h\|² + σ²
+     - Q10.22 unsigned
+     - 32
+     - below 2³² for every input
+   * - Reciprocal r
+     - unsigned integer
+     - 16
+     - about 2⁴⁷ divided by the normalized denominator
+   * - Equalized symbol, each part
+     - Q3.12 signed
+     - 16
+     - [−8, 8), saturated
+   * - LLR scale
+     - Q10.2 unsigned
+     - 12
+     - [0, 1024), saturated
+
+Estimate
+--------
+
+Each pilot product is exact. With pilot(k) = (P\ :sub:`i`, P\ :sub:`q`) and
+w = (W\ :sub:`i`, W\ :sub:`q`),
+
+.. math::
+
+   pr_k = W_i P_i - W_q P_q, \qquad pq_k = W_i P_q + W_q P_i
+
+A product of Q1.9 and Q1.11 is Q2.20, and one part of a complex product is at
+most 2²¹ in magnitude. Twelve of them stay below 12 · 2²¹ < 2²⁵, so the sums
+H\ :sub:`i` and H\ :sub:`q` are exact in 26 bits and are carried in 27. The
+estimate is rounded to Q5.11 by adding half a unit and shifting,
+
+.. math::
+
+   h_i = \mathrm{sat16}\left((H_i + 2^8) \gg 9\right)
+
+and likewise h\ :sub:`q`, where sat16 clamps to [−32768, 32767]. Because
+\|H\|/2⁹ reaches 3 · 2¹⁴, saturation occurs with large taps and pilots.
+
+Equalizer
+---------
+
+The equalizer forms, in integers,
+
+.. math::
+
+   hh &= h_i^2 + h_q^2 \\
+   num_i &= h_i y_i + h_q y_q, \qquad num_q = h_i y_q - h_q y_i \\
+   den &= hh + \sigma^2 \cdot 2^6
+
+hh and num carry the scale 2²² of a product of Q5.11 and Q1.11 values, and σ²
+in Q0.16 is shifted by six bits to the same scale. hh is at most 2³¹ (both
+parts at −32768), and den stays below 2³¹ + 2²² < 2³², so no step needs a
+saturation. num is at most 2²⁷ in magnitude and fits 29 bits.
+
+Reciprocal
+----------
+
+The reciprocal works on the normalized denominator. With lz the number of
+leading zeros of den as a 32-bit word, dn = den · 2^lz lies in [2³¹, 2³²).
+Then:
+
+#. The six bits dn[30:25] after the leading one select one of 64 intervals of
+   width 2²⁵. The seed is SEED[i] = ⌊2²³/(129 + 2i)⌋, which is 2⁴⁷ divided by
+   the middle of interval i, (129 + 2i) · 2²⁴. The seed y0 approximates
+   2⁴⁷/dn and lies between 2¹⁵ and 2¹⁶.
+#. One Newton-Raphson step computes y1 = y0 · (2 − dn · y0/2⁴⁷). With
+   m16 = dn[31:16], the product m16 · y0 stands for dn · y0/2⁴⁷ with 2³¹ as
+   one. So e = 2³² − m16 · y0 stands for the factor (2 − dn · y0/2⁴⁷),
+   e17 = e ≫ 15 scales that factor to 2¹⁶ for one, and
+   y1 = (y0 · e17) ≫ 16.
+#. r = min(y1, 65535).
+
+A denominator of zero gives lz = 31 and r = 65535. This happens only when
+h = 0 and σ² = 0, and num is then zero too, so the output is zero.
+
+r depends only on dn[31:16]. The model check (``model/test_model.py``)
+evaluates it for every such value at both ends of its interval and finds the
+relative error of r against 2⁴⁷/dn between −8.83 · 10⁻⁵ and +2.99 · 10⁻⁵,
+inside 2⁻¹³. The seed alone would be off by up to 1/128.
+
+Equalized symbol and LLR scale
+------------------------------
+
+Since 1/den = r · 2^lz / 2⁴⁷ and the output has 12 fraction bits, the
+equalized symbol is num · r / 2^(35 − lz). With sh = 35 − lz, which lies
+between 4 and 35,
+
+.. math::
+
+   out_i = \mathrm{sat16}\left((num_i \cdot r + 2^{sh-1}) \gg sh\right)
+
+and likewise out\ :sub:`q`. The product num · r is a 45-bit signed value.
+Adding half a unit before the shift rounds halves toward plus infinity. Against
+the exact conj(h)·y/(\|h\|² + σ²), an unsaturated output is within half a unit
+plus 2⁻¹³ of its magnitude (the model check, 50,000 random cases).
+
+The scale is the product s = hh · 1/σ², a 48-bit value with the scale
+2²² · 2⁶ = 2²⁸. In Q10.2 that is
+
+.. math::
+
+   out\_scale = \mathrm{sat12u}\left((s + 2^{25}) \gg 26\right)
+
+where sat12u clamps to [0, 4095].
+
+Software writes σ² and 1/σ² as one noise-table word and the block never checks
+that they agree. The consistent value is 1/σ² = min(65535, round(2²²/σ²)).
+An entry with σ² = 0 turns the equalizer into a zero-forcing one, and its 1/σ²
+is normally written as 65535.
+
+Pipeline and latency
+====================
+
+Latency runs from the cycle in which a minislot's last element is at the input
+port to the cycle in which its last output is at the output port. The limit is
+1728 / LANES + 22 cycles, which is 310 at six lanes, 268 at seven (1728/7
+rounded down) and 238 at eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cycles at six lanes
+   * - Input register
+     - 1
+   * - Pilot capture and copy to the lanes
+     - 1
+   * - Estimation, 144 positions of 2 cycles
+     - 288
+   * - Tap × pilot product
+     - 2
+   * - Lane sum and accumulation
+     - 2
+   * - Rounding of h, \|h\|², conj(h)·y
+     - 2
+   * - Denominator and normalization
+     - 2
+   * - Reciprocal
+     - 4
+   * - Product with the reciprocal, LLR scale
+     - 2
+   * - Output register
+     - 1
+   * - Total
+     - 305
+
+The part before estimation is 2 cycles and the part after the last estimation
+cycle is 15 cycles at every lane count. A full minislot that ends with a data
+element therefore has a latency of 2 + ⌈1728 / LANES⌉ + 15 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Lanes
+     - Estimation cycles
+     - Latency
+     - Reserve against the limit
+   * - 6
+     - 288
+     - 305
+     - 5
+   * - 7
+     - 247
+     - 264
+     - 4
+   * - 8
+     - 216
+     - 233
+     - 5
+
+The reserve is for the equalizer or for a repeater stage on a long east-west
+wire. The demapper's burst timing fixes latency, so the long wires cannot buy
+more stages.
+
+Under any sequence that keeps the 288-cycle spacing, latency does not grow. A
+complete minislot starts estimation 3 cycles after its last element (and not
+before its noise entry is read, 5 cycles after its first element), or in the
+cycle after the previous minislot's last estimation cycle, whichever is later.
+At six lanes that start is at most 146 cycles after the minislot's first
+element, by induction over the sequence, because every minislot needs at most
+288 estimation cycles. A minislot of L elements then has a latency of at most
+146 + 2L + 15 − L = 161 + L cycles, which is 305 at L = 144, and its estimation
+ends at most 433 cycles after its first element, before the next minislot but
+one can arrive. With full minislots at exactly 288 cycles the estimator is busy
+in every cycle.
+
+The equalizer accepts one estimate per cycle, which seven and eight lanes
+need.
+
+Memories
+========
+
+Every memory sits behind a wrapper module (``jeq_sram_256x32`` or
+``jeq_sram_256x128``), is clocked by ``clk`` and is neither reset nor scanned.
+Its contents survive both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 30 28
+
+   * - Memories
+     - Macro
+     - Count
+     - Contents
+     - Port use
+   * - Staging banks
+     - fakeram7_256x32
+     - 4
+     - One element per word, {pilot, i, q} in bits 24:0, words 0 to L−1
+     - Written while its minislot arrives, read while that minislot is
+       estimated, never both in one cycle
+   * - Weight memories
+     - fakeram_256x128
+     - ``LANES``
+     - Six taps per word, set s from word 64s, 48 words per set at six
+       lanes, 42 at seven, 36 at eight
+     - Datapath read first, a ring access takes the next cycle without one
+   * - Noise tables
+     - fakeram7_256x32
+     - 4
+     - One word per minislot index, {1/σ², σ²}
+     - Read once at a minislot's first element, a ring access takes the next
+       cycle without one
+
+A lane reads its weight memory once every six estimation cycles, so at full
+rate five cycles in six are free for ring accesses and a ring access waits at
+most one cycle. The read data go into a register with nothing in front of it
+but a load-enable select, and are captured only in the cycle after a read,
+because the kit's behavioural model drives its output unknown after a cycle
+without ``ce_in``. The kit's timing view is typical only (0.7 V, 25 °C) and
+gives 218 ps from the clock pin to the read data, with 50 ps of setup and hold
+on every input. The read path is planned with that access time derated by
+10%, 240 ps, which leaves the register beside the read pins the rest of the
+cycle's first half. These figures are estimates, since they rest on the
+typical-only view.
+
+The kit's behavioural model ORs written data into the old word and starts with
+unknown contents. Any simulation of the block must use a memory model that
+replaces the word on a write, or a rewritten weight word and every reused
+staging bank would read wrong.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 976.5625 ps
+     - Core, ten times the 102.4 MHz sample rate. Setup uncertainty 30 ps,
+       hold uncertainty 8 ps.
+   * - ``ring_clk``
+     - 10 ns
+     - Ring node and the ring side of the bridge, asynchronous to ``clk``.
+       Setup uncertainty 300 ps, hold uncertainty 8 ps.
+
+In the shift mode both clock ports run at 100 MHz from the tester and are timed
+as one clock. In the functional mode ``scan_en`` and ``test_mode`` are held at
+0.
+
+Two things cross between the domains. The bridge's request and acknowledge
+each pass a two-flop synchronizer (``jeq_sync``), and the command, address,
+write data and response that they qualify stay stable in the sending domain's
+registers while the request or acknowledge is high. The core's reset state
+reaches the ring domain through one more ``jeq_sync``. There is no other
+crossing.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and may change at any time at the port. Each passes a two-flop
+reset synchronizer (``jeq_reset_sync``) in its own domain and then acts
+synchronously, because no ASAP7 scan flop has an asynchronous reset. With
+``test_mode`` at 1 the synchronizers are bypassed, so that the tester controls
+both resets directly. The clock-gate wrapper ORs its domain's synchronized
+reset into the gate's enable, so every register behind a closed gate sees the
+reset. Both clocks must run during either reset.
+
+A core reset alone clears the input stage, the scheduler, every pipeline and
+the core registers (enables and counters to 0). It does not clear the core
+side's acknowledge and response registers while the synchronized request is
+high, and it does not touch the memories. The internal reset rises after the
+second ``clk`` edge that samples ``rst_n`` low, so a minislot that is open or
+in flight then is lost. Elements are ignored until the reset ends, and the
+input then waits for a first element. ``out_valid`` is 0 from the third edge
+that samples ``rst_n`` low until new outputs are due.
+
+A ring reset alone clears the ring node and the ring side of the bridge.
+``ring_out_valid`` is 0 during it. The core side completes a request that it
+has already captured, so a write is never left half done, and lowers its
+acknowledge once it sees the request low.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Reset
+     - ``clk`` cycles
+     - ``ring_clk`` cycles
+     - Covers
+   * - ``rst_n`` alone
+     - 48
+     - 4.7
+     - Synchronizer (2), gate latch and clearing edge (2), and 4 ring cycles
+       (41 core cycles) in which the ring node samples the core in reset.
+       That is 45 cycles, so 3 cycles are spare.
+   * - ``ring_rst_n`` alone
+     - 41
+     - 4
+     - Synchronizer (2), gate latch and clearing edge (2)
+   * - Both
+     - 48 for ``rst_n``
+     - 4 for ``ring_rst_n``
+     - Each at its own minimum, in any order and overlap
+
+The first cycles after a reset are counted from the first edge of the
+domain's clock that samples the reset port high, which is edge 1.
+
+.. list-table:: First cycle after each reset
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - First transfer accepted
+   * - ``rst_n``
+     - The core leaves reset after edge 2. An element at the input port for
+       edge 3 or later is taken, and those at edges 1 and 2 are ignored.
+   * - ``ring_rst_n``
+     - The node leaves reset after edge 2 and then waits until it samples
+       ``ring_in_valid`` low (edge 3 or later). A packet whose byte 0 is at
+       edge 4 or later, with ``ring_in_valid`` low at the edge before it, is
+       served.
+   * - Both
+     - Each domain as above. Core accesses are served once the node sees the
+       core out of reset, 2 to 3 ring cycles after the core leaves reset.
+
+What a ring access meets during each reset is given in the interface
+document, section Requests that meet.
+
+Register bridge
+===============
+
+The ring node forwards every byte with a delay of exactly two ring cycles. A
+packet addressed to it (hop count 0) is served, and the node overwrites its
+read-data slots and status slot on the way out. Every access reaches the core
+domain through a four-phase request and acknowledge handshake. A level
+handshake is used rather than a toggle, because either domain can be reset
+alone.
+
+Handshake timing
+----------------
+
+Number the ring cycles by the bytes of a packet, so byte n is at the port in
+cycle n and is captured by the edge that ends it, edge n. The ring side raises
+``req`` at the edge that captures the last byte an access needs, which is byte
+2 of a read and the last data byte of a write. Call that byte b, so ``req`` is
+high from cycle b+1. The core side sees ``req`` after its synchronizer within 3
+core cycles and answers within 5 more, which are taking the command (1),
+waiting for a cycle without a datapath read (at most 1), the memory access (1),
+the read-data register (1) and the response and acknowledge register (1). ``ack`` therefore rises at most 8 core cycles,
+7.8 ns, after ``req``, which is before edge b+1.
+
+.. list-table:: Bridge timeline, in ring cycles after the last needed byte
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Event
+     - Earliest
+     - Latest
+   * - First ring synchronizer stage samples ``ack`` high
+     - edge b+1
+     - edge b+2
+   * - Ring side sees ``ack``, captures the response, drops ``req``
+     - edge b+3
+     - edge b+4
+   * - Response held in the node's registers
+     - cycle b+4
+     - cycle b+5
+   * - Core sees ``req`` low and drops ``ack``, within 4 core cycles
+     - cycle b+4
+     - cycle b+5
+   * - Ring side sees ``ack`` low, bridge idle
+     - cycle b+6
+     - cycle b+8
+
+The latest column allows one missed edge at each ring synchronizer stage. A
+core access thus holds the bridge for 5 to 7 ring cycles.
+
+Packet format derived from the handshake
+----------------------------------------
+
+A slot byte at the port in ring cycle s leaves the node in cycle s+2 from an
+output register loaded at the end of cycle s+1, so the response must be held
+by cycle s+1. With the latest timing that needs s ≥ b+4. The packet puts 8 gap
+bytes between the last needed byte and the first slot that carries the
+response, and the bytes are laid out in the interface document, section Ring
+packets.
+
+- In a read, b is byte 2 and the first read-data slot is byte 11, so the
+  response is there 5 ring cycles (50 ns) early.
+- In a write of N data bytes, b is byte N+2 and the status slot is byte N+11,
+  again 5 ring cycles early.
+- Packets need only one idle ring cycle between them. A write packet is N+12
+  bytes long, so the next packet starts at byte N+13 and its earliest request
+  edge is byte N+15, 5 ring cycles after the bridge is idle at the latest
+  (b+8 = N+10). After a read the margin is N+5 ring cycles.
+
+With no margin the gap would be 3 bytes. The 5 ring cycles of margin absorb a
+core answer that is up to 51 core cycles late before any access is refused. An
+access that nonetheless finds the bridge busy, or a slot that arrives before
+its response, is refused with status 0x03 as the interface document states.
+
+Core reset and the bridge
+-------------------------
+
+Three rules keep the reported status of every access true across a core reset.
+
+- The node raises no request while it sees the core in reset. Because that
+  view lags by the synchronizer, a request can still rise during the first
+  cycles of a core reset. A request that is high and not yet acknowledged when
+  the core's synchronized reset ends is answered with a refused acknowledge
+  (0x03) and is not carried out, so no access accepted during a reset is
+  carried out after it.
+- The core side's acknowledge and response registers are not cleared by a core
+  reset while its synchronized request is high. A response that was already
+  acknowledged therefore survives the reset, and the ring side captures the
+  true result rather than a cleared one.
+- After a core reset the node raises no request until its own request and the
+  synchronized acknowledge are both low, so a new access never meets a core
+  side that is still finishing the interrupted one.
+
+A memory write and the done response that reports it are set by the same
+``clk`` edge, so a core reset either stops both or lets both through.
+
+Floorplan
+=========
+
+The outline is a rectangle about twice as wide as tall, sized from a starting
+utilization of 52% (standard cells and macros over the core area) at the lane
+count chosen at the first synthesis. It is fixed at RTL freeze and then stays
+unchanged with the pin edges. Signals use M1 to M7, and M8 and M9 carry power
+only.
+
+Macros
+------
+
+Every macro has all its signal pins on one long side, on M4, with the read
+data in the lower half of that side in the unrotated view. The macros are
+placed flush with a core edge in facing pairs. The left macro of a pair is
+mirrored about its vertical axis, so both pin sides face a 14 µm channel
+between them and no pin side faces another macro's body. Pairs stand 4 µm
+apart back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Macro
+     - Size (µm)
+     - Area (µm²)
+     - Facing pair width (µm)
+   * - fakeram7_256x32
+     - 8.36 × 42
+     - 351.12
+     - 8.36 × 2 + 14 = 30.72
+   * - fakeram_256x128
+     - 16.72 × 84
+     - 1,404.48
+     - 16.72 × 2 + 14 = 47.44
+
+- West: the staging pairs S0 and S1 flush with the north edge, S2 and S3 flush
+  with the south edge, and the input stage between them next to the west
+  pins.
+- Middle: the weight memories flush with the north edge in facing pairs. A
+  pair's channel holds only the two lanes' memory input registers, read-data
+  and tap registers and tap selects, beside the read pins. The multipliers,
+  lane pilot registers and lane sum sit in the band below the memories, and a
+  pair sum is formed below each pair. At seven lanes the last memory stands
+  alone with its pins facing west.
+- East: the end of the lane sum, the equalizer, the reciprocal and LLR
+  scaling, then the output registers at the east pins. The noise tables stand
+  in two facing pairs flush with the south edge, and the ring node in the
+  north-east corner under the ring pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - Ports
+     - Edge
+     - Layer
+     - Count
+   * - ``in_*``
+     - West, between the staging pairs
+     - M4
+     - 40
+   * - ``out_*``
+     - East
+     - M4
+     - 52
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - North, east end
+     - M5
+     - 20
+   * - ``clk``, ``rst_n``
+     - South, middle
+     - M5
+     - 2
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - South
+     - M5
+     - 34
+
+Size of the outline
+-------------------
+
+The macros take 11,236 µm² at six lanes (6 × 1,404.48 + 8 × 351.12), 12,640
+µm² at seven and 14,045 µm² at eight. The standard cells are planned at 8,000
+to 10,000 µm² after scan and repair at six lanes and about 1,000 µm² more at
+eight. At 52% the core area is A = (cells + macros)/0.52, and an outline twice
+as wide as tall is √(2A) by √(A/2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 25 35
+
+   * - Lanes
+     - Cells + macros (µm²)
+     - Core area (µm²)
+     - Width × height (µm)
+   * - 6
+     - 19,236 to 21,236
+     - 36,992 to 40,838
+     - 272 to 286 × 136 to 143
+   * - 8
+     - 23,045 to 25,045
+     - 44,317 to 48,163
+     - 298 to 310 × 149 to 155
+
+At six lanes the weight row is 3 × 47.44 + 2 × 4 = 150.3 µm wide, and at eight
+lanes 4 × 47.44 + 3 × 4 = 201.8 µm. At eight lanes the west column (30.7 µm),
+the weight row (201.8 µm) and the east column with the two noise pairs side by
+side (at least 61.4 µm plus 4 µm) take 298 µm of a width of 298 to 310 µm. The
+floorplan is therefore drawn for the chosen lane count, with every channel in
+the width budget, before the outline is fixed. At six lanes the weight row is
+84 µm tall and leaves a band of 52 to 59 µm below it for the lanes.
+
+Clock tree
+==========
+
+``clk`` enters at the middle of the south edge and is built with LVT buffers.
+The tree reaches ``LANES`` + 8 macro clock pins (14 at six lanes) and every
+core flip-flop, partly through ``LANES`` + 2 clock gates, one per lane, one for
+the lane sum and equalizer and one for the pilot capture registers. The ring
+node has one more gate on ``ring_clk``. Synthesis infers no other gates, and
+every gate's test enable is driven by ``scan_en``.
+
+Each memory clock pin is taken off the tool's macro tree and hung on the
+register tree one level above the leaves of the registers that drive and
+capture the memory. The memory clock then arrives about one buffer level early,
+about 40 ps at the slow corner and 25 ps at the fast one. This lead helps the
+memories' 50 ps input hold but does not cover it at the fast corner, where a
+flip-flop's clock-to-output is about 27 to 40 ps and 8 ps of uncertainty
+apply.
+
+.. list-table:: Macro clock pins
+   :header-rows: 1
+   :widths: 25 15 20 40
+
+   * - Macro
+     - Clock pin load
+     - Access from clock pin
+     - Internal clock delay modelled
+   * - fakeram_256x128
+     - 25 fF
+     - 218 ps
+     - 0 ps, an estimate
+   * - fakeram7_256x32
+     - 25 fF
+     - 218 ps
+     - 0 ps, an estimate
+
+The kit's views give the access time and the input checks from the clock pin
+and carry no internal clock path, and they are typical only (0.7 V, 25 °C). The
+internal clock delay of every macro is therefore modelled as 0 ps, and every
+skew and hold figure at a memory clock pin is an estimate on that model.
+
+The targets at the slow corner are a skew of at most 80 ps with the memory
+clock pins included and their internal delay modelled, and an insertion delay
+of at most 350 ps. The one-level lead of the memory clocks is part of the
+80 ps, which leaves about 40 ps for the rest of the tree.
+
+Hold buffers are budgeted at every memory input, at most five BUFx2 each. At
+six lanes there are 6 × 138 + 8 × 42 = 1,164 memory inputs, so the budget is
+1,164 × 5 × 0.0729 µm² = 424 µm², about 5% of the standard-cell area, and the
+channels leave room for them. Together with the shift-mode hold repair this
+must stay under 10% of the standard-cell area.
+
+``ring_clk`` enters at the east end of the north edge and drives a small tree
+for the ring node and the ring side of the bridge in the north-east corner.
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop. Synthesis maps to DFFHQN cells, and the
+flow swaps them for SDFH cells after the floorplan and stitches 16 chains by
+location after global placement. Chain lengths are within 10% of each other.
+
+The ring-domain flip-flops lie in one corner, so one chain takes them and
+crosses into the core domain once, through a lockup latch (an active-low
+DLLx1 latch on the ring-domain clock) after the last ring-domain flip-flop. The
+latch holds the data through the high phase, so the core-domain flip-flop that
+follows cannot take a new value early, whatever the skew between the two trees.
+No chain ends on a synchronizer's first stage. Memories are not scanned.
+
+In the shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at
+10 ns and the scan ports have 5 ns of delay each way. ``scan_in`` is unused in
+the RTL and ``scan_out`` is tied low there, because the flow connects both when
+it stitches the chains.
+
+Power grid
+==========
+
+The grid has rails on M1 and M2, straps on M5 and M6, sparse straps on M7 and a
+mesh on M8 and M9. Macro grids on M5 and M6 reach the memories' M4 power pins.
+The block is fed at its M9 pins. Flip-flops and clock buffers are LVT, RVT
+fills the rest, and SLVT is used only where repair needs it, at most 25% of the
+cells.
+
+Static IR drop is held to 3% per rail, which is 18.9 mV at the slow corner's
+0.63 V. The budget is split evenly, 6.3 mV to the M8 and M9 mesh, 6.3 mV
+to the M5 to M7 straps and their vias, and 6.3 mV to the rails and their via
+stacks. The analysis assumes 1.5 mW for each 256x128 memory and 0.8 mW for
+each 256x32, which is 15.4 mW at six lanes and 18.4 mW at eight, and takes the
+standard cells' power from the activity of the workload run. The memory
+figures are estimates.
+
+Main sizes and margins
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 20 20
+
+   * - Item
+     - Planned value
+     - Limit
+     - Margin
+   * - Throughput at six lanes
+     - 512 M elements/s
+     - 384 M/s needed
+     - 33%
+   * - Latency at six, seven, eight lanes
+     - 305, 264, 233 cycles
+     - 310, 268, 238
+     - 5, 4, 5 cycles
+   * - Estimation of a full minislot at six lanes
+     - 288 cycles
+     - 288-cycle spacing
+     - none, busy every cycle
+   * - Reciprocal relative error
+     - 8.83 · 10⁻⁵
+     - 2⁻¹³
+     - 28%
+   * - Bridge response ahead of its slot
+     - b+5
+     - slot at b+9
+     - 5 ring cycles
+   * - Bridge idle ahead of the next access
+     - b+8
+     - b+13 at the least spacing
+     - 5 ring cycles
+   * - ``rst_n`` minimum
+     - 48 core cycles
+     - 45 needed
+     - 3 core cycles
+   * - Memory read, access derated by 10% (estimate)
+     - 240 ps
+     - first half cycle, 488 ps
+     - 248 ps for wire and select
+   * - Hold buffers at memory inputs
+     - at most 424 µm²
+     - 10% of cell area
+     - about 5%
+   * - Core outline at six lanes
+     - 272 to 286 × 136 to 143 µm
+     - 52% utilization
+     - fixed at RTL freeze
+   * - Width used at eight lanes
+     - 298 µm
+     - 298 to 310 µm
+     - 0 to 12 µm
+   * - Static IR drop
+     - 18.9 mV per rail
+     - 3%
+     - split over three levels
+   * - Scan chains
+     - 16
+     - balanced within 10%
+     -
