@@ -1,0 +1,73 @@
+# Project checks beside signoff
+
+SHELL := /bin/bash
+
+OWN_RESULTS ?= build/flow/results/asap7/jayapura_eq/$(or $(FLOW_VARIANT),base)
+OWN_OUT ?= build/own_checks
+
+# Four-state reset simulation on the RTL, then on a netlist (empty: RTL only)
+RESET_XSIM_NETLIST ?= $(OWN_RESULTS)/6_final.v
+
+# Scan shift simulation on the stitched netlist
+SCAN_NETLIST ?= $(OWN_RESULTS)/6_final.v
+SCAN_CHAINS ?= 16
+
+# Clock report on the routed database, at each mode and corner
+CLOCK_DB ?= $(OWN_RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(OWN_RESULTS)/6_final.spef
+CLOCK_MODES ?= func shift
+CLOCK_CORNERS ?= slow fast typ
+MACRO_CLOCK_DELAY_PS ?= 0
+
+# Layout figures
+FIGURES_DB ?= $(OWN_RESULTS)/6_final.odb
+HOLD_BUFFER_PATTERN ?= ^hold[0-9]+$$
+UTILIZATION_LIMIT ?= 52
+
+.PHONY: own-checks reset-xsim scan-sim clock-report layout-figures
+
+# Run all four checks and fail at the end if any failed
+own-checks:
+	@failed=""; \
+	for check in reset-xsim scan-sim clock-report layout-figures; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+reset-xsim:
+	@status=0; \
+	bash scripts/reset_xsim.sh --out $(OWN_OUT)/reset_xsim/rtl || status=1; \
+	if [ -n "$(RESET_XSIM_NETLIST)" ]; then \
+	  bash scripts/reset_xsim.sh --netlist $(RESET_XSIM_NETLIST) --out $(OWN_OUT)/reset_xsim/netlist || status=1; \
+	fi; \
+	exit $$status
+
+scan-sim:
+	bash scripts/scan_shift_sim.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(OWN_OUT)/scan_sim
+
+# The slow corner in functional mode gives the hand-off clock report (func_slow.rpt) and
+# holds the tree to its limits.
+clock-report:
+	@set -o pipefail; \
+	mkdir -p $(OWN_OUT)/clock_report; \
+	failed=""; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    limits=0; \
+	    if [ $$mode = func ] && [ $$corner = slow ]; then limits=1; fi; \
+	    run=$(OWN_OUT)/clock_report/$${mode}_$${corner}; \
+	    echo "clock-report: mode $$mode, corner $$corner, log $$run.log"; \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/$$mode.sdc \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LIMITS=$$limits \
+	    MACRO_CLOCK_DELAY_PS=$(MACRO_CLOCK_DELAY_PS) CLOCK_OUT=$$run.rpt \
+	    openroad -exit -no_init scripts/clock_report.tcl 2>&1 | tee $$run.log | { grep "clock-report:\|FAIL" || true; } \
+	      || failed="$$failed $$mode/$$corner"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-report: FAIL:$$failed"; exit 1; fi; \
+	echo "clock-report: PASS"
+
+layout-figures:
+	FIGURES_DB=$(FIGURES_DB) HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' SCAN_CHAINS=$(SCAN_CHAINS) \
+	UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) openroad -exit -no_init scripts/layout_figures.tcl
