@@ -52,6 +52,15 @@
   "bench": {
     "top": "jayapura_eq_tb",
     "files": [
+      "tb/jeq_tb_pkg.sv",
+      "tb/jeq_tb_model_pkg.sv",
+      "tb/jeq_tb_control.sv",
+      "tb/jeq_tb_ring.sv",
+      "tb/jeq_tb_stream.sv",
+      "tb/jeq_tb_steps.sv",
+      "tb/jeq_tb_traffic_runs.sv",
+      "tb/jeq_tb_reset_runs.sv",
+      "tb/jeq_tb_check_runs.sv",
       "tb/jayapura_eq_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,105 @@
+// Core control and status registers
+
+module jeq_core_regs
+  import jeq_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        reg_write,
+  input  logic [7:0]  reg_address,
+  input  logic [3:0]  reg_wdata,
+  output logic [31:0] reg_rdata,
+  output logic        reg_read_ok,
+  output logic        reg_write_ok,
+
+  input  logic        event_minislot,
+  input  logic        event_framing,
+  input  logic        event_overrun,
+  input  logic        event_pilot_overflow,
+  input  logic        event_disabled,
+  input  logic        event_refused,
+  input  logic [12:0] refused_info,
+
+  output logic [3:0]  wset_enable
+);
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_WSET_ENABLE = 8'h01;
+  localparam logic [7:0] ADDRESS_COUNTERS = 8'h10;
+  localparam logic [7:0] ADDRESS_LAST_REFUSED = 8'h16;
+  localparam int COUNTERS = 6;
+
+  logic [COUNTERS-1:0] count_event;
+  logic [COUNTERS-1:0] count_clear;
+  logic [COUNTERS-1:0][15:0] count;
+  logic [12:0]         last_refused;
+  logic                at_counter;
+
+  // Order matches the register addresses from 0x10
+  assign count_event = {event_refused, event_disabled, event_pilot_overflow,
+                        event_overrun, event_framing, event_minislot};
+
+  assign at_counter = reg_address >= ADDRESS_COUNTERS && reg_address < ADDRESS_COUNTERS + 8'(COUNTERS);
+
+  // Decode the access
+  assign reg_write_ok = reg_address == ADDRESS_WSET_ENABLE || at_counter;
+  assign reg_read_ok = reg_address == ADDRESS_ID || reg_address == ADDRESS_LAST_REFUSED || reg_write_ok;
+
+  always_comb begin
+    for (int n = 0; n < COUNTERS; n++) begin
+      count_clear[n] = reg_write && reg_address == ADDRESS_COUNTERS + 8'(n);
+    end
+  end
+
+  // Update the weight set enables
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wset_enable <= '0;
+    end else if (reg_write && reg_address == ADDRESS_WSET_ENABLE) begin
+      wset_enable <= reg_wdata;
+    end
+  end
+
+  // Count events, saturating
+  // A clear and an event in the same cycle leave the count at one.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < COUNTERS; n++) begin
+      if (rst) begin
+        count[n] <= '0;
+      end else if (count_clear[n]) begin
+        count[n] <= {15'd0, count_event[n]};
+      end else if (count_event[n] && !(&count[n])) begin
+        count[n] <= count[n] + 16'd1;
+      end
+    end
+  end
+
+  // Record the last refused write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_refused <= '0;
+    end else if (event_refused) begin
+      last_refused <= refused_info;
+    end
+  end
+
+  // Read back
+  always_comb begin
+    reg_rdata = '0;
+    if (reg_address == ADDRESS_ID) begin
+      reg_rdata = {ID_CODE, 8'd0, 8'(LANES)};
+    end else if (reg_address == ADDRESS_WSET_ENABLE) begin
+      reg_rdata = {28'd0, wset_enable};
+    end else if (reg_address == ADDRESS_LAST_REFUSED) begin
+      reg_rdata = {19'd0, last_refused};
+    end else begin
+      for (int n = 0; n < COUNTERS; n++) begin
+        if (reg_address == ADDRESS_COUNTERS + 8'(n)) begin
+          reg_rdata = {16'd0, count[n]};
+        end
+      end
+    end
+  end
+
+endmodule

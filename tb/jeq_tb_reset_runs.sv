@@ -1,0 +1,454 @@
+// Reset runs: core_reset, ring_reset, both_resets
+`timescale 1ns/1ps
+
+module jeq_tb_reset_runs;
+
+  import jeq_tb_pkg::*;
+  import jeq_tb_model_pkg::*;
+
+  // Ring edges from byte 0 to the cycle that raises the request of a 4-byte access
+  localparam int WRITE_REQUEST = 7;
+  localparam int READ_REQUEST = 3;
+
+  realtime reset_fall = 0;
+  realtime reset_rise = 0;
+
+  // Core reset of minimum length at the current time
+  task automatic core_reset_here();
+    reset_fall = $realtime;
+    control.core_reset_now(CORE_RESET_CYCLES);
+    reset_rise = $realtime;
+  endtask
+
+  // Read a register or noise entry, repeating while the node refuses with 0x03
+  task automatic read_retry(input logic [1:0] target, input int index, input logic [7:0] address,
+                            output logic [31:0] value);
+    access_t result;
+    int id;
+    value = '0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring.start_access(0, target, 3'(index), address, '0, 8'h00, id);
+      ring.finish_access(id, result);
+      if (!result.whole) begin
+        fail($sformatf("read of %0d/%0d/0x%02h was not forwarded whole", target, index, address));
+        return;
+      end
+      if (result.status == STATUS_DONE) begin
+        value = result.data[31:0];
+        return;
+      end
+      if (result.status != STATUS_NOT_READY) begin
+        fail($sformatf("read of %0d/%0d/0x%02h answered 0x%02h", target, index, address, result.status));
+        return;
+      end
+    end
+    fail($sformatf("read of %0d/%0d/0x%02h still refused after 8 tries", target, index, address));
+  endtask
+
+  // Status of an access that may meet a reset: done or refused with 0x03
+  function automatic void done_or_refused(string what, access_t result);
+    checks++;
+    if (!result.whole)
+      fail($sformatf("%s: the packet was not forwarded whole", what));
+    else if (result.status != STATUS_DONE && result.status != STATUS_NOT_READY)
+      fail($sformatf("%s: status 0x%02h, expected 0x01 or 0x03", what, result.status));
+  endfunction
+
+  // Take the refusal count from the design after a reset that may have refused one pending write
+  task automatic sync_refusals(input logic [15:0] allowed_last);
+    logic [31:0] refused;
+    logic [31:0] last;
+    read_retry(TARGET_REGISTER, 0, REG_REFUSED_WRITES, refused);
+    read_retry(TARGET_REGISTER, 0, REG_LAST_REFUSED, last);
+    if (refused > 1 || (refused == 1 && last != {16'h0, allowed_last}) || (refused == 0 && last != 0))
+      fail($sformatf("after a core reset REFUSED_WRITES is %0d and LAST_REFUSED 0x%04h", refused, last));
+    counters[COUNT_REFUSED] = refused;
+    last_refused = last[15:0];
+  endtask
+
+  // Element traffic for the reset runs: short enabled minislots and long disabled ones
+  task automatic mixed_traffic(int minislots);
+    element_t elements[$];
+    for (int m = 0; m < minislots; m++) begin
+      if (m % 3 == 0)
+        steps.usual_minislot(elements, 24, m % 4, 90, 0);
+      else
+        steps.usual_minislot(elements, POSITIONS, m % 4, 91, 2);
+      steps.send(elements);
+    end
+  endtask
+
+  task automatic setup_traffic();
+    steps.plan_random_taps(0, 400);
+    steps.program_weights(0, 24);
+    for (int c = 0; c < 4; c++) begin
+      steps.noise_write(c, 90, steps.random_noise_entry());
+      steps.noise_write(c, 91, steps.random_noise_entry());
+    end
+    steps.set_enables(4'b0001);
+  endtask
+
+  // Core reset alone
+  task automatic core_reset();
+    element_t elements[$];
+    access_t write;
+    access_t first_read;
+    access_t access_b;
+    access_t access_c;
+    logic [31:0] value;
+    logic [31:0] final_value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int p0;
+    int id;
+    int id_b;
+    int id_c;
+    ring_request request_a;
+    ring_request request_b;
+    ring_request request_c;
+    bit no_pilots [POSITIONS];
+
+    foreach (no_pilots[n])
+      no_pilots[n] = 0;
+    steps.power_on();
+    setup_traffic();
+
+    // reset while a long minislot leaves and the next one arrives
+    $display("core_reset: reset in mid-traffic");
+    fork
+      mixed_traffic(7);
+      begin
+        stream.wait_cycles(3 * SPACING + 12);
+        $display("core_reset: rst_n low at cycle %0d, %0d outputs pending", stream.cycle, expected.size());
+        control.core_reset_pulse(CORE_RESET_CYCLES);
+      end
+    join
+    steps.settle();
+    steps.check_status_registers();
+    steps.check_register(REG_WSET_ENABLE);
+    steps.set_enables(4'b0001);
+    mixed_traffic(3);
+    steps.settle();
+    $display("core_reset: traffic bit-exact after the reset, cycle %0d", stream.cycle);
+
+    // the third edge after release takes an element, the second does not
+    for (int variant = 0; variant < 2; variant++) begin
+      steps.make_minislot(elements, 1, 1, 5, 1, no_pilots, 2047);
+      control.core_reset_pulse(CORE_RESET_CYCLES);
+      stream.drive_at(elements, stream.cycle + 3 - variant);
+      steps.settle();
+      steps.check_register(REG_MINISLOTS);
+      steps.check_register(REG_DISABLED_SET);
+      $display("core_reset: element at edge %0d after release %s", 3 - variant, variant == 0 ? "taken" : "ignored");
+    end
+
+    // a register write whose request falls in each ring cycle around a core reset
+    $display("core_reset: register writes around a core reset");
+    for (int d = -12; d <= 12; d++) begin
+      value = {28'h0, 4'b1000 | 4'(d & 7)};
+      p0 = ring.edge_count + 4 + ((d < -8) ? -d - 8 : 0);
+      fork
+        ring.access_at(p0, 1, TARGET_REGISTER, 3'd0, REG_WSET_ENABLE, {96'h0, value}, id);
+        begin
+          ring.after_edge(p0 + WRITE_REQUEST, d * 10.0 + 3.0);
+          core_reset_here();
+        end
+      join
+      ring.finish_access(id, write);
+      ring.start_access(0, TARGET_REGISTER, 3'd0, REG_WSET_ENABLE, '0, 8'h00, id);
+      ring.finish_access(id, first_read);
+      done_or_refused("write around a core reset", write);
+      done_or_refused("read right after a core reset", first_read);
+
+      // A write is done only before the reset acts or once the ring has seen it end
+      if (write.t_deadline < reset_fall && write.status != STATUS_DONE)
+        fail($sformatf("write finished before the core reset, status 0x%02h", write.status));
+      if (write.t_request > reset_fall + 3.0 && write.t_request < reset_rise && write.status == STATUS_DONE)
+        fail($sformatf("write requested %0.1f ns into a core reset reports done", write.t_request - reset_fall));
+      if (write.t_request > reset_rise + 60.0 && write.status != STATUS_DONE)
+        fail($sformatf("write requested %0.1f ns after a core reset refused with 0x%02h", write.t_request - reset_rise, write.status));
+      final_value = (write.status == STATUS_DONE && write.t_request > reset_rise) ? value : 32'h0;
+      if (first_read.status == STATUS_DONE)
+        check_equal("WSET_ENABLE in the first read after a core reset", longint'(first_read.data[31:0]), longint'(final_value));
+      read_retry(TARGET_REGISTER, 0, REG_WSET_ENABLE, value);
+      check_equal($sformatf("WSET_ENABLE after a write at %0d ring cycles from a core reset", -d), longint'(value), longint'(final_value));
+      wset_enable = final_value[3:0];
+      sync_refusals({2'b00, 3'b000, REG_WSET_ENABLE});
+    end
+
+    // core reset while the acknowledge of a read is high
+    $display("core_reset: core reset during the acknowledge of a read");
+    for (int k = 0; k < 12; k++) begin
+      steps.write_register(REG_WSET_ENABLE, 32'h6);
+      p0 = ring.edge_count + 4;
+      fork
+        ring.access_at(p0, 0, TARGET_REGISTER, 3'd0, REG_WSET_ENABLE, '0, id);
+        begin
+          ring.after_edge(p0 + READ_REQUEST, k * 5.0 + 1.0);
+          core_reset_here();
+        end
+      join
+      ring.finish_access(id, first_read);
+      done_or_refused("read during a core reset", first_read);
+      if (first_read.status == STATUS_DONE)
+        check_equal("WSET_ENABLE read while a core reset hits its acknowledge", longint'(first_read.data[31:0]), 6);
+      read_retry(TARGET_REGISTER, 0, REG_WSET_ENABLE, value);
+      check_equal("WSET_ENABLE after the core reset", longint'(value), 0);
+    end
+
+    // accesses one idle cycle after a write that a core reset interrupted
+    $display("core_reset: accesses right after an interrupted write");
+    for (int k = 0; k < 6; k++) begin
+      p0 = ring.edge_count + 4;
+      fork
+        begin
+          request_a = ring.queue_access(1, TARGET_REGISTER, 3'd0, REG_WSET_ENABLE, 128'h9, 8'h00, p0);
+          request_b = ring.queue_access(0, TARGET_REGISTER, 3'd0, REG_WSET_ENABLE, '0, 8'h00, 0);
+          request_c = ring.queue_access(1, TARGET_REGISTER, 3'd0, REG_WSET_ENABLE, 128'h5, 8'h00, 0);
+          ring.wait_driven(request_a, id);
+          ring.wait_driven(request_b, id_b);
+          ring.wait_driven(request_c, id_c);
+        end
+        begin
+          ring.after_edge(p0 + WRITE_REQUEST, k * 10.0 + 2.0);
+          core_reset_here();
+        end
+      join
+      ring.finish_access(id, write);
+      ring.finish_access(id_b, access_b);
+      ring.finish_access(id_c, access_c);
+      done_or_refused("interrupted write", write);
+      done_or_refused("read after an interrupted write", access_b);
+      done_or_refused("write after an interrupted write", access_c);
+      if (access_b.t_request < reset_rise)
+        stimulus_fault("the read after the interrupted write came before the reset ended");
+      if (access_b.status == STATUS_DONE)
+        check_equal("WSET_ENABLE read after an interrupted write", longint'(access_b.data[31:0]), 0);
+      final_value = (access_c.status == STATUS_DONE) ? 32'h5 : 32'h0;
+      read_retry(TARGET_REGISTER, 0, REG_WSET_ENABLE, value);
+      check_equal("WSET_ENABLE after the access that followed an interrupted write", longint'(value), longint'(final_value));
+      wset_enable = final_value[3:0];
+      sync_refusals({2'b00, 3'b000, REG_WSET_ENABLE});
+    end
+
+    // noise writes around a core reset: the tables keep what was written
+    $display("core_reset: noise writes around a core reset");
+    for (int d = -4; d <= 8; d += 2) begin
+      old_value = noise_image[1][90];
+      new_value = steps.random_noise_entry();
+      p0 = ring.edge_count + 4;
+      fork
+        ring.access_at(p0, 1, TARGET_NOISE, 3'd1, 8'd90, {96'h0, new_value}, id);
+        begin
+          ring.after_edge(p0 + WRITE_REQUEST, d * 10.0 + 3.0);
+          core_reset_here();
+        end
+      join
+      ring.finish_access(id, write);
+      done_or_refused("noise write around a core reset", write);
+      read_retry(TARGET_NOISE, 1, 8'd90, value);
+      if (write.status == STATUS_DONE)
+        check_equal("noise entry after a done write", longint'(value), longint'(new_value));
+      else if (value != old_value && value != new_value)
+        fail($sformatf("noise entry after a refused write is %08h, neither old %08h nor new %08h", value, old_value, new_value));
+      noise_image[1][90] = value;
+      sync_refusals({2'b10, 3'b001, 8'd90});
+    end
+
+    // normal operation again
+    steps.set_enables(4'b0001);
+    mixed_traffic(3);
+    steps.settle();
+    steps.check_status_registers();
+  endtask
+
+  // Ring reset alone, released in each byte of a packet, with elements flowing
+  task automatic ring_reset();
+    element_t elements[$];
+    logic [7:0] bytes[$];
+    access_t result;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit ring_done;
+    int first_low;
+    int start;
+    int low;
+    int release_edge;
+    int next_start;
+    int id;
+
+    steps.power_on();
+    setup_traffic();
+    for (int k = 0; k < 16; k++)
+      steps.noise_write(k % 4, 150 + k, steps.random_noise_entry());
+    ring_done = 0;
+    fork
+      begin
+        while (!ring_done) begin
+          steps.usual_minislot(elements, 24, stream.cycle % 4, 90, 0);
+          steps.send(elements);
+        end
+      end
+      begin
+        // a noise write and a register write cut by a ring reset released at byte k
+        for (int k = 0; k < 16; k++) begin
+          for (int kind = 0; kind < 2; kind++) begin
+            if (kind == 0)
+              ring.build_packet(1, TARGET_NOISE, 3'(k % 4), 8'(150 + k), {96'h0, steps.random_noise_entry()}, 8'h00, bytes);
+            else
+              ring.build_packet(1, TARGET_REGISTER, 3'd0, REG_WSET_ENABLE, 128'hf, 8'h00, bytes);
+            first_low = ring.edge_count + 4;
+            start = (k >= RING_RESET_CYCLES) ? first_low : first_low + RING_RESET_CYCLES - k;
+            low = start + k - first_low;
+            release_edge = first_low + low;
+            fork
+              control.ring_reset_at(first_low, low);
+              ring.drive_packet(bytes, start, id);
+            join
+            // the next packet needs an idle cycle after the cut one and may start at the fourth edge
+            next_start = start + bytes.size() + 1;
+            if (next_start < release_edge + 3)
+              next_start = release_edge + 3;
+            if (next_start < ring.edge_count + 2)
+              next_start = ring.edge_count + 2;
+            if (kind == 0)
+              ring.access_at(next_start, 0, TARGET_NOISE, 3'(k % 4), 8'(150 + k), '0, id);
+            else
+              ring.access_at(next_start, 0, TARGET_REGISTER, 3'd0, REG_WSET_ENABLE, '0, id);
+            ring.finish_access(id, result);
+            steps.check_status("first whole packet after a ring reset", result, STATUS_DONE);
+            if (kind == 0)
+              check_equal($sformatf("noise entry after a packet cut at byte %0d", k), longint'(result.data[31:0]),
+                          longint'(noise_image[k % 4][150 + k]));
+            else
+              check_equal($sformatf("WSET_ENABLE after a packet cut at byte %0d", k), longint'(result.data[31:0]), 1);
+          end
+          if (k % 4 == 3)
+            $display("ring_reset: ring reset released in bytes 0 to %0d of a packet, cycle %0d", k, stream.cycle);
+        end
+
+        // a packet at the third edge after release is dropped, one at the fourth is served
+        for (int edge_number = 3; edge_number <= 4; edge_number++) begin
+          old_value = noise_image[0][150];
+          new_value = steps.random_noise_entry();
+          first_low = ring.edge_count + 4;
+          fork
+            control.ring_reset_at(first_low, RING_RESET_CYCLES);
+            ring.access_at(first_low + RING_RESET_CYCLES + edge_number - 1, 1, TARGET_NOISE, 3'd0, 8'd150,
+                           {96'h0, new_value}, id);
+          join
+          ring.finish_access(id, result);
+          if (edge_number == 4) begin
+            steps.check_status("write at the first edge allowed after a ring reset", result, STATUS_DONE);
+            noise_image[0][150] = new_value;
+          end else if (result.served) begin
+            fail("a packet starting at the third edge after a ring reset was served");
+          end
+          read_retry(TARGET_NOISE, 0, 8'd150, value);
+          check_equal($sformatf("noise entry written at edge %0d after a ring reset", edge_number), longint'(value),
+                      longint'(noise_image[0][150]));
+        end
+        $display("ring_reset: packets at the third and fourth edge after release checked, cycle %0d", stream.cycle);
+
+        // ring reset while the core carries out a write
+        for (int j = 0; j < 6; j++) begin
+          old_value = noise_image[2][152];
+          new_value = steps.random_noise_entry();
+          start = ring.edge_count + 4;
+          first_low = start + WRITE_REQUEST + j;
+          fork
+            ring.access_at(start, 1, TARGET_NOISE, 3'd2, 8'd152, {96'h0, new_value}, id);
+            control.ring_reset_at(first_low, RING_RESET_CYCLES);
+          join
+          ring.wait_packet(id);
+          ring.wait_edge(((ring.edge_count > first_low + 8) ? ring.edge_count : first_low + 8) + 1);
+          read_retry(TARGET_NOISE, 2, 8'd152, value);
+          if (value != old_value && value != new_value)
+            fail($sformatf("noise entry after a ring reset during its write is %08h, neither old %08h nor new %08h",
+                           value, old_value, new_value));
+          noise_image[2][152] = value;
+        end
+        $display("ring_reset: ring resets during core accesses checked, cycle %0d", stream.cycle);
+        ring_done = 1;
+      end
+    join
+    steps.settle();
+    steps.check_status_registers();
+  endtask
+
+  // Both resets from an unknown state, then across a ring-to-core transfer
+  task automatic both_resets();
+    element_t elements[$];
+    access_t result;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int p0;
+    int id;
+
+    $display("both_resets: random elements and ring bytes before the first reset");
+    fork
+      stream.drive_random(40 + $urandom_range(0, 40));
+      ring.drive_random(3 + $urandom_range(0, 4));
+    join
+    #($urandom_range(0, 9999) / 1000.0);
+    control.both_resets_now();
+    ring.wait_edge(ring.edge_count + 8);
+    $display("both_resets: first reset released at %0.1f ns", $realtime);
+    setup_traffic();
+    for (int c = 0; c < 4; c++) begin
+      steps.usual_minislot(elements, 24, c, 90, 0);
+      steps.send(elements);
+    end
+    steps.settle();
+
+    // both resets in each half ring cycle of a transfer
+    for (int j = 0; j < 20; j++) begin
+      old_value = noise_image[3][91];
+      new_value = steps.random_noise_entry();
+      p0 = ring.edge_count + 4;
+      fork
+        if (j % 2 == 0)
+          ring.access_at(p0, 1, TARGET_REGISTER, 3'd0, REG_WSET_ENABLE, 128'he, id);
+        else
+          ring.access_at(p0, 1, TARGET_NOISE, 3'd3, 8'd91, {96'h0, new_value}, id);
+        begin
+          ring.after_edge(p0 + WRITE_REQUEST, j * 5.0 - 5.0);
+          control.both_resets_now();
+        end
+      join
+      ring.finish_access(id, result);
+      if (result.whole)
+        done_or_refused("write across both resets", result);
+      ring.wait_edge(ring.edge_count + 8);
+      if (j % 2 == 0) begin
+        read_retry(TARGET_REGISTER, 0, REG_WSET_ENABLE, value);
+        check_equal("WSET_ENABLE after both resets", longint'(value), 0);
+      end else begin
+        read_retry(TARGET_NOISE, 3, 8'd91, value);
+        if (result.whole && result.status == STATUS_DONE)
+          check_equal("noise entry after a done write", longint'(value), longint'(new_value));
+        else if (value != old_value && value != new_value)
+          fail($sformatf("noise entry after both resets is %08h, neither old %08h nor new %08h", value, old_value, new_value));
+        noise_image[3][91] = value;
+      end
+      steps.usual_minislot(elements, 5, j % 4, 90, 0);
+      steps.send(elements);
+      if (j % 5 == 4)
+        $display("both_resets: %0d resets across a transfer done, cycle %0d", j + 1, stream.cycle);
+    end
+
+    // normal operation afterwards
+    steps.settle();
+    sync_refusals({2'b10, 3'b011, 8'd91});
+    steps.set_enables(4'b0001);
+    for (int m = 0; m < 4; m++) begin
+      steps.usual_minislot(elements, 24, m, 90 + m % 2, 0);
+      steps.send(elements);
+    end
+    steps.settle();
+    steps.check_status_registers();
+  endtask
+
+endmodule
