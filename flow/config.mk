@@ -1,0 +1,58 @@
+# Jayapura-EQ flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = jayapura_eq
+export DESIGN_NICKNAME = jayapura_eq
+
+# Sources, in the order of the design description
+DESIGN_FILES := $(shell cd $(PROJECT_ROOT) && $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Memory macros
+MEMORY_CELLS = fakeram_256x128 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach cell,$(MEMORY_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_LIBS = $(foreach cell,$(MEMORY_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(cell).lib)
+
+# Libraries and corners
+# LVT comes first, so flip-flops, clock gates and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The stock adder map and the generic ABC pass give slow multipliers at this clock.
+export ABC_CLOCK_PERIOD_IN_PS = 976
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export DIE_AREA = 0 0 273.24 138.78
+export CORE_AREA = 2.16 2.16 271.08 136.62
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 10
+
+# Routing layers
+# Signals stay on M1 to M7, routed from M2 up, and M8 and M9 carry only the power mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

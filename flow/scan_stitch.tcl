@@ -1,0 +1,253 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 16
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Clock port behind a clock net, through clock gates and buffers
+proc clock_root {net} {
+  global clock_roots
+  set start $net
+  while {![info exists clock_roots($net)]} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      set clock_roots($net) [[lindex $ports 0] getName]
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "Scan stitch: clock net [$start getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "Scan stitch: clock net [$start getName] passes through $master"
+    }
+  }
+  set clock_roots($start) $clock_roots($net)
+  return $clock_roots($net)
+}
+
+# Clock domains of the registers and memories that reach a net through logic
+proc cone_domains {net} {
+  global cone
+  if {[info exists cone($net)]} { return $cone($net) }
+  set cone($net) {}
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set clock_pin ""
+    foreach candidate {CLK clk} {
+      set pin [$inst findITerm $candidate]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set clock_pin $pin }
+    }
+    if {$clock_pin ne ""} {
+      lappend found [clock_root [$clock_pin getNet]]
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend found {*}[cone_domains [$input getNet]]
+      }
+    }
+  }
+  set cone($net) [lsort -unique $found]
+  return $cone($net)
+}
+
+# True where a register samples another domain or a reset port, as a synchronizer's first stage does
+proc samples_foreign {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  while {![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength [$net getBTerms]]} { return 1 }
+  return [expr {[llength [lsearch -all -inline -not [cone_domains [[$inst findITerm D] getNet]] $domain]] > 0}]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order a piece of a chain up its west half and back down its east half
+proc loop_order {cells} {
+  set by_x [lsort -integer -index 1 $cells]
+  set half [expr {[llength $by_x] / 2}]
+  set up [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+  return [concat $up $down]
+}
+
+# Move the last register that samples no foreign signal to the end of a piece
+proc safe_tail {cells} {
+  for {set i [expr {[llength $cells] - 1}]} {$i >= 0} {incr i -1} {
+    if {![lindex $cells $i 4]} {
+      return [concat [lreplace $cells $i $i] [list [lindex $cells $i]]]
+    }
+  }
+  error "Scan stitch: every register of a chain piece samples a foreign domain"
+}
+
+# Collect the scan registers with their domain and place
+set clock_cells {}
+set ring_cells {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set domain [clock_root [[$inst findITerm CLK] getNet]]
+  lassign [center $inst] x y
+  set row [list $inst $x $y $domain [samples_foreign $inst $domain]]
+  switch $domain {
+    clk { lappend clock_cells $row }
+    ring_clk { lappend ring_cells $row }
+    default { error "Scan stitch: [$inst getName] is clocked from $domain" }
+  }
+}
+set total [expr {[llength $clock_cells] + [llength $ring_cells]}]
+puts "Scan stitch: $total registers, [llength $clock_cells] on clk and [llength $ring_cells] on ring_clk"
+
+# Cut west-to-east strips of equal length, with the ring domain last, next to the ring node
+set sequence [concat [lsort -integer -index 1 $clock_cells] [lsort -integer -index 1 $ring_cells]]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+  set piece [lrange $sequence $start [expr {$start + $length - 1}]]
+  incr start $length
+  set clock_part [lsearch -all -inline -index 3 $piece clk]
+  set ring_part [lsearch -all -inline -index 3 $piece ring_clk]
+  set parts {}
+  foreach part [list $clock_part $ring_part] {
+    if {[llength $part]} { lappend parts [safe_tail [loop_order $part]] }
+  }
+  lappend chains $parts
+}
+
+# Link one register's output to the next scan input
+proc scan_output_net {inst} {
+  set pin [$inst findITerm QN]
+  if {[$pin getNet] eq "NULL"} {
+    $pin connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+  }
+  return [$pin getNet]
+}
+
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $report "# scan chains written by flow/scan_stitch.tcl: chain, position, cell, clock"
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  # Buffer the scan input port
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect [$port getNet]
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $net
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMax] + 3000}]
+  $buffer setPlacementStatus PLACED
+
+  set position 0
+  set previous ""
+  foreach part [lindex $chains $chain] {
+    if {$previous ne ""} {
+      # Hold the data for half a cycle where the chain passes into the other clock domain
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      set net [odb::dbNet_create $block "scan_lockup_out_$chain"]
+      [$latch findITerm Q] connect $net
+      lassign [center $previous] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      incr lockups
+      puts $report "$chain $position [$latch getName] lockup"
+    }
+    foreach row $part {
+      set inst [lindex $row 0]
+      [$inst findITerm SI] connect $net
+      set net [scan_output_net $inst]
+      puts $report "$chain $position [$inst getName] [lindex $row 3]"
+      incr position
+      set previous $inst
+    }
+  }
+
+  # Drive the scan output port in place of its tie, through the buffers that synthesis and port buffering left
+  set load [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$load getNet]
+  while {1} {
+    set driver [driver_of $tied]
+    if {$driver eq ""} {
+      error "Scan stitch: scan_out\[$chain\] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} break
+    if {![regexp {^(BUF|HB)} $master]} {
+      error "Scan stitch: scan_out\[$chain\] is driven by $master, not by a tie"
+    }
+    set load [$driver findITerm A]
+    set tied [$load getNet]
+  }
+  $load disconnect
+  $load connect $net
+  puts "Scan stitch: chain $chain has $position registers"
+}
+close $report
+puts "Scan stitch: $lockups lockup latches"
+
+# Remove tie cells that now drive nothing
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set output [lindex [$inst getITerms] 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+}
+
+# Buffer test ports that port buffering skips because the mode holds them
+foreach name {scan_en test_mode} {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} { set buffered 1 }
+  }
+  if {$buffered} continue
+  set loads [$net getITerms]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+  set buffered_net [odb::dbNet_create $block "${name}_buffered"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMax] + 3000}]
+  $buffer setPlacementStatus PLACED
+  puts "Scan stitch: buffered $name for [llength $loads] loads"
+}
+
+# Join the new cells to the supply nets
+global_connect
