@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/jayapura_eq.toml
 THREADS ?= 8
 
-.PHONY: ci lint model cases bench mutants lanes early check-floorplan signoff-run
+.PHONY: ci lint model cases bench mutants lanes early
 
 # landing checks, as CI runs them
 ci:
@@ -39,3 +39,10 @@ lanes:
 
 # flow stages
 -include flow/flow.mk
+
+# constraints and taps on the globally placed design
+early: check-global-place
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff_early -j $(THREADS)
+
+# the project's own checks
+-include scripts/own_checks.mk

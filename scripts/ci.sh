@@ -25,12 +25,10 @@ step() {
 
 step lock signoff lock
 step model python3 model/test_model.py
-step bench make --no-print-directory bench
+step bench-and-mutants make --no-print-directory mutants
 step lanes make --no-print-directory lanes
-step place make --no-print-directory place
-step placed-checks make --no-print-directory placed-checks
+step flow-to-global-place make --no-print-directory flow-ci
 step early make --no-print-directory early
-step floorplan-check make --no-print-directory check-floorplan
 
 if [ -n "$missed" ]; then
   echo "failed steps:$missed"
