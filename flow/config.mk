@@ -12,6 +12,8 @@ DESIGN_FILES := $(shell cd $(PROJECT_ROOT) && $(PYTHON_EXE) -c 'import json; pri
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FUNC_SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/shift.sdc
 
 # Memory macros
 MEMORY_CELLS = fakeram_256x128 fakeram7_256x32
@@ -49,6 +51,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
+# Wire estimates, with the clock tree on M5
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# Clock tree
+# Timing repair follows in the hook, once the memory clocks hang on the tree and the port budgets
+# count from the built tree's mean arrival.
+# LVT buffers only, BUFx12 at the leaves, and clock gates clustered in small groups on their own tree
+# so that the gated branches arrive together with the free ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
 
@@ -56,3 +74,10 @@ export HOLD_SLACK_MARGIN = 10
 # Signals stay on M1 to M7, routed from M2 up, and M8 and M9 carry only the power mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# Reports
+# The stock metric reports take minutes a stage here; the flow's own hooks print the figures.
+export SKIP_REPORT_METRICS = 1

@@ -24,6 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan global-place check-global-place check-floorplan place place-report flow-ci flow-images
+.PHONY: cts route finish gds do-cts do-route do-finish signoff handoff
 
 synth:
 	$(ORFS) synth
@@ -58,6 +59,71 @@ flow-images: place
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/images.tcl RUN_LOG_NAME_STEM=3_images \
 		IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PREFIX=$(FLOW_WORK)/reports/asap7/jayapura_eq/$(FLOW_VARIANT)/3_place
 
+# Clock tree and its timing repair, then shift-mode hold repair in a session of its own
+# The functional and shift constraints cannot share a session, because each sets port budgets with
+# reference pins on the same ports.
+cts: place-report
+	$(MAKE) --no-print-directory do-cts
+
+do-cts:
+	$(ORFS) do-4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
+
+# Global and detailed routing, then fill cells
+route: cts
+	$(MAKE) --no-print-directory do-route
+
+do-route:
+	$(ORFS) do-route
+
+# Final database, parasitics and reports
+finish: route
+	$(MAKE) --no-print-directory do-finish
+
+do-finish:
+	$(ORFS) do-finish
+
+# Layout stream
+gds: finish
+	$(ORFS) do-gds
+
 # Run one ORFS step again from the saved database of the step before it (redo-3_4_place_resized).
 redo-%:
 	$(ORFS) do-$*
+
+# Views for the project's own checks: the final database, its netlist and its parasitics
+OWN_RESULTS := build/flow/results/asap7/jayapura_eq/$(FLOW_VARIANT)
+RESET_XSIM_NETLIST := $(OWN_RESULTS)/6_final.v
+SCAN_NETLIST := $(OWN_RESULTS)/6_final.v
+CLOCK_DB := $(OWN_RESULTS)/6_final.odb
+CLOCK_SPEF := $(OWN_RESULTS)/6_final.spef
+FIGURES_DB := $(OWN_RESULTS)/6_final.odb
+
+# Rebuild every stage to the layout stream, run the whole sign-off, then the project's own checks
+# Both always run, and the target fails if either failed.
+SIGNOFF_CONFIG ?= signoff/jayapura_eq.toml
+SIGNOFF_OUT ?= build/signoff_full
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(FLOW_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Hand-off views: layout, abstract, one Liberty view a corner, netlist, parasitics and constraints
+HANDOFF_DIR := build/handoff
+HANDOFF_VIEW = HANDOFF_DB=$(OWN_RESULTS)/6_final.odb HANDOFF_SPEF=$(OWN_RESULTS)/6_final.spef HANDOFF_OUT=$(HANDOFF_DIR)
+handoff: gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $(OWN_RESULTS)/6_final.gds $(HANDOFF_DIR)/jayapura_eq.gds
+	cp $(OWN_RESULTS)/6_final.v $(HANDOFF_DIR)/jayapura_eq.v
+	cp $(OWN_RESULTS)/6_final.spef $(HANDOFF_DIR)/jayapura_eq.spef
+	for corner in slow fast typ; do \
+	  $(HANDOFF_VIEW) HANDOFF_CORNER=$$corner openroad -exit -no_init -no_splash -threads $(FLOW_CORES) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  $(HANDOFF_VIEW) HANDOFF_CORNER=slow HANDOFF_MODE=$$mode openroad -exit -no_init -no_splash flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/constraints_$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/constraints_$$mode.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF_DIR)

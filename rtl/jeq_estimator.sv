@@ -63,8 +63,8 @@ module jeq_estimator
   logic [3:0]               pilot_phase;
   logic                     sum_close;
   logic                     sum_keep;
-  logic                     sum_follow;
-  logic [LANES-1:0]         sum_mask;
+  logic [LANES-1:0]         sum_current;
+  logic [LANES-1:0]         sum_following;
   logic                     side_last_data;
   logic [24:0]              side_element;
   logic [5:0]               side_tag;
@@ -108,8 +108,8 @@ module jeq_estimator
     .pilot_phase       (pilot_phase),
     .sum_close         (sum_close),
     .sum_keep          (sum_keep),
-    .sum_follow        (sum_follow),
-    .sum_mask          (sum_mask),
+    .sum_current       (sum_current),
+    .sum_following     (sum_following),
     .side_last_data    (side_last_data),
     .side_element      (side_element),
     .side_tag          (side_tag),
@@ -173,8 +173,8 @@ module jeq_estimator
     .product_carry   (product_carry),
     .sum_close       (sum_close),
     .sum_keep        (sum_keep),
-    .sum_follow      (sum_follow),
-    .sum_mask        (sum_mask),
+    .sum_current     (sum_current),
+    .sum_following   (sum_following),
     .side_last_data  (side_last_data),
     .side_element    (side_element),
     .side_tag        (side_tag),

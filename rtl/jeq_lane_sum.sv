@@ -13,8 +13,8 @@ module jeq_lane_sum
   // control of the tree cycle
   input  logic                             sum_close,
   input  logic                             sum_keep,
-  input  logic                             sum_follow,
-  input  logic [LANES-1:0]                 sum_mask,
+  input  logic [LANES-1:0]                 sum_current,
+  input  logic [LANES-1:0]                 sum_following,
 
   // position data of the estimate cycle
   input  logic                             side_last_data,
@@ -70,13 +70,13 @@ module jeq_lane_sum
   for (genvar part = 0; part < 2; part++) begin : mask
     for (genvar j = 0; j < LANES; j++) begin : lane
       logic current;
-      assign current = sum_mask[j] | !SPLIT;
+      assign current = sum_current[j] | !SPLIT;
       assign rows[0][part][2*j] = product_sum[j][part] & {SUM_BITS{current}};
       assign rows[0][part][2*j+1] = product_carry[j][part] & {SUM_BITS{current}};
 
       if (SPLIT) begin : following
-        assign rows[1][part][2*j] = product_sum[j][part] & {SUM_BITS{~current}};
-        assign rows[1][part][2*j+1] = product_carry[j][part] & {SUM_BITS{~current}};
+        assign rows[1][part][2*j] = product_sum[j][part] & {SUM_BITS{sum_following[j]}};
+        assign rows[1][part][2*j+1] = product_carry[j][part] & {SUM_BITS{sum_following[j]}};
       end
     end
 
@@ -129,14 +129,16 @@ module jeq_lane_sum
     assign compressed[1] = '0;
   end
 
-  // Accumulate over the cycles of one estimate. The accumulator clears
-  // outside tap cycles, which only occur between minislots, and also within
-  // two cycles of reset because its controls are reset and the gate is open.
+  // Accumulate over the cycles of one estimate. The following sum is zero
+  // unless an estimate ends inside the cycle and the minislot goes on. The
+  // accumulator clears outside tap cycles, which only occur between
+  // minislots, and within two cycles of reset because its controls are
+  // reset and the gate is open.
   always_ff @(posedge clk) begin
     accumulator_sum <= ({compressed[0][1][0], compressed[0][0][0]} & {2*SUM_BITS{sum_keep}})
-                     | ({compressed[1][1][0], compressed[1][0][0]} & {2*SUM_BITS{sum_follow}});
+                     | {compressed[1][1][0], compressed[1][0][0]};
     accumulator_carry <= ({compressed[0][1][1], compressed[0][0][1]} & {2*SUM_BITS{sum_keep}})
-                       | ({compressed[1][1][1], compressed[1][0][1]} & {2*SUM_BITS{sum_follow}});
+                       | {compressed[1][1][1], compressed[1][0][1]};
   end
 
   // hold the completed estimate as sum and carry

@@ -50,8 +50,8 @@ module jeq_scheduler
   // lane sum
   output logic                 sum_close,
   output logic                 sum_keep,
-  output logic                 sum_follow,
-  output logic [LANES-1:0]     sum_mask,
+  output logic [LANES-1:0]     sum_current,
+  output logic [LANES-1:0]     sum_following,
   output logic                 side_last_data,
   output logic [24:0]          side_element,
   output logic [5:0]           side_tag,
@@ -226,6 +226,7 @@ module jeq_scheduler
   logic ring_access;
   logic ring_write;
   logic ring_read_wait;
+  logic ring_read_done;
 
   assign ring_next = wmem_req & ~ring_active & ~ring_served & ~read_next;
 
@@ -235,19 +236,22 @@ module jeq_scheduler
     end
   end
 
-  // A write is carried out in the cycle before wmem_done. Read data is
+  // A write reports done in its own memory cycle, so a core reset that starts
+  // in that cycle cannot separate the write from its acknowledge. Read data is
   // returned with wmem_done two cycles after the memory access.
+  assign wmem_done = (ring_access & ring_write) | ring_read_done;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_active <= 1'b0;
       ring_served <= 1'b0;
       ring_access <= 1'b0;
       ring_read_wait <= 1'b0;
-      wmem_done <= 1'b0;
+      ring_read_done <= 1'b0;
     end else begin
       ring_access <= ring_next;
       ring_read_wait <= ring_access & ~ring_write;
-      wmem_done <= (ring_access & ring_write) | ring_read_wait;
+      ring_read_done <= ring_read_wait;
       if (ring_next) begin
         ring_active <= 1'b1;
       end else if (wmem_done) begin
@@ -265,33 +269,32 @@ module jeq_scheduler
   logic                  product_pending;
   logic [1:0]            close_delay;
   logic [1:0]            keep_delay;
-  logic [1:0]            follow_delay;
   logic [2:0]            last_data_delay;
-  logic [1:0][LANES-1:0] mask_delay;
+  logic [1:0][LANES-1:0] current_delay;
+  logic [1:0][LANES-1:0] following_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       product_pending <= 1'b0;
       close_delay <= '0;
       keep_delay <= '0;
-      follow_delay <= '0;
     end else begin
       product_pending <= active;
       close_delay <= {close_delay[0], close};
       keep_delay <= {keep_delay[0], active & ~close};
-      follow_delay <= {follow_delay[0], close & ~last_cycle};
     end
   end
 
   always_ff @(posedge clk) begin
     last_data_delay <= {last_data_delay[1:0], position == last_data};
-    mask_delay <= {mask_delay[0], mask};
+    current_delay <= {current_delay[0], mask};
+    following_delay <= {following_delay[0], ~mask & {LANES{close & ~last_cycle}}};
   end
 
   assign sum_close = close_delay[1];
   assign sum_keep = keep_delay[1];
-  assign sum_follow = follow_delay[1];
-  assign sum_mask = mask_delay[1];
+  assign sum_current = current_delay[1];
+  assign sum_following = following_delay[1];
   assign side_last_data = last_data_delay[2];
 
   // minislot context, three cycles behind the tap cycle
