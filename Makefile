@@ -29,9 +29,9 @@ cases:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench -j $(THREADS)
 
-# bench with mutants
+# bench with coverage and mutants
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_mutants -j $(THREADS)
 
 # bench at LANES 6, 7 and 8
 lanes:

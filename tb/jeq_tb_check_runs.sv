@@ -168,6 +168,45 @@ module jeq_tb_check_runs;
     end
   endfunction
 
+  // Pilots and taps of set 2 for a weak channel, 45 <= |h| <= 90, with one tap in use per
+  // position. Its denominator stays below 2^13, so a full-scale element gives a numerator
+  // near 2^17 and a symbol just beyond the clamp.
+  logic [11:0] weak_pilot_i [PILOTS];
+  logic [11:0] weak_pilot_q [PILOTS];
+
+  function automatic void plan_weak_taps();
+    longint h_i;
+    longint h_q;
+    longint power;
+    logic [9:0] tap_i;
+    logic [9:0] tap_q;
+    steps.plan_random_taps(2, 200);
+    for (int k = 0; k < PILOTS; k++) begin
+      weak_pilot_i[k] = steps.strong_part();
+      weak_pilot_q[k] = steps.strong_part();
+    end
+    for (int p = 0; p < PILOTS; p++) begin
+      for (int k = 0; k < PILOTS; k++)
+        tap_plan[2][PILOTS * p + k] = 20'h0;
+      do begin
+        tap_i = 10'($urandom_range(0, 48) - 24);
+        tap_q = 10'($urandom_range(0, 48) - 24);
+        h_i = (signed10(tap_i) * signed12(weak_pilot_i[p]) - signed10(tap_q) * signed12(weak_pilot_q[p]) + 256) >>> 9;
+        h_q = (signed10(tap_i) * signed12(weak_pilot_q[p]) + signed10(tap_q) * signed12(weak_pilot_i[p]) + 256) >>> 9;
+        power = h_i * h_i + h_q * h_q;
+      end while (power < 2025 || power > 8100);
+      tap_plan[2][PILOTS * p + p] = {tap_i, tap_q};
+    end
+  endfunction
+
+  function automatic void weak_minislot(output element_t elements[$], input int channel, input int index);
+    extreme_minislot(elements, channel, index, 2, 12'h000, 12'h000, 0);
+    for (int k = 0; k < PILOTS; k++) begin
+      elements[PILOTS + k].i = weak_pilot_i[k];
+      elements[PILOTS + k].q = weak_pilot_q[k];
+    end
+  endfunction
+
   // Saturation and zero cases of the arithmetic
   task automatic arith_extremes();
     element_t elements[$];
@@ -176,12 +215,14 @@ module jeq_tb_check_runs;
     steps.plan_random_taps(0, 200);
     plan_extreme_taps();
     steps.program_weights(0, 24);
+    plan_weak_taps();
+    steps.program_weights(2, 24);
     steps.noise_write(0, 110, {16'hffff, 16'h0000});
     steps.noise_write(1, 110, {16'h0040, 16'hffff});
     steps.noise_write(2, 110, {16'hffff, 16'h0001});
     steps.noise_write(3, 110, steps.random_noise_entry());
     steps.noise_write(0, 111, 32'h0);
-    steps.set_enables(4'b0001);
+    steps.set_enables(4'b0101);
 
     for (int round = 0; round < 2; round++) begin
       $display("arith_extremes: round %0d of extreme pilots and noise entries", round);
@@ -197,10 +238,16 @@ module jeq_tb_check_runs;
       steps.send(elements);
       extreme_minislot(elements, 2, 110, 1, 12'h7ff, 12'h7ff, 0);
       steps.send(elements);
+      weak_minislot(elements, 0, 110);
+      steps.send(elements);
+      weak_minislot(elements, 2, 110);
+      steps.send(elements);
+      weak_minislot(elements, 0, 111);
+      steps.send(elements);
     end
     steps.settle();
     if (extremes_seen != '1)
-      fail($sformatf("arith_extremes: the stimulus missed extremes (reached %b of h_high h_low h_zero den_zero sigma_zero out_high out_low scale_full hh_large)",
+      fail($sformatf("arith_extremes: the stimulus missed extremes (reached %b of h_high h_low h_zero den_zero sigma_zero out_high out_low scale_full hh_large weak_clamp)",
                      extremes_seen));
     steps.check_status_registers();
   endtask
@@ -210,6 +257,17 @@ module jeq_tb_check_runs;
     element_t elements[$];
     for (int m = 0; m < minislots; m++) begin
       steps.usual_minislot(elements, 12, m % 4, 120 + m % 4, m % 2);
+      steps.send(elements);
+    end
+  endtask
+
+  // Two minislots on every set, with data at the positions of the first word
+  localparam int FIRST_WORD_DATA = 3;
+
+  task automatic first_word_traffic();
+    element_t elements[$];
+    for (int m = 0; m < 8; m++) begin
+      steps.strong_minislot(elements, FIRST_WORD_DATA, m % 4, 124 + m % 4, m % 4);
       steps.send(elements);
     end
   endtask
@@ -308,6 +366,31 @@ module jeq_tb_check_runs;
     two_set_traffic(6);
     steps.settle();
     steps.check_weight(2, 64);
+    steps.check_status_registers();
+
+    // The first word of a set is used from the first tap cycle of a minislot, so rewrite it
+    // with its complement, which gives every tap bit of it both values under strong pilots.
+    $display("wset_rewrite: first words of every set, then their complements");
+    steps.set_enables(4'b0000);
+    for (int s = 0; s < 4; s++) begin
+      steps.plan_nonzero_taps(s, 120);
+      steps.program_weights(s, FIRST_WORD_DATA + PILOTS);
+      steps.noise_write(s, 124 + s, steps.noise_entry(256));
+    end
+    steps.set_enables(4'b1111);
+    first_word_traffic();
+    steps.settle();
+    steps.set_enables(4'b0000);
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 6 * LANES; t++)
+        tap_plan[s][t] = ~tap_plan[s][t];
+      for (int lane = 0; lane < LANES; lane++)
+        steps.weight_write(lane, 64 * s, planned_word(s, lane, 0, 8'($urandom)));
+    end
+    steps.check_weight(1, 128);
+    steps.set_enables(4'b1111);
+    first_word_traffic();
+    steps.settle();
     steps.check_status_registers();
   endtask
 

@@ -103,6 +103,7 @@ package jeq_tb_pkg;
     bit out_low;
     bit scale_full;
     bit hh_large;
+    bit weak_clamp;
   } extremes_t;
 
   extremes_t extremes_seen = '0;
@@ -245,6 +246,8 @@ package jeq_tb_pkg;
       extremes_seen.scale_full = 1;
     if (hh >= 64'sd1300000000)
       extremes_seen.hh_large = 1;
+    if (den < 64'sd8192 && (num_i >= 64'sd131072 && num_i < 64'sd262144 || num_i < -64'sd131072 && num_i >= -64'sd262144))
+      extremes_seen.weak_clamp = 1;
   endfunction
 
   // Hash a string into a seed

@@ -195,6 +195,25 @@ module jeq_tb_steps (
       tap_plan[wset][t] = {10'($urandom_range(0, 2 * amplitude) - amplitude), 10'($urandom_range(0, 2 * amplitude) - amplitude)};
   endfunction
 
+  // Plan taps whose parts are never zero
+  function automatic logic [9:0] nonzero_part(int amplitude);
+    int magnitude;
+    magnitude = $urandom_range(1, amplitude);
+    return ($urandom_range(0, 1) == 1) ? 10'(magnitude) : 10'(-magnitude);
+  endfunction
+
+  function automatic void plan_nonzero_taps(int wset, int amplitude);
+    for (int t = 0; t < TAPS_PER_SET; t++)
+      tap_plan[wset][t] = {nonzero_part(amplitude), nonzero_part(amplitude)};
+  endfunction
+
+  // A pilot part of large magnitude, negative three times in four
+  function automatic logic [11:0] strong_part();
+    if ($urandom_range(0, 3) == 0)
+      return 12'($urandom_range(1024, 2047));
+    return 12'(-$urandom_range(1024, 2048));
+  endfunction
+
   // Minislot builders
   function automatic void scattered_pilots(input int length, input int pilots, output bit pilot [POSITIONS]);
     /* verilator no_inline_task */
@@ -239,6 +258,20 @@ module jeq_tb_steps (
     bit pilot [POSITIONS];
     scattered_pilots(length, (length >= 4 * PILOTS) ? PILOTS : (length + 2) / 4, pilot);
     make_minislot(elements, length, channel, index, wset, pilot, 2047);
+  endfunction
+
+  // Data elements first, then twelve strong pilots
+  function automatic void strong_minislot(output element_t elements[$], input int data, input int channel,
+                                          input int index, input int wset);
+    /* verilator no_inline_task */
+    bit pilot [POSITIONS];
+    foreach (pilot[n])
+      pilot[n] = (n >= data);
+    make_minislot(elements, data + PILOTS, channel, index, wset, pilot, 2047);
+    for (int p = data; p < data + PILOTS; p++) begin
+      elements[p].i = strong_part();
+      elements[p].q = strong_part();
+    end
   endfunction
 
   task automatic send(input element_t elements[$]);
