@@ -631,7 +631,11 @@ Floorplan
 The outline is a rectangle about twice as wide as tall, sized from a starting
 utilization of 52% (standard cells and macros over the core area) at the lane
 count chosen at the first synthesis. It is fixed at RTL freeze and then stays
-unchanged with the pin edges. Signals use M1 to M7, and M8 and M9 carry power
+unchanged with the pin edges. At six lanes the core is 268.92 × 133.92 µm and
+the die 273.24 × 138.24 µm, with a 2.16 µm ring between them. The core height
+is a multiple of 2.16 µm, so that the memories flush with the north edge have
+their M4 pins on the M4 track grid; one unit off the grid, two memories had
+pins that the detailed router could not reach. Signals use M1 to M7, and M8 and M9 carry power
 only.
 
 Macros
@@ -879,8 +883,8 @@ Main sizes and margins
      - 10% of cell area
      - about 5%
    * - Core outline at six lanes
-     - 272 to 286 × 136 to 143 µm
-     - 52% utilization
+     - 268.92 × 133.92 µm
+     - 52% utilization at placement
      - fixed at RTL freeze
    * - Width used at eight lanes
      - 298 µm
@@ -889,7 +893,7 @@ Main sizes and margins
    * - Static IR drop
      - 18.9 mV per rail
      - 3%
-     - split over three levels
+     - the whole 3%, since the block is flat
    * - Scan chains
      - 16
      - balanced within 10%

@@ -111,6 +111,13 @@ module jeq_tb_control (
     rst_n = 1'b1;
   endtask
 
+  // Core reset asserted now, released a given time after a ring edge
+  task automatic core_reset_until(int release_edge, realtime delay);
+    rst_n = 1'b0;
+    ring.after_edge(release_edge, delay);
+    rst_n = 1'b1;
+  endtask
+
   // Ring reset from a falling ring edge
   task automatic ring_reset_pulse(int cycles);
     @(negedge ring_clk);

@@ -10,6 +10,9 @@ module jeq_tb_reset_runs;
   localparam int WRITE_REQUEST = 7;
   localparam int READ_REQUEST = 3;
 
+  // Ring cycles of a core reset that outlasts the packet of the write it interrupts
+  localparam int LONG_RESET_EDGES = 100;
+
   realtime reset_fall = 0;
   realtime reset_rise = 0;
 
@@ -64,6 +67,105 @@ module jeq_tb_reset_runs;
       fail($sformatf("after a core reset REFUSED_WRITES is %0d and LAST_REFUSED 0x%04h", refused, last));
     counters[COUNT_REFUSED] = refused;
     last_refused = last[15:0];
+  endtask
+
+  // A noise write held through a long core reset, then a second write at each ring edge around the release
+  task automatic release_sweep();
+    access_t held;
+    access_t second;
+    ring_request request_held;
+    ring_request request_second;
+    logic [31:0] held_old;
+    logic [31:0] held_new;
+    logic [31:0] second_old;
+    logic [31:0] second_new;
+    logic [31:0] value;
+    logic [31:0] refused;
+    logic [31:0] last;
+    realtime command_time;
+    realtime seen_out;
+    string note;
+    int p0;
+    int release_edge;
+    int id_held;
+    int id_second;
+    int busy_refusals;
+
+    $display("core_reset: write held through a long core reset, second write around the release");
+    busy_refusals = 0;
+    for (int offset = -4; offset <= 10; offset++) begin
+      // write known entries
+      held_old = steps.random_noise_entry();
+      second_old = steps.random_noise_entry();
+      held_new = ~held_old;
+      second_new = ~second_old;
+      steps.noise_write(1, 92, held_old);
+      steps.noise_write(2, 93, second_old);
+
+      // Drop rst_n half a clk period before the held write raises its request, so the core's
+      // reset acts after the request rises and before the core can capture it.
+      p0 = ring.edge_count + 4;
+      release_edge = p0 + WRITE_REQUEST + LONG_RESET_EDGES;
+      fork
+        begin
+          request_held = ring.queue_access(1, TARGET_NOISE, 3'd1, 8'd92, {96'h0, held_new}, 8'h00, p0);
+          request_second = ring.queue_access(1, TARGET_NOISE, 3'd2, 8'd93, {96'h0, second_new}, 8'h00,
+                                             release_edge + offset - 1);
+          ring.wait_driven(request_held, id_held);
+          ring.wait_driven(request_second, id_second);
+        end
+        begin
+          ring.after_edge(p0 + WRITE_REQUEST, -0.5 * clock_period);
+          reset_fall = $realtime;
+          control.core_reset_until(release_edge, 1.0);
+          reset_rise = $realtime;
+        end
+      join
+      ring.finish_access(id_held, held);
+      ring.finish_access(id_second, second);
+      steps.check_status("write held through a long core reset", held, STATUS_NOT_READY);
+      done_or_refused($sformatf("write with its command %0d ring cycles from the release", offset), second);
+
+      // read back both entries
+      read_retry(TARGET_NOISE, 2, 8'd93, value);
+      if (second.whole && second.status == STATUS_DONE)
+        check_equal($sformatf("entry of a done write at offset %0d", offset), longint'(value), longint'(second_new));
+      else if (second.whole)
+        check_equal($sformatf("entry of a refused write at offset %0d", offset), longint'(value), longint'(second_old));
+      noise_image[2][93] = value;
+      read_retry(TARGET_NOISE, 1, 8'd92, value);
+      check_equal($sformatf("entry of the held write at offset %0d", offset), longint'(value), longint'(held_old));
+      noise_image[1][92] = value;
+
+      // check that only the held write was refused by the core
+      read_retry(TARGET_REGISTER, 0, REG_REFUSED_WRITES, refused);
+      read_retry(TARGET_REGISTER, 0, REG_LAST_REFUSED, last);
+      check_equal("REFUSED_WRITES after the held write", longint'(refused), 1);
+      check_equal("LAST_REFUSED after the held write", longint'(last), longint'({2'b10, 3'b001, 8'd92}));
+      counters[COUNT_REFUSED] = refused;
+      last_refused = last[15:0];
+
+      // The held request is pending until after the release, so an earlier command must be refused.
+      // The node sees the core out of reset at most three ring cycles after clk edge 2 of the release,
+      // and a later command refused with 0x03 can only have met a busy bridge.
+      command_time = second.t_start + 10.0;
+      seen_out = reset_rise + 2.0 * clock_period + 30.0;
+      if (command_time < reset_rise && second.status == STATUS_DONE)
+        fail($sformatf("write with its command %0.1f ns before the release is done while the held request is pending",
+                       reset_rise - command_time));
+      note = "";
+      if (command_time > seen_out && second.status == STATUS_NOT_READY) begin
+        busy_refusals++;
+        note = ", bridge busy";
+      end
+      $display("core_reset: command at %0d ring cycles from the release, status 0x%02h%s", offset, second.status, note);
+    end
+
+    // check both outcomes
+    if (busy_refusals == 0)
+      fail("no write of the sweep was refused for a busy bridge after the node saw the core out of reset");
+    if (second.status != STATUS_DONE)
+      fail($sformatf("last write of the sweep answered 0x%02h, the bridge never went idle", second.status));
   endtask
 
   // Element traffic for the reset runs: short enabled minislots and long disabled ones
@@ -254,6 +356,8 @@ module jeq_tb_reset_runs;
       noise_image[1][90] = value;
       sync_refusals({2'b10, 3'b001, 8'd90});
     end
+
+    release_sweep();
 
     // normal operation again
     steps.set_enables(4'b0001);
