@@ -35,8 +35,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-export DIE_AREA = 0 0 273.24 138.78
-export CORE_AREA = 2.16 2.16 271.08 136.62
+# The core height is a multiple of 2.16 um, the least common multiple of the row height and the M4
+# track pitch, so that memories flush with the north edge have their M4 pins on tracks. Off-track
+# pins left some memory edges unroutable (DRT-0255).
+export DIE_AREA = 0 0 273.24 138.24
+export CORE_AREA = 2.16 2.16 271.08 136.08
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

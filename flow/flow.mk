@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan global-place check-global-place check-floorplan place place-report flow-ci flow-images
-.PHONY: cts route finish gds do-cts do-route do-finish signoff handoff
+.PHONY: cts route finish gds do-cts do-route do-finish signoff handoff route-images
 
 synth:
 	$(ORFS) synth
@@ -88,6 +88,11 @@ do-finish:
 gds: finish
 	$(ORFS) do-gds
 
+# Draw the routed design without a display
+route-images: finish
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/images.tcl RUN_LOG_NAME_STEM=6_images \
+		IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PREFIX=$(FLOW_WORK)/reports/asap7/jayapura_eq/$(FLOW_VARIANT)/6_final
+
 # Run one ORFS step again from the saved database of the step before it (redo-3_4_place_resized).
 redo-%:
 	$(ORFS) do-$*
@@ -106,7 +111,7 @@ SIGNOFF_CONFIG ?= signoff/jayapura_eq.toml
 SIGNOFF_OUT ?= build/signoff_full
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(FLOW_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(FLOW_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

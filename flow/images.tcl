@@ -17,3 +17,11 @@ save_image -width 2400 \
   -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
   ${prefix}_congestion.png
 puts "Pictures: ${prefix}_placement.png ${prefix}_congestion.png"
+
+# Whole layout with signal wires, without the power grid
+save_image -width 2400 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  ${prefix}_layout.png
+puts "Picture: ${prefix}_layout.png"

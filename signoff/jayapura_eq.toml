@@ -2,10 +2,14 @@
 include = "signoff/jayapura_eq.limits.toml"
 design = "design.json"
 
+# the flow variant whose layout is judged: signoff run ... -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/jayapura_eq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/jayapura_eq/base/6_final.odb"
-gds = "build/flow/results/asap7/jayapura_eq/base/6_final.gds"
+synth = "build/flow/results/asap7/jayapura_eq/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/jayapura_eq/$variant/6_final.odb"
+gds = "build/flow/results/asap7/jayapura_eq/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

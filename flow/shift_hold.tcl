@@ -1,0 +1,37 @@
+# Shift-mode hold repair
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+
+# Read the shift-mode constraints on the built tree
+# Both clock ports carry one 10 ns clock here, so paths between the ring and core trees are timed for hold.
+set ::clock_tree_built 1
+if {![file exists $::env(SHIFT_SDC_FILE)]} {
+  error "Shift hold: $::env(SHIFT_SDC_FILE) not found"
+}
+source $::env(SHIFT_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+puts "Shift hold: before repair"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
+
+# Repair hold only, with the flow's margin
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "Shift hold: after repair"
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -scenes slow -group_path_count 3 -format end -digits 1
+
+write_db $::env(RESULTS_DIR)/4_2_shift_hold.odb
