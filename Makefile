@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 CONFIG := signoff/jayapura_eq.toml
 THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: ci lint model cases bench mutants lanes early
 
