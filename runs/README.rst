@@ -47,5 +47,18 @@ an estimate. Before the clock tree, clocks are ideal.
      - 7,503.6
      - :doc:`place-base`
 
-Cell areas exclude taps and macros. The synthesis figure is before the scan
+   * - route-base
+     - GDS, sign-off run
+     - +57.8
+     - 0
+     - -62.9 (shift), -2.4 (func, FF)
+     - 0
+     - 0
+     - 7,914.8
+     - :doc:`route-base`, :doc:`signoff-base`
+
+Cell areas exclude taps and macros. Routed figures are the sign-off
+command's, from extracted parasitics at the slow corner (setup) and the worst
+corner (hold). The routed cell area is the flow's final report less taps,
+fill and ties. The synthesis figure is before the scan
 swap.

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 place-base: trial netlist through placement
-==========================================
+===========================================
 
 The complete RTL at six lanes ran through synthesis, floorplan, power grid,
 scan swap, global placement, scan stitching, repair and detailed placement
