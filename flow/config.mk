@@ -71,7 +71,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 10
+# Both margins cover the difference between placement and extracted parasitics: a functional margin
+# of 10 ps left -2.4 ps at memory inputs at the fast corner after extraction. Shift paths (scan inputs,
+# chain links, ring-to-core words) have ample setup slack, so their margin is wider.
+export HOLD_SLACK_MARGIN = 15
+export SHIFT_HOLD_SLACK_MARGIN = 20
 
 # Routing layers
 # Signals stay on M1 to M7, routed from M2 up, and M8 and M9 carry only the power mesh.

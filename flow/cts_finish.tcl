@@ -110,6 +110,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Buffer the scan enable nets, which design repair skips while the mode holds scan_en
+# The split clock gates hang on the scan enable tree far from the loads it was buffered for.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 # HOLD_SLACK_MARGIN leaves room for the difference between estimated and extracted parasitics.
 puts "Clock tree: hold margin $::env(HOLD_SLACK_MARGIN) ps"

@@ -189,7 +189,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # Drive the scan output port in place of its tie, through the buffers that synthesis and port buffering left
-  set load [$block findBTerm "scan_out\[$chain\]"]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set load $port
   set tied [$load getNet]
   while {1} {
     set driver [driver_of $tied]
@@ -205,6 +206,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set tied [$load getNet]
   }
   $load disconnect
+
+  # Keep a buffer between the last register and the port where the tie drove the port directly
+  if {$load eq $port} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    [$buffer findITerm Y] connect $net
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + 3000}]
+    $buffer setPlacementStatus PLACED
+  }
   $load connect $net
   puts "Scan stitch: chain $chain has $position registers"
 }

@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] read_libraries.tcl]
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 
 # Read the shift-mode constraints on the built tree
@@ -21,8 +21,9 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
 
-# Repair hold only, with the flow's margin
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Repair hold only, with a margin for the routed wires
+# Shift setup has nearly the whole 10 ns cycle to spare, so the wider margin costs only buffers.
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

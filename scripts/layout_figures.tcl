@@ -15,7 +15,8 @@ proc env_or {name default} {
 set db_file [env_or FIGURES_DB ""]
 set hold_pattern [env_or HOLD_BUFFER_PATTERN {^hold[0-9]+$}]
 set chain_count [env_or SCAN_CHAINS 16]
-set utilization_limit [env_or UTILIZATION_LIMIT 52]
+set utilization_low [env_or UTILIZATION_LOW 0]
+set utilization_high [env_or UTILIZATION_HIGH 100]
 
 # Limits of the specification
 set slvt_limit 25.0
@@ -120,7 +121,7 @@ if {$core_area <= 0} {
 }
 set utilization [expr {100.0 * ($cell_area + $physical_area + $macro_area) / $core_area}]
 puts "layout-figures: core [format %.2f [expr {[$core dx] / double($dbu)}]] x [format %.2f [expr {[$core dy] / double($dbu)}]] um"
-figure "utilization" [format %.2f $utilization] % "<= $utilization_limit %" [expr {$utilization <= $utilization_limit}]
+figure "utilization" [format %.2f $utilization] % "$utilization_low to $utilization_high %" [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}]
 
 # Follow a scan net through buffers, inverters and lockup latches
 proc scan_successors {net} {

@@ -22,7 +22,11 @@ MACRO_CLOCK_DELAY_PS ?= 0
 # Layout figures
 FIGURES_DB ?= $(OWN_RESULTS)/6_final.odb
 HOLD_BUFFER_PATTERN ?= ^hold[0-9]+$$
-UTILIZATION_LIMIT ?= 52
+# The outline is sized so that the placed design, before the clock tree, sits at the
+# specification's starting utilization of 52%; the final figure is only reported.
+PLACED_DB ?= $(dir $(FIGURES_DB))3_place.odb
+START_UTILIZATION_LOW ?= 51
+START_UTILIZATION_HIGH ?= 53
 
 .PHONY: own-checks reset-xsim scan-sim clock-report layout-figures
 
@@ -70,4 +74,7 @@ clock-report:
 
 layout-figures:
 	FIGURES_DB=$(FIGURES_DB) HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' SCAN_CHAINS=$(SCAN_CHAINS) \
-	UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) openroad -exit -no_init scripts/layout_figures.tcl
+	openroad -exit -no_init scripts/layout_figures.tcl
+	FIGURES_DB=$(PLACED_DB) HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' SCAN_CHAINS=$(SCAN_CHAINS) \
+	UTILIZATION_LOW=$(START_UTILIZATION_LOW) UTILIZATION_HIGH=$(START_UTILIZATION_HIGH) \
+	openroad -exit -no_init scripts/layout_figures.tcl
