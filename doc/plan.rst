@@ -755,6 +755,12 @@ the lane sum and equalizer and one for the pilot capture registers. The ring
 node has one more gate on ``ring_clk``. Synthesis infers no other gates, and
 every gate's test enable is driven by ``scan_en``.
 
+Before the tree is built, the flow splits each gate into local copies that
+clock at most 128 registers each (36 gate instances at six lanes), because a
+single gate's branch across its unit arrived about 567 ps late. The copies
+share the gate's enable and test enable, and the sign-off equivalence check
+proves them against the RTL's gate.
+
 Each memory clock pin is taken off the tool's macro tree and hung on the
 register tree one level above the leaves of the registers that drive and
 capture the memory. The memory clock then arrives about one buffer level early,
