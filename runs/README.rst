@@ -57,6 +57,16 @@ an estimate. Before the clock tree, clocks are ideal.
      - 7,914.8
      - :doc:`route-base`, :doc:`signoff-base`
 
+   * - route-freeze
+     - GDS, sign-off run
+     - +19.3
+     - 0
+     - -70.6 (shift), -3.0 (func, FF)
+     - 0
+     - 0
+     - 7,906.0
+     - :doc:`route-freeze`
+
 Cell areas exclude taps and macros. Routed figures are the sign-off
 command's, from extracted parasitics at the slow corner (setup) and the worst
 corner (hold). The routed cell area is the flow's final report less taps,
