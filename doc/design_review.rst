@@ -164,4 +164,6 @@ plusargs.
      - high
      - The node refuses every core access (0x03) until its request and the
        synchronized acknowledge are both low.
-     - ``+test=core_reset``, ``+test=ring_spacing``
+     - ``+test=core_reset`` (a second write swept over ring cycles -4 to +10
+       around the release of a core reset that interrupted a first one),
+       ``+test=ring_spacing``
