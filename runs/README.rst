@@ -67,6 +67,16 @@ an estimate. Before the clock tree, clocks are ideal.
      - 7,906.0
      - :doc:`route-freeze`
 
+   * - eco-freeze
+     - stopped in hold repair
+     - not timed
+     - not timed
+     - -37.7 (shift, estimate)
+     - not run
+     - not run
+     - +1.5%
+     - :doc:`eco-freeze`
+
 Cell areas exclude taps and macros. Routed figures are the sign-off
 command's, from extracted parasitics at the slow corner (setup) and the worst
 corner (hold). The routed cell area is the flow's final report less taps,
