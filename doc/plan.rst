@@ -786,6 +786,20 @@ apply.
      - 218 ps
      - 0 ps, an estimate
 
+Two steps follow the tool's tree, before timing repair. First, every
+buffer-driven clock net whose slowest input pin is over a target at the slow
+corner on placement estimates (58 ps where the net feeds registers, clock
+gates or memories, 75 ps where it feeds only buffers) is split in two by
+location behind a copy of its driver, or, with a single load, gets a driver one
+size larger. On the freeze layout a few upper nets spread over up to 90 µm had
+left the typical-corner clock-pin slew over its limit and set the latest
+arrivals. Second, a delay buffer, or a tree buffer that drives a single buffer,
+ahead of a late branch is taken out where that neither delays the latest
+arrival nor widens the skew; buffers on a clock port's net stay, since the
+port's weak driver then took the long wire. The tool balances the register
+tree against the gated tree with delay buffers, and with the gates split into
+local copies it had left the register tree the later of the two.
+
 The kit's views give the access time and the input checks from the clock pin
 and carry no internal clock path, and they are typical only (0.7 V, 25 °C). The
 internal clock delay of every macro is therefore modelled as 0 ps, and every
