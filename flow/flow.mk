@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan global-place check-global-place check-floorplan place place-report flow-ci flow-images
-.PHONY: cts route finish gds do-cts do-route do-finish signoff handoff route-images
+.PHONY: cts route finish gds do-cts do-route do-finish signoff handoff route-images eco signoff-layout
 
 synth:
 	$(ORFS) synth
@@ -93,6 +93,31 @@ route-images: finish
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/images.tcl RUN_LOG_NAME_STEM=6_images \
 		IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PREFIX=$(FLOW_WORK)/reports/asap7/jayapura_eq/$(FLOW_VARIANT)/6_final
 
+# Post-route hold ECO on a routed variant, written as a new variant that is then finished and streamed
+# make eco FLOW_VARIANT=<routed variant> ECO_MODE=shift|func ECO_VARIANT=<new variant>
+# Each mode is a session of its own; for both, run it twice, the second from the first's variant.
+ECO_MODE ?= shift
+ECO_HOLD_MARGIN ?= 5
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco_$(ECO_MODE)
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/jayapura_eq/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(ECO_VARIANT) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+.PHONY: eco
+eco:
+	test -f $(FLOW_RESULTS)/5_route.odb && test -f $(FLOW_RESULTS)/6_final.spef
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/jayapura_eq/$(ECO_VARIANT) \
+		$(FLOW_WORK)/reports/asap7/jayapura_eq/$(ECO_VARIANT) $(FLOW_WORK)/objects/asap7/jayapura_eq/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	cp $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc clock_period.txt mem.json 5_route.sdc) $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_SOURCE=$(FLOW_RESULTS) ECO_MODE=$(ECO_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS_ECO) do-finish
+	$(ORFS_ECO) do-gds
+
 # Run one ORFS step again from the saved database of the step before it (redo-3_4_place_resized).
 redo-%:
 	$(ORFS) do-$*
@@ -109,9 +134,15 @@ FIGURES_DB := $(OWN_RESULTS)/6_final.odb
 # Both always run, and the target fails if either failed.
 SIGNOFF_CONFIG ?= signoff/jayapura_eq.toml
 SIGNOFF_OUT ?= build/signoff_full
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: gds
+	$(MAKE) --no-print-directory signoff-layout
+
+# The whole sign-off run and the own checks on the variant's existing layout
+signoff-layout:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(FLOW_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(FLOW_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

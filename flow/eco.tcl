@@ -1,0 +1,113 @@
+# Post-route timing ECO on a routed database
+#
+# Reads ECO_SOURCE/5_route.odb and its extracted parasitics (ECO_SOURCE/6_final.spef, one set of
+# extraction rules, read for each corner), repairs slew and capacitance with the test controls free,
+# then hold in the mode of ECO_MODE (func or shift) with a margin of ECO_HOLD_MARGIN ps, places only the new and resized cells, routes the changed nets again
+# and writes RESULTS_DIR/5_route.odb. The finishing steps of the flow then extract and report the new
+# variant. Each mode needs a session of its own, since both set port budgets on the same ports.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source [file join [file dirname [info script]] read_libraries.tcl]
+
+foreach name {ECO_SOURCE ECO_MODE ECO_HOLD_MARGIN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "ECO: $name is not set"
+  }
+}
+set source_db $::env(ECO_SOURCE)/5_route.odb
+set source_spef $::env(ECO_SOURCE)/6_final.spef
+foreach file [list $source_db $source_spef] {
+  if {![file exists $file]} {
+    error "ECO: $file not found"
+  }
+}
+switch -- $::env(ECO_MODE) {
+  func { set sdc_file $::env(FUNC_SDC_FILE) }
+  shift { set sdc_file $::env(SHIFT_SDC_FILE) }
+  default { error "ECO: unknown mode $::env(ECO_MODE)" }
+}
+
+read_db $source_db
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $sdc_file
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_spef
+}
+
+proc eco_report {when} {
+  puts "ECO: $when, mode $::env(ECO_MODE)"
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay min -group_path_count 10 -format end -digits 1
+}
+eco_report "before repair"
+
+# Lock every placed cell, so that only new and resized cells move
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+
+# Repair slew and capacitance on the extracted wires
+# Both modes hold scan_en and test_mode by case analysis, so the flow's design repair skipped the nets
+# that they drive, while sign-off judges their slew. They are free for this step only.
+set test_controls [get_ports {scan_en test_mode}]
+set held [expr {$::env(ECO_MODE) eq "shift" ? 1 : 0}]
+unset_case_analysis $test_controls
+repair_design -verbose
+set_case_analysis $held $test_controls
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+foreach inst $locked {
+  if {![catch {$inst getName}]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Nets whose pins were added, resized or moved lose their wires and are routed again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+puts "ECO: [dict size $changed] nets to route again"
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+global_connect
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+write_db $::env(RESULTS_DIR)/5_route.odb
+puts "ECO: wrote $::env(RESULTS_DIR)/5_route.odb; the finishing steps extract and report it"
