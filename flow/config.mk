@@ -71,6 +71,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
+# Design repair keeps slew 10% under the limits, so that the extracted wires stay under them: a net of
+# 58 loads repaired to the limit on estimates came out 2 to 8% over it after routing.
+export SLEW_MARGIN = 10
 # Both margins cover the difference between placement and extracted parasitics: a functional margin
 # of 10 ps left -2.4 ps at memory inputs at the fast corner after extraction. Shift paths (scan inputs,
 # chain links, ring-to-core words) have ample setup slack, so their margin is wider.

@@ -324,11 +324,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Buffer the scan enable nets, which design repair skips while the mode holds scan_en
-# The split clock gates hang on the scan enable tree far from the loads it was buffered for.
-unset_case_analysis [get_ports scan_en]
+# Buffer the test control nets, which design repair skips while the mode holds scan_en and test_mode
+# The split clock gates hang on the scan enable tree far from the loads it was buffered for, and an
+# inverter of test_mode drove a 150 um net at 0.46 ns of slew on the final layout.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
 repair_design_helper
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_controls
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners
