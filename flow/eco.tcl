@@ -63,13 +63,15 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Repair slew and capacitance on the extracted wires
+# Repair slew and capacitance on the extracted wires, with the flow's margins
 # Both modes hold scan_en and test_mode by case analysis, so the flow's design repair skipped the nets
-# that they drive, while sign-off judges their slew. They are free for this step only.
+# that they drive, while sign-off judges their slew. They are free for this step only. The margin
+# covers the difference between the flow's extraction and sign-off's: a net of 58 loads read 0.3 ns
+# here and up to 0.346 ns at sign-off, against a limit of 0.32 ns.
 set test_controls [get_ports {scan_en test_mode}]
 set held [expr {$::env(ECO_MODE) eq "shift" ? 1 : 0}]
 unset_case_analysis $test_controls
-repair_design -verbose
+repair_design_helper
 set_case_analysis $held $test_controls
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
