@@ -66,11 +66,93 @@ global_route -start_incremental
 # Repair slew and capacitance on the extracted wires, with the flow's margins
 # Both modes hold scan_en and test_mode by case analysis, so the flow's design repair skipped the nets
 # that they drive, while sign-off judges their slew. They are free for this step only. The margin
-# covers the difference between the flow's extraction and sign-off's: a net of 58 loads read 0.3 ns
-# here and up to 0.346 ns at sign-off, against a limit of 0.32 ns.
+# covers the difference between the flow's parasitics and sign-off's: a net of 58 loads that design
+# repair had left near the limit came out at 0.327 to 0.346 ns at sign-off, against 0.32 ns.
 set test_controls [get_ports {scan_en test_mode}]
 set held [expr {$::env(ECO_MODE) eq "shift" ? 1 : 0}]
 unset_case_analysis $test_controls
+
+# Split nets whose load pins come within 10% of the slew limit on the extracted wires
+# Design repair judged such a net on its own estimate and left it. Each one is split in two by location,
+# the half away from the driver behind a copy of the driver placed among its loads.
+set slew_limit [expr {0.9 * 320.0}]
+set_max_transition $slew_limit [current_design]
+set report_file $::env(REPORTS_DIR)/5_eco_slew.rpt
+sta::redirect_file_begin $report_file
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set slow_pins {}
+set handle [open $report_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    lappend slow_pins $name
+  }
+}
+close $handle
+set slow_nets {}
+foreach name [lsort -unique $slow_pins] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    error "ECO: pin $name of the slew report not found"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+    dict set slow_nets [$net getName] $net
+  }
+}
+puts "ECO: [llength $slow_pins] pins on [dict size $slow_nets] nets within 10% of the slew limit"
+set split 0
+dict for {name net} $slow_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      set origin $point
+    } else {
+      lappend loads [list $iterm {*}$point]
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2 || [llength [$net getBTerms]]} {
+    puts "ECO: net $name left to design repair"
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lrange $sorted 0 [expr {$half - 1}]]
+  set second [lrange $sorted $half end]
+  set far [expr {[lindex $origin [expr {$axis - 1}]] <= [lindex [lindex $sorted $half] $axis] ? $second : $first}]
+  set inst [$driver getInst]
+  set copy [odb::dbInst_create $block [$inst getMaster] "eco_split_$split"]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block "eco_split_net_$split"]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  set fxs [lmap load $far {lindex $load 1}]
+  set fys [lmap load $far {lindex $load 2}]
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {int(([tcl::mathfunc::min {*}$fxs] + [tcl::mathfunc::max {*}$fxs]) / 2)}] \
+    [expr {int(([tcl::mathfunc::min {*}$fys] + [tcl::mathfunc::max {*}$fys]) / 2)}]
+  $copy setPlacementStatus PLACED
+  puts "ECO: net $name ([llength $loads] loads) split, [llength $far] behind [$copy getName]"
+  incr split
+}
+global_connect
+
 repair_design_helper
 set_case_analysis $held $test_controls
 
