@@ -52,6 +52,10 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set pin_counts {}
+foreach net [$block getNets] {
+  dict set pin_counts [$net getName] [llength [$net getITerms]]
+}
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -157,6 +161,21 @@ repair_design_helper
 set_case_analysis $held $test_controls
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Place the new and resized cells a site away from their neighbours
+# A first ECO on the final layout stopped in detailed routing (DRT-1231) at a pin without an access
+# point beside a new cell.
+set placed_new {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend placed_new $name
+  }
+}
+set_placement_padding -global -left 0 -right 0
+if {[llength $placed_new]} {
+  set_placement_padding -instances [get_cells $placed_new] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   if {![catch {$inst getName}]} {
@@ -165,11 +184,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins were added, resized or moved lose their wires and are routed again
+# Nets whose pins were added, removed, resized or moved lose their wires and are routed again, and so
+# do the nets of every cell within 1 um of a new or resized cell, whose pin access may have changed
 set changed {}
+set touched_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  lappend touched_boxes [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -177,16 +199,71 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: [dict size $changed] nets to route again"
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [llength [$net getITerms]]} {
+    if {![$net isSpecial]} { dict set changed $name $net }
   }
 }
+set halo [ord::microns_to_dbu 1.0]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  set box [$inst getBBox]
+  foreach touched $touched_boxes {
+    if {[$box xMax] + $halo < [$touched xMin] || [$box xMin] - $halo > [$touched xMax] ||
+        [$box yMax] + $halo < [$touched yMin] || [$box yMin] - $halo > [$touched yMax]} continue
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set changed [$net getName] $net
+      }
+    }
+    break
+  }
+}
+puts "ECO: [llength $touched_boxes] new or resized cells, $neighbours cells beside them, [dict size $changed] nets to route again"
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires $changed
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# A pin without an access point (DRT-1231) stops the router; the nets of every cell within 3 um of a new
+# or resized cell then lose their wires too, once
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error "ECO: detailed routing stopped: $message"
+  }
+  set wider {}
+  set halo [ord::microns_to_dbu 3.0]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach touched $touched_boxes {
+      if {[$box xMax] + $halo < [$touched xMin] || [$box xMin] - $halo > [$touched xMax] ||
+          [$box yMax] + $halo < [$touched yMin] || [$box yMin] - $halo > [$touched yMax]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          dict set wider [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+  puts "ECO: detailed routing stopped ($message); [dict size $wider] nets within 3 um lose their wires"
+  global_route -start_incremental
+  destroy_wires $wider
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+}
 global_connect
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
