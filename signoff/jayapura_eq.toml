@@ -3,8 +3,9 @@ include = "signoff/jayapura_eq.limits.toml"
 design = "design.json"
 
 # the flow variant whose layout is judged: signoff run ... -D variant=NAME
+# final2 is the layout that passed (runs/route-final2.rst); make signoff passes its own FLOW_VARIANT.
 [vars]
-variant = "base"
+variant = "final2"
 
 [files]
 synth = "build/flow/results/asap7/jayapura_eq/$variant/1_2_yosys.v"
