@@ -77,6 +77,36 @@ an estimate. Before the clock tree, clocks are ideal.
      - +1.5%
      - :doc:`eco-freeze`
 
+   * - route-final
+     - GDS, sign-off run (make signoff)
+     - +25.7
+     - 0
+     - -2.5 (shift), +2.0 (func, FF)
+     - 0
+     - 0
+     - 8,258.3
+     - :doc:`route-final`
+
+   * - eco-final
+     - stopped in detailed routing
+     - not timed
+     - not timed
+     - -1.8 (shift, before repair)
+     - not run
+     - not run
+     - not recorded
+     - :doc:`eco-final`
+
+   * - route-final2
+     - GDS, SIGNOFF PASS
+     - +15.4
+     - 0
+     - +4.3 (shift), +4.8 (func, FF)
+     - 0
+     - 0
+     - 8,274.4
+     - :doc:`route-final2`
+
 Cell areas exclude taps and macros. Routed figures are the sign-off
 command's, from extracted parasitics at the slow corner (setup) and the worst
 corner (hold). The routed cell area is the flow's final report less taps,
