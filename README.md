@@ -21,8 +21,8 @@ memories rests on their typical-only views, and each memory's internal clock
 delay is taken as 0 ps, so those figures are estimates.
 
 The layout was built stage by stage with the commands of `make signoff`. The
-one `make signoff` run from a clean checkout (route-final, one flow commit
-earlier) failed on slew at the nets of a test_mode inverter and a 57-load net
+one `make signoff` run from a clean checkout (route-final, with the flow of
+commit 81428ce) failed on slew at the nets of a test_mode inverter and a 57-load net
 and on shift hold of -2.5 ps at two endpoints; the flow fix that followed gave
 final2. The post-route ECO stage (`make eco`) has not yet routed a layout to
 the end (runs/eco-final.rst).
