@@ -82,3 +82,14 @@ min = 500
 figure = "latency_over_limit_cycles"
 value = "bench_latency_cycles - 22 - 1728 / bench_lanes"
 max = 0.99
+
+# outline fixed at RTL freeze from 52% utilization: die 273.24 x 138.24 um, core 268.92 x 133.92 um
+[[goal]]
+figure = "die_area_um2"
+min = 37772
+max = 37774
+
+[[goal]]
+figure = "core_area_um2"
+min = 36013
+max = 36015
