@@ -74,8 +74,9 @@ module jeq_bridge_core (
   logic [7:0]   address;
   logic [127:0] wdata;
   logic         capture;
+  logic         memory_finish;
 
-  assign capture = request & !bridge_ack & !busy & !rst;
+  assign capture = request & !bridge_ack & !busy & !memory_finish & !rst;
 
   // Capture the held command
   always_ff @(posedge clk) begin
@@ -103,9 +104,22 @@ module jeq_bridge_core (
   logic [2:0]   finish_status;
   logic [127:0] finish_data;
   logic         memory_done;
+  logic [127:0] memory_word;
 
   assign set_locked = wset_enable[address[7:6]] | set_in_use[address[7:6]];
   assign memory_done = (weight_pending & wmem_done) | (noise_pending & nmem_done);
+
+  // Register a memory's completion and read word before they answer
+  // The completion comes from the memory arbiters late in the cycle, and it enabled all 131 response
+  // flip-flops in the same cycle. The ring samples the response many core cycles later, so the answer
+  // can wait one cycle. Neither register is reset, so a completion in the first cycle of a core reset
+  // is still reported.
+  always_ff @(posedge clk) begin
+    memory_finish <= memory_done;
+    if (weight_pending | noise_pending) begin
+      memory_word <= weight_pending ? wmem_rdata : {96'd0, nmem_rdata};
+    end
+  end
 
   always_comb begin
     finish = 1'b0;
@@ -128,10 +142,9 @@ module jeq_bridge_core (
         finish = 1'b1;
         finish_status = STATUS_SET_BUSY;
       end
-    end else if (memory_done) begin
-      // A memory access that completes in the first cycle of a core reset is still reported.
+    end else if (memory_finish) begin
       finish = 1'b1;
-      finish_data = weight_pending ? wmem_rdata : {96'd0, nmem_rdata};
+      finish_data = memory_word;
     end
   end
 
