@@ -41,6 +41,7 @@ lanes:
 
 # flow stages
 -include flow/flow.mk
+-include flow/handoff.mk
 
 # constraints and taps on the globally placed design
 early: check-global-place
