@@ -6,7 +6,7 @@ THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: ci lint model cases bench mutants lanes early
+.PHONY: ci lint model cases bench mutants lanes early memory-clock-delay
 
 # landing checks, as CI runs them
 ci:
@@ -38,6 +38,12 @@ mutants:
 # bench at LANES 6, 7 and 8
 lanes:
 	bash scripts/check_lanes.sh
+
+# memory internal clock delay estimates for the tree and the clock report
+memory-clock-delay:
+	mkdir -p build/memory_clock_delay
+	MEMORY_CLOCK_OUT=build/memory_clock_delay/memory_clock_delay.tcl sta -no_splash -exit scripts/memory_clock_delay.tcl
+	cp build/memory_clock_delay/memory_clock_delay.tcl flow/memory_clock_delay.tcl
 
 # flow stages
 -include flow/flow.mk

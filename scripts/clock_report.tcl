@@ -18,7 +18,7 @@ set mode [env_or CLOCK_MODE func]
 set corner [env_or CLOCK_CORNER slow]
 set spef_file [env_or CLOCK_SPEF ""]
 set out_file [env_or CLOCK_OUT ""]
-set macro_delay [env_or MACRO_CLOCK_DELAY_PS 0]
+set delay_file [env_or MEMORY_CLOCK_DELAY_FILE ""]
 set hold_to_limits [env_or CLOCK_LIMITS 0]
 
 # Limits of the specification, slow corner
@@ -26,18 +26,31 @@ set skew_limit 80.0
 set insertion_limit 350.0
 set core_clock clk
 
-foreach {name value} [list CLOCK_DB $db_file CLOCK_SDC $sdc_file CLOCK_OUT $out_file] {
+foreach {name value} [list CLOCK_DB $db_file CLOCK_SDC $sdc_file CLOCK_OUT $out_file MEMORY_CLOCK_DELAY_FILE $delay_file] {
   if {$value eq ""} {
     fail "$name is not set"
   }
 }
-foreach file [list $db_file $sdc_file] {
+foreach file [list $db_file $sdc_file $delay_file] {
   if {![file exists $file]} {
     fail "$file not found"
   }
 }
-if {![string is double -strict $macro_delay]} {
-  fail "MACRO_CLOCK_DELAY_PS is not a number"
+
+# Memory internal clock delay estimates by memory and corner
+source $delay_file
+if {![info exists ::memory_clock_delay]} {
+  fail "$delay_file sets no memory_clock_delay"
+}
+proc macro_delay {master} {
+  if {![dict exists $::memory_clock_delay $master $::corner]} {
+    fail "no internal clock delay estimate for $master at corner $::corner"
+  }
+  set delay [dict get $::memory_clock_delay $master $::corner]
+  if {![string is double -strict $delay]} {
+    fail "internal clock delay of $master at $::corner is not a number"
+  }
+  return $delay
 }
 set report [open $out_file w]
 
@@ -189,7 +202,7 @@ foreach pin [sta::all_registers -clock_pins] {
     if {$is_macro} {
       lappend macro_rows [list $name [[$inst getMaster] getName] $clock $time]
       dict set clocked [$inst getName] 1
-      dict lappend sinks_by_clock $clock [expr {$time + $macro_delay}]
+      dict lappend sinks_by_clock $clock [expr {$time + [macro_delay [[$inst getMaster] getName]]}]
     } else {
       set gate [gate_of [$iterm getNet]]
       dict lappend groups [list $clock $gate] $time
@@ -209,11 +222,12 @@ foreach inst [$block getInsts] {
 }
 
 # Report memory clock pins
-say "Memory clock pins (insertion delay in ps; internal delay $macro_delay ps per memory, an estimate)"
-say [format "  %-40s %-18s %-10s %9s %9s" pin memory clock arrival total]
+say "Memory clock pins (insertion delay in ps; the internal delay is an estimate of the latches' clock after the pin)"
+say [format "  %-48s %-16s %-9s %8s %8s %8s" pin memory clock arrival internal total]
 foreach row [lsort -index 0 $macro_rows] {
   lassign $row name master clock time
-  say [format "  %-40s %-18s %-10s %9.1f %9.1f" $name $master $clock $time [expr {$time + $macro_delay}]]
+  set delay [macro_delay $master]
+  say [format "  %-48s %-16s %-9s %8.1f %8.1f %8.1f" $name $master $clock $time $delay [expr {$time + $delay}]]
 }
 if {![llength $macro_rows]} {
   say "  none"

@@ -17,7 +17,7 @@ CLOCK_DB ?= $(OWN_RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(OWN_RESULTS)/6_final.spef
 CLOCK_MODES ?= func shift
 CLOCK_CORNERS ?= slow fast typ
-MACRO_CLOCK_DELAY_PS ?= 0
+MEMORY_CLOCK_DELAY_FILE ?= flow/memory_clock_delay.tcl
 
 # Layout figures
 FIGURES_DB ?= $(OWN_RESULTS)/6_final.odb
@@ -64,7 +64,7 @@ clock-report:
 	    echo "clock-report: mode $$mode, corner $$corner, log $$run.log"; \
 	    CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/$$mode.sdc \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LIMITS=$$limits \
-	    MACRO_CLOCK_DELAY_PS=$(MACRO_CLOCK_DELAY_PS) CLOCK_OUT=$$run.rpt \
+	    MEMORY_CLOCK_DELAY_FILE=$(MEMORY_CLOCK_DELAY_FILE) CLOCK_OUT=$$run.rpt \
 	    openroad -exit -no_init scripts/clock_report.tcl 2>&1 | tee $$run.log | { grep "clock-report:\|FAIL" || true; } \
 	      || failed="$$failed $$mode/$$corner"; \
 	  done; \
