@@ -6,7 +6,7 @@ THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: ci lint model cases bench mutants lanes early memory-clock-delay
+.PHONY: ci lint model cases bench mutants lanes early memory-clock-delay assertions assertions-mutants
 
 # landing checks, as CI runs them
 ci:
@@ -34,6 +34,14 @@ bench:
 # bench with coverage and mutants
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_mutants -j $(THREADS)
+
+# estimator assertions, outside the bench
+assertions:
+	bash scripts/assertion_sim.sh --jobs $(THREADS)
+
+# each surviving mutant's mutation against its assertion
+assertions-mutants:
+	bash scripts/assertion_sim.sh --mutants --jobs $(THREADS)
 
 # bench at LANES 6, 7 and 8
 lanes:

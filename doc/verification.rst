@@ -11,7 +11,8 @@ outputs against words computed by the bit-exact reference model
 each other.
 
 You run the bench, coverage and mutants with ``make mutants``, and the bench
-at LANES 6, 7 and 8 with ``make lanes``.
+at LANES 6, 7 and 8 with ``make lanes``. The estimator assertions of the
+section on surviving mutants run with ``make assertions``.
 
 Results
 =======
@@ -40,6 +41,12 @@ Results
    * - LANES 6, 7 and 8
      - every run passes at each value
      - ``make lanes``
+   * - Estimator assertions, 11 runs from three starts
+     - no assertion fires, all 33 runs pass
+     - ``make assertions``
+   * - Estimator assertions against the three mutations
+     - each mutation fires its own assertion
+     - ``make assertions-mutants``
 
 Surviving mutants
 =================
@@ -47,27 +54,63 @@ Surviving mutants
 Three mutants of the default draw survive. The port traces of each were
 compared cycle by cycle with and without the mutant in the workload,
 ring_traffic, wset_rewrite, core_reset and ring_spacing runs, and were the
-same, so no test at the ports can catch them.
+same, so no test at the ports can catch them. Each one breaks a rule that
+holds only inside the estimator.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 42 36
 
    * - Mutant
      - Why it is invisible at the ports
+     - Rule it breaks
    * - Sign bit of lane 0's second pilot register inverted at its output
      - The inverted output also feeds the register's hold path, so the stored
        bit flips at every lane clock. Lane 0 reads that register only in odd
-       tap cycles, when the bit is back at its true value.
+       tap cycles, when the bit is back at its true value. At LANES 8 the
+       lane reads it in every third cycle, and the same fault gives wrong
+       outputs in 10 of the 11 runs.
+     - A lane pilot register changes only on the edge that copies a
+       minislot's pilots to the lanes, and then holds pilot (j + n · LANES)
+       mod 12 in register n of lane j.
    * - Lane clock-gate enable stuck at 1
      - The lanes are clocked in every cycle. The pilot registers still load
        only at the start of a minislot, and the operand and product registers
        are reloaded before they are used, so only clock activity changes.
+     - Every lane's clock-gate enable is low while the core is out of reset,
+       no complete minislot waits and no estimate is in flight.
    * - Weight prefetch condition stuck at 1
      - An extra read of the word after a minislot's last one lands in
        registers that are overwritten before their next use. The set being
        read is in use, so no ring write can meet it. A ring weight access
        waiting for a free cycle is delayed by one core cycle, which the fixed
        status slot hides.
+     - A minislot of M = ⌈12L / LANES⌉ estimation cycles reads words 0 to
+       ⌈M / 6⌉ − 1 of its set from every lane's weight memory, once each and
+       in order. It reads none when M is 2 or less or its set is disabled.
+
+The three mutants still survive the sign-off mutant check. The test written
+for them is a checker (``tb/checks/jeq_estimator_assertions.sv``) that is
+bound into ``jeq_estimator`` and asserts each rule of the table. You run it
+with ``make assertions``, which builds the bench with the checker and runs
+its 11 runs from a start of zeros and from two random starts. The target
+fails if an assertion fires or a run fails. It takes about a minute and a
+half, most of it the Verilator build.
+
+``make assertions-mutants`` applies each of the three mutations to a copy of
+the RTL under ``build/assertions`` and passes only if every mutation makes
+its own assertion fire. The pilot and clock-gate assertions fire in all 11 runs, and
+the weight-read assertion in the 10 runs that estimate a minislot. It takes
+about four minutes.
+
+The checker cannot be part of the bench, so it is kept out of the bench's
+file list. The sign-off design check fails a bench that binds into the
+design or names a signal through ``dut``, and the mutant check simulates each
+mutant in a flattened copy of the design in which only the memory and
+clock-gate instances keep their names. With the checker added to the bench
+list, the design check failed and the three mutants still survived. They are
+within the allowance of the mutant check, which needs 26 of the 30 mutants
+over the whole design and 14 of the 20 in control logic.
 
 Uncovered code
 ==============
