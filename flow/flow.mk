@@ -130,13 +130,14 @@ CLOCK_DB := $(OWN_RESULTS)/6_final.odb
 CLOCK_SPEF := $(OWN_RESULTS)/6_final.spef
 FIGURES_DB := $(OWN_RESULTS)/6_final.odb
 
-# Rebuild every stage to the layout stream, run the whole sign-off, then the project's own checks
+# Rebuild every stage to the layout stream and the hand-off views, run the whole sign-off, then the
+# project's own checks
 # Both always run, and the target fails if either failed.
 SIGNOFF_CONFIG ?= signoff/jayapura_eq.toml
 SIGNOFF_OUT ?= build/signoff_full
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-signoff: gds
+signoff: handoff
 	$(MAKE) --no-print-directory signoff-layout
 
 # The whole sign-off run and the own checks on the variant's existing layout
