@@ -548,10 +548,14 @@ cycle n and is captured by the edge that ends it, edge n. The ring side raises
 ``req`` at the edge that captures the last byte an access needs, which is byte
 2 of a read and the last data byte of a write. Call that byte b, so ``req`` is
 high from cycle b+1. The core side sees ``req`` after its synchronizer within 3
-core cycles and answers within 5 more, which are taking the command (1),
+core cycles and answers within 6 more, which are taking the command (1),
 waiting for a cycle without a datapath read (at most 1), the memory access (1),
-the read-data register (1) and the response and acknowledge register (1). ``ack`` therefore rises at most 8 core cycles,
-7.8 ns, after ``req``, which is before edge b+1.
+the read-data register (1), the completion register (1) and the response and
+acknowledge register (1). ``ack`` therefore rises at most 9 core cycles,
+8.8 ns, after ``req``, which is before edge b+1. The completion register was
+added after the RTL freeze, because the memory arbiters' completion enabled all
+131 response flip-flops in the same cycle and set the worst setup path of the
+final2 layout.
 
 .. list-table:: Bridge timeline, in ring cycles after the last needed byte
    :header-rows: 1
@@ -761,30 +765,62 @@ single gate's branch across its unit arrived about 567 ps late. The copies
 share the gate's enable and test enable, and the sign-off equivalence check
 proves them against the RTL's gate.
 
-Each memory clock pin is taken off the tool's macro tree and hung on the
-register tree one level above the leaves of the registers that drive and
-capture the memory. The memory clock then arrives about one buffer level early,
-about 40 ps at the slow corner and 25 ps at the fast one. This lead helps the
-memories' 50 ps input hold but does not cover it at the fast corner, where a
-flip-flop's clock-to-output is about 27 to 40 ps and 8 ps of uncertainty
-apply.
+The kit's memory views give the access time and the input checks from the
+clock pin and carry no internal clock path, and they are typical only (0.7 V,
+25 °C). The latches inside a memory are clocked later than its pin, so each
+memory type is given an estimated internal clock delay, and the tree clocks
+its pin early by that amount. The estimate is built from the macro's size,
+its clock pin load and the kit's buffer and wire delays, and
+``make memory-clock-delay`` writes it to ``flow/memory_clock_delay.tcl``:
 
-.. list-table:: Macro clock pins
+* The 25 fF pin load is taken as an M4 spine along the pin edge, the macro's
+  height long, with the local clock buffers spread along it. The pin's
+  arrival already counts that load, so the estimate adds the spine's wire
+  delay (Elmore, load spread evenly, 20.3 Ω and 0.189 fF per µm of M4).
+* One local buffer stage follows, a BUFx12 for every 16 latches as at the
+  block's own leaves, driving 16 DHLx1 clock pins and a wire across the
+  macro's width.
+
+.. list-table:: Memory clock pins
    :header-rows: 1
-   :widths: 25 15 20 40
+   :widths: 22 12 12 12 14 14 14
 
    * - Macro
-     - Clock pin load
-     - Access from clock pin
-     - Internal clock delay modelled
+     - Size (µm)
+     - Pin load
+     - Spine delay
+     - Internal delay, slow
+     - Typical
+     - Fast
    * - fakeram_256x128
+     - 16.72 × 84.0
      - 25 fF
-     - 218 ps
-     - 0 ps, an estimate
+     - 21.3 ps
+     - 64.3 ps
+     - 54.7 ps
+     - 48.2 ps
    * - fakeram7_256x32
+     - 8.36 × 42.0
      - 25 fF
-     - 218 ps
-     - 0 ps, an estimate
+     - 10.7 ps
+     - 52.7 ps
+     - 43.4 ps
+     - 37.0 ps
+
+Each memory clock pin is taken off the tool's macro tree. Once the register
+tree is built, each pin gets its own BUFx12, placed beside the driver of the
+free ``clk`` net whose arrival plus the buffer's stage best meets the
+registers' mean arrival less the memory's slow-corner internal delay. The
+upper net then takes only a short stub, and the buffer drives the long wire to
+the pin. A second pass corrects each choice by the stage delay measured in the
+first. The clock report adds each memory's internal delay to its pin's arrival
+at every corner, and skew and insertion delay are held with it included.
+
+The timing analysis still times each memory from its pin with the kit's arcs,
+so the early pin gives the read paths more setup slack and the paths into a
+memory less, and eases the memories' 50 ps input hold. Every figure at a
+memory clock pin rests on the typical-only views and on the internal delay
+estimate, and is itself an estimate.
 
 Two steps follow the tool's tree, before timing repair. First, every
 buffer-driven clock net whose slowest input pin is over a target at the slow
@@ -800,15 +836,24 @@ port's weak driver then took the long wire. The tool balances the register
 tree against the gated tree with delay buffers, and with the gates split into
 local copies it had left the register tree the later of the two.
 
-The kit's views give the access time and the input checks from the clock pin
-and carry no internal clock path, and they are typical only (0.7 V, 25 °C). The
-internal clock delay of every macro is therefore modelled as 0 ps, and every
-skew and hold figure at a memory clock pin is an estimate on that model.
-
 The targets at the slow corner are a skew of at most 80 ps with the memory
 clock pins included and their internal delay modelled, and an insertion delay
-of at most 350 ps. The one-level lead of the memory clocks is part of the
-80 ps, which leaves about 40 ps for the rest of the tree.
+of at most 350 ps. They are held to the project's clock report (``make
+clock-report``), which counts, in the functional mode at the slow corner on
+the flow's extracted parasitics, the late arrival of ``clk`` at every register
+clock pin and at every memory clock pin plus its internal delay. ``ring_clk``
+is reported beside it.
+
+The sign-off run gives a ``clock_skew_ns`` figure that counts differently. It
+takes the arrivals at register clock pins only, memories left out, on its own
+extraction, for each mode and corner, and reports the widest spread of any
+clock. That is the shift mode at the slow corner, where one scan clock drives
+both the core and ring trees, so the figure includes the distance between the
+two trees (about 107 ps on the final2 layout, against 58.7 ps for ``clk`` in
+the project's report). That spread does not limit shift, because every chain
+passes between clock groups through a lockup latch, and hold in the shift mode
+is checked in full by the sign-off timing. The specification's skew target is
+therefore held to the project's figure.
 
 Hold buffers are budgeted at every memory input, at most five BUFx2 each. At
 six lanes there are 6 × 138 + 8 × 42 = 1,164 memory inputs, so the budget is
@@ -823,15 +868,25 @@ Scan
 ====
 
 Every flip-flop is a scan flip-flop. Synthesis maps to DFFHQN cells, and the
-flow swaps them for SDFH cells after the floorplan and stitches 16 chains by
-location after global placement. Chain lengths are within 10% of each other.
+flow swaps them for SDFH cells after the floorplan and stitches 16 chains
+after global placement. Chain lengths are within 10% of each other.
 
-The ring-domain flip-flops lie in one corner, so one chain takes them and
-crosses into the core domain once, through a lockup latch (an active-low
-DLLx1 latch on the ring-domain clock) after the last ring-domain flip-flop. The
-latch holds the data through the high phase, so the core-domain flip-flop that
-follows cannot take a new value early, whatever the skew between the two trees.
-No chain ends on a synchronizer's first stage. Memories are not scanned.
+The registers are ordered by clock group: the registers behind each clock
+gate, the ungated registers of ``clk``, then the ring domain's groups last,
+next to the ring node. The ``clk`` groups follow each other from west to east.
+Within a group the registers are taken in strips of 32 from west to east, up
+one strip and down the next. The sequence is then cut into 16 chains of equal
+length. In the shift mode the groups' clocks arrive up to about 110 ps apart,
+and chains stitched by location alone ran back and forth between them, which
+took over 4,000 hold buffers on the final2 layout.
+
+Wherever a chain passes from one clock group into the next it goes through a
+lockup latch (an active-low DLLx1 latch on the clock of the register before
+it). The latch holds the data through the high phase, so the register that
+follows cannot take a new value early, whatever the skew between the two
+groups. The groups' arrivals are not known when the chains are stitched, so
+every crossing gets a latch, about ten in all. No chain and no domain's part of
+a chain ends on a synchronizer's first stage. Memories are not scanned.
 
 In the shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at
 10 ns and the scan ports have 5 ns of delay each way. ``scan_in`` is unused in

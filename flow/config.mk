@@ -68,6 +68,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+# Memory internal clock delay estimates, written by make memory-clock-delay
+export MEMORY_CLOCK_DELAY_FILE = $(FLOW_DIR)/memory_clock_delay.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair

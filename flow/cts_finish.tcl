@@ -28,73 +28,6 @@ proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Nets one level above the register leaves: the inputs of the buffers that clock registers
-set parents {}
-foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
-  if {[string match ICG* [[$inst getMaster] getName]]} continue
-  set driver [net_driver [$clock getNet]]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set parent [[[$driver getInst] findITerm A] getNet]
-  if {$parent ne "NULL"} {
-    dict set parents [$parent getName] 1
-  }
-}
-
-# Nets two levels above the register leaves
-set feeders {}
-foreach parent [dict keys $parents] {
-  set driver [net_driver [$block findNet $parent]]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set feeder [[[$driver getInst] findITerm A] getNet]
-  if {$feeder ne "NULL"} {
-    dict set feeders [$feeder getName] 1
-  }
-}
-
-# Clock each memory through its own buffer beside its clock pin, fed from the nearest of those nets
-# The buffer takes the place of one tree level, so the memory clock arrives one level above the
-# register leaves, and its 25 fF pin load stays off the nets that feed the leaf buffers.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set hung 0
-foreach entry $::memory_clock_pins {
-  lassign $entry name port
-  set inst [$block findInst $name]
-  set clock_pin [$inst findITerm clk]
-  lassign [center [$clock_pin getBBox]] pin_x pin_y
-  set chosen ""
-  set nearest ""
-  foreach feeder [dict keys $feeders] {
-    set net [$block findNet $feeder]
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    lassign [center [[$driver getInst] getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {($nearest eq "" || $distance < $nearest) && [free_clock $net $port]} {
-      set nearest $distance
-      set chosen $feeder
-    }
-  }
-  if {$chosen eq ""} {
-    error "Clock tree: no free clock net two levels above the register leaves for memory $name"
-  }
-  set buffer [odb::dbInst_create $block $buffer_master "memory_clock_buffer_$hung"]
-  [$buffer findITerm A] connect [$block findNet $chosen]
-  set net [odb::dbNet_create $block "memory_clock_$hung"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set source [[net_driver [$block findNet $chosen]] getInst]
-  puts [format "Clock tree: memory %s through %s from net %s, driven by %s at %.1f um" \
-    $name [$buffer getName] $chosen [$source getName] [ord::dbu_to_microns $nearest]]
-  incr hung
-}
-global_connect
-puts "Clock tree: $hung memory clock pins hung on the register tree"
-
 # Repair slow edges inside the tree
 # The tree builder left a few upper nets spread over up to 90 um with a dozen leaf buffers on them:
 # their far pins saw up to 110 ps of slew at the slow corner, the leaf buffers behind them added up to
@@ -307,6 +240,167 @@ foreach clock {clk ring_clk} {
   }
 }
 puts "Clock tree: $trimmed buffers taken out"
+
+# Hang each memory clock pin on the register tree early by its internal clock delay
+# The memories' views count their clock from the pin, while their latches are clocked an estimated
+# 37 to 64 ps later (flow/memory_clock_delay.tcl). Each pin gets its own BUFx12, tapped from the input
+# pin of a free clock buffer within 110 um (165 um where none within 110 um comes within 20 ps) whose
+# arrival plus the buffer's stage best meets the registers' mean arrival less that delay.
+# The buffer stands beside the tap, so the upper net takes
+# only a short stub and the buffer drives the long wire. Tapped from a net's driver up to 190 um away,
+# stages took over 200 ps. The stage model fits the stages measured on placement estimates at the slow
+# corner, and a second pass corrects each choice by the error measured in the first.
+source $::env(MEMORY_CLOCK_DELAY_FILE)
+set ::memory_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::tap_reach [ord::microns_to_dbu 110.0]
+proc stage_delay {distance} {
+  return [expr {55.0 + 0.5 * $distance + 0.0025 * $distance * $distance}]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set register_times {}
+foreach pin [sta::all_registers -clock_pins] {
+  set time [rise_arrival $pin clk]
+  if {$time >= 0} { lappend register_times $time }
+}
+if {![llength $register_times]} {
+  error "Clock tree: no rising edge of clk reaches a register"
+}
+set register_mean [expr {round(10.0 * [::tcl::mathop::+ {*}$register_times] / [llength $register_times]) / 10.0}]
+puts [format "Clock tree: mean register arrival of clk %.1f ps" $register_mean]
+
+# Taps: the input pins of buffers on free clock nets of clk, with their arrival and place
+set ::taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {![free_clock $net clk]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set time [rise_arrival [get_pins [$inst getName]/A] clk]
+    if {$time < 0} continue
+    lassign [center [$inst getBBox]] x y
+    lappend ::taps [list [$net getName] $time $x $y]
+  }
+}
+puts "Clock tree: [llength $::taps] buffer inputs on free clock nets as taps"
+
+proc choose_tap {pin_x pin_y target offset} {
+  set best ""
+  set nearest ""
+  foreach tap $::taps {
+    lassign $tap name time x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $tap $distance] }
+    if {$distance > $::tap_reach} continue
+    set microns [ord::dbu_to_microns $distance]
+    set error [expr {abs($time + [stage_delay $microns] + $offset - $target)}]
+    if {$best eq "" || $error < [lindex $best 1] - 1.0 || ($error < [lindex $best 1] + 1.0 && $distance < [lindex $best 2])} {
+      set best [list $tap $error $distance]
+    }
+  }
+  # Reach further for a memory that no tap within reach meets within 20 ps
+  if {$best eq "" || [lindex $best 1] > 20.0} {
+    foreach tap $::taps {
+      lassign $tap name time x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance <= $::tap_reach || $distance > 1.5 * $::tap_reach} continue
+      set microns [ord::dbu_to_microns $distance]
+      set error [expr {abs($time + [stage_delay $microns] + $offset - $target)}]
+      if {$best eq "" || $error < [lindex $best 1] - 1.0 || ($error < [lindex $best 1] + 1.0 && $distance < [lindex $best 2])} {
+        set best [list $tap $error $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return [list [lindex $nearest 0] [ord::dbu_to_microns [lindex $nearest 1]]]
+  }
+  return [list [lindex $best 0] [ord::dbu_to_microns [lindex $best 2]]]
+}
+
+proc hang_memory {index name tap} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm clk]
+  lassign $tap net_name time x y
+  set buffer_name "memory_clock_buffer_$index"
+  set buffer [$block findInst $buffer_name]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block $::memory_buffer_master $buffer_name]
+    set net [odb::dbNet_create $block "memory_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+  }
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect [$block findNet $net_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set memories {}
+set index 0
+foreach entry $::memory_clock_pins {
+  lassign $entry name port
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $::memory_clock_delay $master slow]} {
+    error "Clock tree: no internal clock delay estimate for $master"
+  }
+  set delay [dict get $::memory_clock_delay $master slow]
+  lassign [center [[$inst findITerm clk] getBBox]] pin_x pin_y
+  dict set memories $name [list $index $pin_x $pin_y [expr {$register_mean - $delay}] 0.0]
+  incr index
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set chosen {}
+  dict for {name memory} $memories {
+    lassign $memory index pin_x pin_y target offset
+    lassign [choose_tap $pin_x $pin_y $target $offset] tap distance
+    hang_memory $index $name $tap
+    dict set chosen $name [list $tap $distance]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {name memory} $memories {
+    lassign $memory index pin_x pin_y target offset
+    lassign [dict get $chosen $name] tap distance
+    set tap_time [lindex $tap 1]
+    set arrival [rise_arrival [get_pins -of_objects [get_nets memory_clock_$index] -filter "direction==input"] clk]
+    puts [format "Clock tree: pass %d, memory %s tapped at %.1f ps, %.1f um away, arrives at %.1f ps for %.1f ps" \
+      $pass $name $tap_time $distance $arrival $target]
+    set offset [expr {$arrival - $tap_time - [stage_delay $distance]}]
+    dict set memories $name [list $index $pin_x $pin_y $target $offset]
+  }
+}
+global_connect
+puts "Clock tree: [dict size $memories] memory clock pins hung on the register tree"
+
+# Clock the core reset synchronizer's second stage one tree level early
+# It launches the enables of the clock gates, whose clocks arrive about 170 ps before the registers',
+# and the path to the far copies of the equalizer gate crosses half the core through four repeaters: it
+# had 1.6 ps of setup slack on placement estimates. The register moves from its leaf buffer's net to
+# the net that feeds that buffer, and hold repair covers its input.
+set early [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] {core_reset_sync.second_stage*}]
+if {[llength $early] != 1} {
+  error "Clock tree: expected one core reset synchronizer second stage, found [llength $early]"
+}
+set inst [$block findInst [lindex $early 0]]
+set clock_pin [$inst findITerm CLK]
+set leaf_driver [net_driver [$clock_pin getNet]]
+if {$leaf_driver eq "" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+  error "Clock tree: [$inst getName] is not clocked through a leaf buffer"
+}
+set parent [[[$leaf_driver getInst] findITerm A] getNet]
+$clock_pin disconnect
+$clock_pin connect $parent
+puts "Clock tree: [$inst getName] clocked from [$parent getName], one level above its leaf buffer"
 global_connect
 detailed_placement
 

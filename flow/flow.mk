@@ -4,7 +4,7 @@ ifeq ($(strip $(FLOW_HOME)),)
 $(error FLOW_HOME must name the flow folder of OpenROAD-flow-scripts)
 endif
 
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= final3
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/jayapura_eq/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/jayapura_eq/$(FLOW_VARIANT)
@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan global-place check-global-place check-floorplan place place-report flow-ci flow-images
-.PHONY: cts route finish gds do-cts do-route do-finish signoff handoff route-images eco signoff-layout
+.PHONY: cts route finish gds do-cts do-route do-finish signoff handoff route-images eco signoff-layout compare-builds
 
 synth:
 	$(ORFS) synth
@@ -117,6 +117,10 @@ eco:
 		ECO_SOURCE=$(FLOW_RESULTS) ECO_MODE=$(ECO_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
+
+# Compare two builds stage by stage: make compare-builds BUILD_A=<build folder> BUILD_B=<build folder>
+compare-builds:
+	bash scripts/compare_builds.sh $(BUILD_A) $(BUILD_B) $(FLOW_VARIANT)
 
 # Run one ORFS step again from the saved database of the step before it (redo-3_4_place_resized).
 redo-%:

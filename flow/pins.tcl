@@ -13,12 +13,13 @@ set small_memory_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram7
 set clearance 4.0
 
 # Port groups in bus order
+# The names are sorted, not the ports: a port object's text is its memory address, and sorting
+# those made the pin order change with the checkout's path.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      lappend names [get_full_name $port]
-    }
+    set matched [lmap port [get_ports $pattern] {get_full_name $port}]
+    lappend names {*}[lsort -dictionary $matched]
   }
   return $names
 }

@@ -86,13 +86,29 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order a piece of a chain up its west half and back down its east half
-proc loop_order {cells} {
+# Order a clock group in strips of 32 registers from west to east, up one strip and down the next
+proc serpentine {cells} {
   set by_x [lsort -integer -index 1 $cells]
-  set half [expr {[llength $by_x] / 2}]
-  set up [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
-  return [concat $up $down]
+  set ordered {}
+  set up 1
+  for {set start 0} {$start < [llength $by_x]} {incr start 32} {
+    set strip [lrange $by_x $start [expr {$start + 31}]]
+    lappend ordered {*}[lsort -integer [expr {$up ? "-increasing" : "-decreasing"}] -index 2 $strip]
+    set up [expr {!$up}]
+  }
+  return $ordered
+}
+
+# Clock gate that clocks a register, or ungated
+proc clock_group {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return ungated }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return ungated }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "Scan stitch: clock net [$net getName] is too deep"
 }
 
 # Move the last register that samples no foreign signal to the end of a piece
@@ -105,37 +121,60 @@ proc safe_tail {cells} {
   error "Scan stitch: every register of a chain piece samples a foreign domain"
 }
 
-# Collect the scan registers with their domain and place
-set clock_cells {}
-set ring_cells {}
+# Collect the scan registers with their domain, clock group and place
+set groups {}
+set total 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set domain [clock_root [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set domain [clock_root $clock_net]
+  if {$domain ni {clk ring_clk}} {
+    error "Scan stitch: [$inst getName] is clocked from $domain"
+  }
   lassign [center $inst] x y
-  set row [list $inst $x $y $domain [samples_foreign $inst $domain]]
-  switch $domain {
-    clk { lappend clock_cells $row }
-    ring_clk { lappend ring_cells $row }
-    default { error "Scan stitch: [$inst getName] is clocked from $domain" }
+  dict lappend groups [list $domain [clock_group $clock_net]] [list $inst $x $y $domain [samples_foreign $inst $domain]]
+  incr total
+}
+puts "Scan stitch: $total registers in [dict size $groups] clock groups"
+
+# Order the registers group by group, the core clock's groups from west to east and the ring last
+# In shift mode the clock groups arrive up to about 110 ps apart, so a chain that runs back and forth
+# between them needed thousands of hold buffers. Within a group the registers share a branch of the
+# tree, and a chain passes into another group only at the group's end, through a lockup latch.
+set ranked {}
+dict for {key cells} $groups {
+  set mean_x [expr {[::tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 1}]] / [llength $cells]}]
+  lappend ranked [list $key [expr {[lindex $key 0] eq "ring_clk" ? 1 : 0}] $mean_x]
+}
+set sequence {}
+foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $ranked]] {
+  set key [lindex $entry 0]
+  set cells [dict get $groups $key]
+  puts [format "Scan stitch: group %s of %s, %d registers" [lindex $key 1] [lindex $key 0] [llength $cells]]
+  foreach cell [serpentine $cells] {
+    lappend sequence [list {*}$cell $key]
   }
 }
-set total [expr {[llength $clock_cells] + [llength $ring_cells]}]
-puts "Scan stitch: $total registers, [llength $clock_cells] on clk and [llength $ring_cells] on ring_clk"
 
-# Cut west-to-east strips of equal length, with the ring domain last, next to the ring node
-set sequence [concat [lsort -integer -index 1 $clock_cells] [lsort -integer -index 1 $ring_cells]]
+# Cut chains of equal length, each a list of parts of one clock group
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
   set piece [lrange $sequence $start [expr {$start + $length - 1}]]
   incr start $length
-  set clock_part [lsearch -all -inline -index 3 $piece clk]
-  set ring_part [lsearch -all -inline -index 3 $piece ring_clk]
   set parts {}
-  foreach part [list $clock_part $ring_part] {
-    if {[llength $part]} { lappend parts [safe_tail [loop_order $part]] }
+  set part {}
+  foreach cell $piece {
+    if {[llength $part] && [lindex $cell 5] ne [lindex $part end 5]} {
+      # End no chain and no domain's part on a synchronizer's first stage
+      if {[lindex $cell 3] ne [lindex $part end 3]} { set part [safe_tail $part] }
+      lappend parts $part
+      set part {}
+    }
+    lappend part $cell
   }
+  lappend parts [safe_tail $part]
   lappend chains $parts
 }
 
@@ -166,11 +205,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous ""
   foreach part [lindex $chains $chain] {
     if {$previous ne ""} {
-      # Hold the data for half a cycle where the chain passes into the other clock domain
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      # Hold the data for half a cycle where the chain passes into another clock group
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$position"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_out_$chain"]
+      set net [odb::dbNet_create $block "scan_lockup_out_${chain}_$position"]
       [$latch findITerm Q] connect $net
       lassign [center $previous] x y
       $latch setLocation $x $y

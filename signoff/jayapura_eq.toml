@@ -3,9 +3,9 @@ include = "signoff/jayapura_eq.limits.toml"
 design = "design.json"
 
 # the flow variant whose layout is judged: signoff run ... -D variant=NAME
-# final2 is the layout that passed (runs/route-final2.rst); make signoff passes its own FLOW_VARIANT.
+# final3 is the flow's default variant, the layout that make signoff builds and judges.
 [vars]
-variant = "final2"
+variant = "final3"
 
 [files]
 synth = "build/flow/results/asap7/jayapura_eq/$variant/1_2_yosys.v"
@@ -35,7 +35,7 @@ reason = "the flow swaps every flip-flop for a scan flip-flop after the floorpla
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a lockup latch holds scan data for half a shift cycle where a chain passes between the ring and core clock domains"
+reason = "a lockup latch holds scan data for half a shift cycle where a chain passes from one clock group (a clock gate, the ungated registers or the other clock) into the next"
 
 # Bridge request into the core domain
 [[crossing]]
