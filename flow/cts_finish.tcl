@@ -243,18 +243,19 @@ puts "Clock tree: $trimmed buffers taken out"
 
 # Hang each memory clock pin on the register tree early by its internal clock delay
 # The memories' views count their clock from the pin, while their latches are clocked an estimated
-# 37 to 64 ps later (flow/memory_clock_delay.tcl). Each pin gets its own BUFx12, tapped from the input
-# pin of a free clock buffer within 110 um (165 um where none within 110 um comes within 20 ps) whose
-# arrival plus the buffer's stage best meets the registers' mean arrival less that delay.
-# The buffer stands beside the tap, so the upper net takes
-# only a short stub and the buffer drives the long wire. Tapped from a net's driver up to 190 um away,
-# stages took over 200 ps. The stage model fits the stages measured on placement estimates at the slow
-# corner, and a second pass corrects each choice by the error measured in the first.
+# 37 to 64 ps later (flow/memory_clock_delay.tcl). Each pin gets a BUFx8 beside it, fed through a long
+# wire by a BUFx12 beside a tap: the input pin of a free clock buffer within 110 um (165 um where none
+# within 110 um comes within 20 ps) whose arrival plus the two stages best meets the registers' mean
+# arrival less that delay. The upper net thus takes only a short stub. With one buffer at the tap
+# driving the wire and the pin's 25 fF, the wire's resistance times the pin load made a far memory's
+# stage 174 ps at 135 um. The stage model is the two buffers plus the wire's Elmore delay on the
+# clock wire estimate (M5), and a second pass corrects each choice by the error measured in the first.
 source $::env(MEMORY_CLOCK_DELAY_FILE)
 set ::memory_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::memory_driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set ::tap_reach [ord::microns_to_dbu 110.0]
 proc stage_delay {distance} {
-  return [expr {55.0 + 0.5 * $distance + 0.0025 * $distance * $distance}]
+  return [expr {62.0 + 0.1 * $distance + 0.0017 * $distance * $distance}]
 }
 
 estimate_parasitics -placement
@@ -326,15 +327,23 @@ proc hang_memory {index name tap} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm clk]
+  lassign [center [$clock_pin getBBox]] pin_x pin_y
   lassign $tap net_name time x y
   set buffer_name "memory_clock_buffer_$index"
   set buffer [$block findInst $buffer_name]
   if {$buffer eq "NULL"} {
     set buffer [odb::dbInst_create $block $::memory_buffer_master $buffer_name]
+    set feed [odb::dbNet_create $block "memory_clock_feed_$index"]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+    set driver [odb::dbInst_create $block $::memory_driver_master "memory_clock_driver_$index"]
+    [$driver findITerm A] connect $feed
     set net [odb::dbNet_create $block "memory_clock_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    [$driver findITerm Y] connect $net
     $clock_pin connect $net
+    $driver setLocation $pin_x $pin_y
+    $driver setPlacementStatus PLACED
   }
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} { $input disconnect }
