@@ -205,7 +205,12 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set changed $name $net }
   }
 }
-set halo [ord::microns_to_dbu 1.0]
+# Reroute the nets of cells within ECO_REROUTE_MICRONS (1 um unless set) of a new or resized cell
+set reach 1.0
+if {[info exists ::env(ECO_REROUTE_MICRONS)] && $::env(ECO_REROUTE_MICRONS) ne ""} {
+  set reach $::env(ECO_REROUTE_MICRONS)
+}
+set halo [ord::microns_to_dbu $reach]
 set neighbours 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue

@@ -98,6 +98,8 @@ route-images: finish
 # Each mode is a session of its own; for both, run it twice, the second from the first's variant.
 ECO_MODE ?= shift
 ECO_HOLD_MARGIN ?= 5
+# Nets of cells this close to a changed cell are routed again; route-final needed 3 um (DRT-1231 at 1 um).
+ECO_REROUTE_MICRONS ?= 1.0
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco_$(ECO_MODE)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/jayapura_eq/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -114,7 +116,8 @@ eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc clock_period.txt mem.json 5_route.sdc) $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SOURCE=$(FLOW_RESULTS) ECO_MODE=$(ECO_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+		ECO_SOURCE=$(FLOW_RESULTS) ECO_MODE=$(ECO_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_REROUTE_MICRONS=$(ECO_REROUTE_MICRONS)
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
 

@@ -71,7 +71,20 @@ foreach vt {LVT RVT SLVT} {
   foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                   OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                   SEQ_${vt}_${tag}_nldm_220123.lib] {
-    read_liberty $libdir/asap7sc7p5t_$name
+    set file $libdir/asap7sc7p5t_$name
+    # Drop the clock gates' condition in a copy, as the flow does, or no edge passes a gate whose test
+    # enable is held at 1 and the shift mode shows no gated register
+    if {[string match SEQ* $name]} {
+      set handle [open $file]
+      set text [read $handle]
+      close $handle
+      set copy [file rootname $out_file]_[file tail $file]
+      set handle [open $copy w]
+      puts -nonewline $handle [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
+      close $handle
+      set file $copy
+    }
+    read_liberty $file
   }
 }
 

@@ -69,7 +69,7 @@ def read_model(path, load):
 
 
 def read_flat(path):
-    """{(port, check, clock): ps}, the worst over endpoints; exceptions and unconstrained ports left out."""
+    """{(port, check, clock): ps}, the worst over paths; exceptions and unconstrained ports left out."""
     found = {}
     lines = Path(path).read_text().splitlines()
     if not lines or not lines[0].startswith("# port"):
@@ -79,7 +79,11 @@ def read_flat(path):
         if value in ("exception", "unconstrained"):
             continue
         key = (port, check, clock)
-        found[key] = max(found.get(key, -1e30), float(value))
+        # The earliest output delay is the least over the port's paths, every other figure the greatest.
+        if check == "output_min":
+            found[key] = min(found.get(key, 1e30), float(value))
+        else:
+            found[key] = max(found.get(key, -1e30), float(value))
     return found
 
 
