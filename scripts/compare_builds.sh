@@ -1,9 +1,5 @@
 #!/bin/bash
 # Build comparison by stage
-#
-# Usage: compare_builds.sh RESULTS_A RESULTS_B
-#        compare_builds.sh BUILD_A BUILD_B VARIANT
-# RESULTS_x is a build/flow/results/asap7/jayapura_eq/<variant> folder, BUILD_x a checkout's build/ folder.
 set -u -o pipefail
 
 if [ $# -eq 2 ]; then
@@ -13,7 +9,9 @@ elif [ $# -eq 3 ]; then
   results_a=$1/flow/results/asap7/jayapura_eq/$3
   results_b=$2/flow/results/asap7/jayapura_eq/$3
 else
-  echo "usage: $0 RESULTS_A RESULTS_B | BUILD_A BUILD_B VARIANT" >&2
+  echo "usage: $0 RESULTS_A RESULTS_B" >&2
+  echo "       $0 BUILD_A BUILD_B VARIANT" >&2
+  echo "RESULTS is a build/flow/results/asap7/jayapura_eq/<variant> folder, BUILD a checkout's build folder." >&2
   exit 2
 fi
 for folder in "$results_a" "$results_b"; do
@@ -42,9 +40,9 @@ EOF
 write_views() {
   VIEW_ODB=$1 VIEW_OUT=$2 openroad -exit -no_init -no_splash -threads 1 "$work/views.tcl" \
     > "$2.log" 2>&1 && [ -s "$2.raw.def" ] && [ -s "$2.v" ] || return 1
-  awk '{ sub(/^ +/, ""); line = line == "" ? $0 : line " " $0 }
-       /;$|^END/ { print line; line = "" }
-       END { if (line != "") print line }' "$2.raw.def" > "$2.def"
+  awk '{ sub(/^ +/, ""); printf "%s%s", (open ? " " : ""), $0; open = 1 }
+       /;$|^END/ { printf "\n"; open = 0 }
+       END { if (open) printf "\n" }' "$2.raw.def" > "$2.def"
 }
 
 # Print the first differing lines of two files
