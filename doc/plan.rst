@@ -877,8 +877,17 @@ next to the ring node. The ``clk`` groups follow each other from west to east.
 Within a group the registers are taken in strips of 32 from west to east, up
 one strip and down the next. The sequence is then cut into 16 chains of equal
 length. In the shift mode the groups' clocks arrive up to about 110 ps apart,
-and chains stitched by location alone ran back and forth between them, which
-took over 4,000 hold buffers on the final2 layout.
+and chains stitched by location alone ran back and forth between them.
+
+Ordering by group did not lower the shift-mode hold repair: it added 4,154
+hold buffers on a trial layout (t1), against 4,069 on final2 with 128 fewer
+registers. On t1's clock-tree database before repair, 1,880 of the 3,621 scan
+inputs of registers outside the clock gates had between 15 and 20 ps of hold
+slack at the fast corner and only 4 had less (the gated registers were not
+timed in that check), so most of those buffers come from the 20 ps shift-mode
+hold margin (``SHIFT_HOLD_SLACK_MARGIN``), not from the chain order. That margin stays,
+because the final2 layout lost up to 15.7 ps of shift-mode hold slack between
+the placement estimates and extraction.
 
 Wherever a chain passes from one clock group into the next it goes through a
 lockup latch (an active-low DLLx1 latch on the clock of the register before
