@@ -73,9 +73,10 @@ export MEMORY_CLOCK_DELAY_FILE = $(FLOW_DIR)/memory_clock_delay.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
-# Design repair keeps slew 10% under the limits, so that the extracted wires stay under them: a net of
-# 58 loads repaired to the limit on estimates came out 2 to 8% over it after routing.
-export SLEW_MARGIN = 10
+# Design repair keeps slew 25% under the limits, so that the extracted wires stay under them: a net of
+# 58 loads repaired to the limit on estimates came out 2 to 8% over it after routing, and one of 124
+# loads that the global-route repair left within 10% of it came out 10% over (0.353 ns, final3).
+export SLEW_MARGIN = 25
 # Both margins cover the difference between placement and extracted parasitics: a functional margin
 # of 10 ps left -2.4 ps at memory inputs at the fast corner after extraction. Shift paths (scan inputs,
 # chain links, ring-to-core words) have ample setup slack, so their margin is wider.

@@ -4,7 +4,7 @@ ifeq ($(strip $(FLOW_HOME)),)
 $(error FLOW_HOME must name the flow folder of OpenROAD-flow-scripts)
 endif
 
-FLOW_VARIANT ?= final3
+FLOW_VARIANT ?= final4
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/jayapura_eq/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/jayapura_eq/$(FLOW_VARIANT)
