@@ -4,17 +4,17 @@ jayapura_eq,bench_lanes,6
 jayapura_eq,bench_latency_cycles,305
 jayapura_eq,bench_traffic_end_ns,91583.5
 jayapura_eq,bench_traffic_start_ns,86919.3
-jayapura_eq,cell_area_um2,8274.4
+jayapura_eq,cell_area_um2,8296.54
 jayapura_eq,core_area_um2,36013.8
 jayapura_eq,die_area_um2,37772.7
 jayapura_eq,excepted_endpoints,626
 jayapura_eq,exceptions,16
-jayapura_eq,hold_slack_ns,0.004341
+jayapura_eq,hold_slack_ns,0.003029
 jayapura_eq,latency_over_limit_cycles,-5
 jayapura_eq,max_delays_ns,10.9766
 jayapura_eq,period_ns,0.976562
-jayapura_eq,power_mw,66.8621
-jayapura_eq,setup_slack_ns,0.015412
-jayapura_eq,synth_cells,52076
-jayapura_eq,timed_endpoints,30298
-jayapura_eq,wire_length_um,343989
+jayapura_eq,power_mw,67.4205
+jayapura_eq,setup_slack_ns,0.044732
+jayapura_eq,synth_cells,52458
+jayapura_eq,timed_endpoints,30832
+jayapura_eq,wire_length_um,349381

@@ -74,3 +74,12 @@ scheme = "qualified"
 from = ["bridge_core.bridge_status*", "bridge_core.bridge_rdata*"]
 reason = "the core side holds status and read data while the acknowledge is high, and the ring node captures them after its synchronized acknowledge"
 
+
+# Hand-off views, rebuilt by make handoff from the judged layout
+[[rebuilt]]
+committed = "views/jayapura_eq.lef"
+built = "build/handoff/jayapura_eq.lef"
+
+[[rebuilt]]
+committed = "views/jayapura_eq_*.lib"
+built = "build/handoff/jayapura_eq_*.lib"
