@@ -849,8 +849,8 @@ takes the arrivals at register clock pins only, memories left out, on its own
 extraction, for each mode and corner, and reports the widest spread of any
 clock. That is the shift mode at the slow corner, where one scan clock drives
 both the core and ring trees, so the figure includes the distance between the
-two trees (about 107 ps on the final2 layout, against 58.7 ps for ``clk`` in
-the project's report). That spread does not limit shift, because every chain
+two trees (114 ps on the final4 layout, against 57.4 ps for ``clk`` in the
+project's report). That spread does not limit shift, because every chain
 passes between clock groups through a lockup latch, and hold in the shift mode
 is checked in full by the sign-off timing. The specification's skew target is
 therefore held to the project's figure.
@@ -880,8 +880,8 @@ length. In the shift mode the groups' clocks arrive up to about 110 ps apart,
 and chains stitched by location alone ran back and forth between them.
 
 Ordering by group did not lower the shift-mode hold repair: it added 4,154
-hold buffers on a trial layout (t1), against 4,069 on final2 with 128 fewer
-registers. On t1's clock-tree database before repair, 1,880 of the 3,621 scan
+hold buffers on a trial layout (t1) and 4,126 on final4, against 4,069 on
+final2 with 128 fewer registers. On t1's clock-tree database before repair, 1,880 of the 3,621 scan
 inputs of registers outside the clock gates had between 15 and 20 ps of hold
 slack at the fast corner and only 4 had less (the gated registers were not
 timed in that check), so most of those buffers come from the 20 ps shift-mode

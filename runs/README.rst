@@ -107,6 +107,26 @@ an estimate. Before the clock tree, clocks are ideal.
      - 8,274.4
      - :doc:`route-final2`
 
+   * - route-final3
+     - GDS, SIGNOFF FAIL (slew)
+     - +50.3
+     - 0
+     - +9.2 (shift, FF), +9.2 (func, FF)
+     - 0
+     - 0
+     - 8,288.1
+     - :doc:`route-final3`
+
+   * - route-final4
+     - GDS, SIGNOFF PASS (clean make signoff)
+     - +44.7
+     - 0
+     - +3.0 (shift, SS), +8.6 (func, FF)
+     - 0
+     - 0
+     - 8,296.5
+     - :doc:`route-final4`
+
 Cell areas exclude taps and macros. Routed figures are the sign-off
 command's, from extracted parasitics at the slow corner (setup) and the worst
 corner (hold). The routed cell area is the flow's final report less taps,

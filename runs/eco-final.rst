@@ -34,10 +34,29 @@ no ECO. What ran:
 Commit dc427f6 answers both: every net whose pin count changed loses its
 wire, new cells are placed a site from their neighbours, the nets of cells
 within 1 um of a new or resized cell are routed again, and on DRT-1231 those
-within 3 um are, once. That commit was tried only with a stand-in router
-(a dry run that went through both paths: 16 new or resized cells, 747 and
-3,575 nets); the stage has not routed a layout to the end since, which is
-listed as open.
+within 3 um are, once. That commit was first tried only with a stand-in
+router (a dry run that went through both paths: 16 new or resized cells, 747
+and 3,575 nets).
+
+Later attempts, each on route-final's layout in shift mode with the real
+router:
+
+4. Flow of commit ac3aaa4, reroute reach 1 µm: 747 nets routed again went
+   from 2,149 to 390 violations and then stopped with the same DRT-1231 at
+   ``first_word[3].value[24]/SI``. The retry at 3 µm (3,575 nets) went from
+   14,070 to 1,756 violations in two iterations, and was then stopped to
+   free memory for the clean builds (one detailed route takes about 23 GB of
+   the machine's 47).
+5. Flow of commit 2d7441b, reroute reach 3 µm from the start
+   (``ECO_REROUTE_MICRONS=3``): 3,334 nets, no DRT-1231, 4,439 violations
+   after the first iteration, stopped for memory in the second.
+6. A functional-mode ECO on route-final3's slew miss was started and
+   stopped before routing, when the 25% slew margin was chosen instead, so
+   that one clean ``make signoff`` could pass without an ECO
+   (:doc:`route-final4`).
+
+The stage has therefore still not routed a layout to the end, and that stays
+open. With the reach of 3 µm the router no longer stopped on DRT-1231.
 
 The flow changes of commit 8f43c15 (test-control nets in design repair, a
 10% slew margin) made the route-final2 layout pass without this stage.

@@ -12,52 +12,67 @@ weights and the noise tables.
 
 ![Routed layout](runs/images/layout_small.png)
 
-The design is **signed off** at its targets: the final2 layout of the frozen
-RTL ends its whole sign-off run (both modes, every check, recorded in
-`runs/signoff.csv`) in SIGNOFF PASS, with 27 checks passing and none open,
-and the project's own checks pass on it (runs/route-final2.rst). Nothing is
-pending (`signoff/pending` is gone). Every timing figure that touches the
-memories rests on their typical-only views, and each memory's internal clock
-delay is taken as 0 ps, so those figures are estimates.
+The design is **signed off** at its targets. One `make signoff` from a clean
+clone of commit 2763377, with an empty build folder and 8 threads, built the
+final4 layout from the committed files and ended its whole sign-off run (both
+modes, every check, the lock check included) in SIGNOFF PASS with 28 checks
+passing, and the project's own checks passed on it (runs/route-final4.rst).
+Its `--record` run wrote `runs/signoff.csv`. A second clean build of the same
+commit gave identical databases at every stage. Nothing is pending
+(`signoff/pending` is absent). Every timing figure that touches the memories
+rests on their typical-only views and on an estimate of their internal clock
+delay, so those figures are estimates.
 
-The layout was built stage by stage with the commands of `make signoff`. The
-one `make signoff` run from a clean checkout (route-final, with the flow of
-commit 81428ce) failed on slew at the nets of a test_mode inverter and a 57-load net
-and on shift hold of -2.5 ps at two endpoints; the flow fix that followed gave
-final2. The post-route ECO stage (`make eco`) has not yet routed a layout to
-the end (runs/eco-final.rst).
+RTL: the RTL frozen at commit c504058 (six lanes) with one change after the
+freeze, a register stage in the bridge's response (commit 2c7948e), which took
+the worst setup path of final2 away. The outline is fixed at a core of
+268.92 x 133.92 um in a die of 273.24 x 138.24 um, with the pin edges of the
+plan.
 
-RTL freeze: the RTL of commit c504058, at six lanes. The outline is fixed at
-a core of 268.92 x 133.92 um in a die of 273.24 x 138.24 um, with the pin
-edges of the plan.
+## Release 1.0
+
+Release 1.0 is commit ccfc6bc: the flow and RTL of commit 2763377, whose clean
+`make signoff` gave the figures below, plus the final4 hand-off views
+(`views/`), checked by the sign-off run's `rebuilt` check, and that run's
+`runs/signoff.csv`. `signoff run signoff/jayapura_eq.toml --release` on the
+final4 layout from a checkout of ccfc6bc is recorded in
+runs/route-final4.rst. `make handoff` builds the views that chip integration
+reads, and doc/integration.rst tells the chip team how to use them.
 
 ## Targets
 
 Figures come from the run named in the last column (records in `runs/`).
-route-final2 is the signed-off layout and its recorded sign-off run.
+route-final4 is the clean `make signoff` of commit 2763377.
 
 | Target (specification) | Limit | Measured | Met | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at the slow corner | 976.5625 ps period | WNS +15.4 ps | yes | route-final2 |
-| Hold, functional mode, fast corner | met | +4.8 ps | yes | route-final2 |
-| Hold, shift mode | met | +4.3 ps (fast corner) | yes | route-final2 |
-| Clock-pin slew, typical corner | at most 60 ps | 48.2 ps | yes | route-final2 |
+| Core clock, setup at the slow corner | 976.5625 ps period | WNS +44.7 ps | yes | route-final4 |
+| Hold, functional mode, fast corner | met | +8.6 ps | yes | route-final4 |
+| Hold, shift mode | met | +3.0 ps (slow corner), +3.6 ps (fast) | yes | route-final4 |
+| Clock-pin slew, typical corner | at most 60 ps | 45.3 ps | yes | route-final4 |
 | Throughput | at least 500 elements per 1000 cycles | 500.000 | yes | bench +test=workload |
 | Latency | at most 310 cycles at six lanes | 305 | yes | bench +test=workload |
-| SLVT share of cells | at most 25% | 4.16% | yes | route-final2 |
-| Core skew, SRAM clock pins included | at most 80 ps | 58.7 ps | yes | route-final2 |
-| Insertion delay | at most 350 ps | 341.6 ps | yes | route-final2 |
-| Hold-fix buffers | under 10% of cell area | 6.30% | yes | route-final2 |
-| Static IR drop | at most 3% per rail | 1.51% | yes | route-final2 |
-| Scan chains | 16, balanced within 10% | 16 chains, 0.23% apart | yes | route-final2 |
-| Cells | about 50,000 (ceiling 100,000) | 48,331 logic cells, 59,314 placed | yes | route-final2 |
-| Utilization of the placed design | 52% start | 52.53% | yes | route-final2 |
-| DRC and LVS | no error beyond a stock block's | pass | yes | route-final2 |
+| SLVT share of cells | at most 25% | 11.45% | yes | route-final4 |
+| Core skew, SRAM clock pins included with their internal delay | at most 80 ps | 57.4 ps | yes | route-final4 |
+| Insertion delay, same sinks | at most 350 ps | 347.6 ps | yes | route-final4 |
+| Hold-fix buffers | under 10% of cell area | 5.21% (5,925 hold buffers) | yes | route-final4 |
+| Static IR drop | at most 3% per rail | 1.51% | yes | route-final4 |
+| Scan chains | 16, balanced within 10% | 16 chains of 442 or 443, 0.23% apart | yes | route-final4 |
+| Cells | about 50,000 (ceiling 100,000) | 48,638 logic cells, 58,438 placed | yes | route-final4 |
+| Utilization of the placed design | 52% start | 52.81% (54.71% routed) | yes | route-final4 |
+| DRC and LVS | no error beyond a stock block's | pass | yes | route-final4 |
 
 Skew, insertion, SLVT share, hold-buffer area, chain balance and placed
 utilization come from the project's own checks; the rest from `signoff`.
-The worst path of each mode is in `runs/worst-paths-final2.txt`, the clock
-report in `runs/clock-report-final2.txt`.
+The worst path of each mode is in `runs/worst-paths-final4.txt`, the clock
+report in `runs/clock-report-final4.txt`.
+
+Margins that are thin, all on the memories' typical-only views: the
+insertion delay is 2.4 ps under its limit (set by ungated registers and one
+lane's gated registers, not by the memories), and shift-mode hold is +3.0 ps.
+The memories' internal clock delay (64.3 ps for a 256x128 and 52.7 ps for a
+256x32 at the slow corner) is an estimate from their size, pin load and the
+kit's buffer and wire delays (the plan, section Clock tree).
 
 ## Layout of the repository
 
@@ -89,7 +104,7 @@ make ci
 ```
 
 It runs the lock check, the model's checks, the bench with coverage and
-mutants under `signoff`, the bench at LANES 6, 7 and 8, the flow through global placement
+mutants under `signoff`, the bench at LANES 6, 7 and 8, the estimator assertions, the flow through global placement
 with its checks, and `signoff run --early` on the placed database, and ends
 with a line `ci: N passed, M failed`. `.ci/run` calls it.
 
@@ -101,15 +116,20 @@ chain, clock report with the memory clock pins, SLVT share, hold-buffer
 area, chain balance and utilization), `make signoff-layout` (the same run
 and checks on an existing layout; `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`), `make eco` (a post-route hold and slew ECO on a routed
-variant, not yet routed to the end), and `make handoff` (GDS, LEF abstract,
-Liberty per corner, netlist, SPEF and SDC under `build/handoff/`).
+variant; it has not yet routed a layout to the end, runs/eco-final.rst),
+`make handoff` (GDS, LEF abstract, Liberty per corner, netlists with and
+without fill, SPEF, stand-alone SDC per mode and the clock reports under
+`build/handoff/`, with their checks), `make assertions` (the estimator
+assertions beside the bench) and `make memory-clock-delay` (the memories'
+internal clock delay estimates).
 
-`make signoff FLOW_VARIANT=final2` runs, from the committed files, the
-commands that made the signed-off layout (8 threads, about 1.5 hours, of which
-detailed routing takes 30 minutes and 24 GB) and judges the result; whether a
-rebuild repeats final2 exactly has not been tried; `signoff run signoff/jayapura_eq.toml`
-alone judges `build/flow/results/asap7/jayapura_eq/final2`.
+`make signoff` (default variant final4) runs, from the committed files, every
+stage to GDS, the hand-off views, the whole sign-off run and the own checks
+(8 threads, about 1 hour 40 minutes, of which detailed routing takes about 40
+minutes and 23 GB). `make compare-builds BUILD_A=... BUILD_B=...` compares two
+builds' netlists and DEFs stage by stage. `signoff run signoff/jayapura_eq.toml`
+alone judges `build/flow/results/asap7/jayapura_eq/final4`.
 
 The project's own checks cover only what `signoff` does not measure. Where a
-figure is an estimate (the memories' typical-only views, and each macro's
-internal clock delay taken as 0 ps), the report says so.
+figure is an estimate (the memories' typical-only views and their estimated
+internal clock delay), the report says so.
