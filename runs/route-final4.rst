@@ -184,7 +184,16 @@ buffers at the memory inputs.
 Release run
 ===========
 
-RELEASE_RUN
+``signoff run signoff/jayapura_eq.toml --release --out build/signoff_release
+-j 8`` in the clone, checked out at commit ccfc6bc (the final4 views under
+``[[rebuilt]]`` and this run's ``runs/signoff.csv``), judged the same final4
+layout and its ``make handoff`` views::
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS jayapura_eq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.0 is commit ccfc6bc.
 
 What was not run or is open
 ===========================

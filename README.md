@@ -35,8 +35,8 @@ Release 1.0 is commit ccfc6bc: the flow and RTL of commit 2763377, whose clean
 `make signoff` gave the figures below, plus the final4 hand-off views
 (`views/`), checked by the sign-off run's `rebuilt` check, and that run's
 `runs/signoff.csv`. `signoff run signoff/jayapura_eq.toml --release` on the
-final4 layout from a checkout of ccfc6bc is recorded in
-runs/route-final4.rst. `make handoff` builds the views that chip integration
+final4 layout from a checkout of ccfc6bc ended in SIGNOFF PASS with 30 checks
+passing, `rebuilt` and `record` among them (runs/route-final4.rst). `make handoff` builds the views that chip integration
 reads, and doc/integration.rst tells the chip team how to use them.
 
 ## Targets
