@@ -74,6 +74,13 @@ The memories' internal clock delay (64.3 ps for a 256x128 and 52.7 ps for a
 256x32 at the slow corner) is an estimate from their size, pin load and the
 kit's buffer and wire delays (the plan, section Clock tree).
 
+Open items: the post-route ECO stage (`make eco`) has not yet routed a layout
+to the end (runs/eco-final.rst); three mutants still survive the sign-off
+mutant check, which stays within its bar, and the assertions that catch them
+run beside the bench (`make assertions`, doc/verification.rst); release 1.0
+adds only the views and the recorded figures to 2763377, so its own clean
+`make signoff` was not run.
+
 ## Layout of the repository
 
 | Folder | Contents |
