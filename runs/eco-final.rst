@@ -55,6 +55,20 @@ router:
    that one clean ``make signoff`` could pass without an ECO
    (:doc:`route-final4`).
 
+7. Flow of commit fd027d8 (the 25% slew margin of final4), reroute reach
+   3 µm, once memory was free: design repair at the new margin found 58 slew
+   violations on the placement-style estimate (91 buffers in 57 nets) and
+   hold repair 5 buffers, and the legalisation of those 98 cells then
+   stopped the stage before routing::
+
+      [WARNING DPL-0005] Overlap check failed (1).
+       ring_node.response_data\[97\]$_DFFE_PP_ (SDFHx1_ASAP7_75t_L) overlaps _90370_ (INVx2_ASAP7_75t_R)
+      [ERROR DPL-0033] detailed placement checks failed.
+
+   The ECO takes the flow's slew margin, which is now set for layouts built
+   with it, and the overlap between two cells that the ECO had locked was not
+   looked into.
+
 The stage has therefore still not routed a layout to the end, and that stays
 open. With the reach of 3 µm the router no longer stopped on DRT-1231.
 
