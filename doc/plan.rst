@@ -944,28 +944,49 @@ simulation only chooses the patch. Equivalence is proved by sign-off.
 ``flow/eco1.tcl`` applies the patch to final4's routed database. It removes the
 released gates that no longer drive anything and places each new cell at the
 middle of the cells that it connects to. Each new flip-flop hangs on its own
-leaf of the ungated register tree, the nearest one whose sinks arrive at least
-10 ps before the latest register and have at least 10 ps of hold slack with the
-scan enable free. Five new sinks on one leaf would add 2 to 3 ps at all of its
-sinks, against 2.4 ps of insertion margin. Each new flip-flop joins a different
-chain between two ungated registers, on a chain at most one flip-flop longer
-than the shortest.
+leaf of the ungated register tree. A leaf qualifies when its sinks arrive at
+least 10 ps before the latest register and have at least 10 ps of hold slack
+with the scan enable free; five new sinks on one leaf would add 2 to 3 ps at
+all of its sinks, against 2.4 ps of insertion margin. Among the qualifying
+leaves whose buffer lies within 20 µm, the one whose sinks arrive latest is
+taken, since the new flip-flops capture from the bridge's address registers on
+late leaves (338 ps). The first layout took the nearest qualifying leaf instead,
+57 ps earlier than the launching register, and missed setup by 62.9 ps. Each
+new flip-flop joins a different chain between two ungated registers, on a
+chain at most one flip-flop longer than the shortest.
 
-Only the ECO's own nets are free for repair, and the released cells are locked
-when the new ones are legalized. Repair uses the flow's margins, 15 ps of hold
-with the scan enable free and 20 ps with it held at 1, so the chain links into
-and out of the new flip-flops are repaired for the shift mode too. The nets
-that changed lose their wires, and so do those of every released cell within
-3 µm of a new cell, because an earlier ECO stopped on a pin without an access
-point (DRT-1231) next to its new cells. Detailed routing then routes them
-again. In three attempts it still stopped on DRT-1231 at a scan pin (SE or SI)
-of a released flip-flop far from the new cells, whose net a routing worker had
-ripped up. Routing the named cell's nets again in the same session left 2,290
-violations that 60 more iterations did not mend, and a fresh attempt with them
-stopped on another scan pin. The stage therefore starts once more from the
-placed ECO database with every wire removed and the global-route guides kept,
-which is the flow's own detailed route on the ECO's placement. Only the
-placement and the netlist are then held to the release, not the wires.
+The ECO then runs two rounds of repair. Only the ECO's own nets are free for
+repair (a scan-enable net stays held, since it is constant in both modes and
+spans many released flip-flops), and the released cells are locked when the
+new ones are legalized. Repair uses the flow's margins, 15 ps of hold with the
+scan enable free and 20 ps with it held at 1, so the chain links into and out
+of the new flip-flops are repaired for the shift mode too.
+
+1. Round one repairs on placement estimates for the new and changed nets and
+   on final4's extraction for every other net, the clock tree's among them.
+   The first layout was repaired on placement estimates of every net, which
+   read its clear decode 70 ps better than sign-off did.
+2. Round one's layout is routed: every net but the clock nets is routed again
+   on its global-route guides, and the clock nets keep their wires, so the
+   released tree keeps its insertion delay. The route of the changed nets alone
+   stopped on DRT-1231 (a pin without an access point) at the scan enable of
+   ``estimator.lane[0].mac.booth[27]``, a released flip-flop far from the new
+   cells, in every attempt.
+3. Round two (``flow/eco1_repair.tcl``) reads the routed layout with its
+   extraction (``flow/eco1_extract.tcl``, in a session of its own: a database
+   extracted in the same session and then routed again gave the router
+   hundreds of thousands of violations), times both modes at the slow and
+   fast corners, and repairs slew, setup (with 40 ps of margin, since the nets
+   that it changes are timed on placement estimates) and hold on the ECO's own
+   cells and nets. A released cell on a free net can be resized (the repair
+   cannot buffer a net with a held load), and is reported.
+4. Round two's changed nets lose their wires, with those of released cells
+   within 3 µm of a changed cell (not their clock, scan-enable or high-fanout
+   nets, whose new routes reach far from the change), and only they are
+   routed. When the router stops on DRT-1231, every net of the cell of the
+   named pin loses its wire too, and the route starts again from round two's
+   database, up to three times, before the stage falls back to round one's
+   route of every net.
 
 Main sizes and margins
 ======================

@@ -11,12 +11,20 @@ ECO1_PATCHES := $(ECO1_DIR)/series $(shell grep -v '^\#' $(ECO1_DIR)/series 2>/d
 # Margins of the ECO's repair, as the flow's: 15 ps of hold in the functional mode, 20 ps in shift
 ECO1_HOLD_MARGIN ?= 15
 ECO1_SHIFT_HOLD_MARGIN ?= 20
+# Setup margin of the repair on the routed ECO layout, for the nets that it changes, whose new wires
+# it can only estimate
+ECO1_SETUP_MARGIN ?= 40
 # Nets of cells this close to a new cell are routed again (DRT-1231 at 1 um on an earlier ECO).
 ECO1_REROUTE_MICRONS ?= 3.0
-# Detailed routing of the changed nets, then, after DRT-1231, of every net on its guides
-ECO1_ROUTE_ATTEMPTS ?= 2
-# ECO1_ROUTE_FIRST=2 goes straight to the route of every net, where the first attempt is known to stop.
-ECO1_ROUTE_FIRST ?= 1
+# A neighbour's net of more pins than this keeps its wire, as do its clock and scan-enable nets.
+ECO1_REROUTE_FANOUT ?= 16
+# Detailed routing modes, one per attempt, each started after DRT-1231 stopped the one before
+# (flow/eco1_route.tcl). Round one routes every net but the clock nets on their guides, since the
+# route of its changed nets alone stopped on DRT-1231 at the scan enable of
+# estimator.lane[0].mac.booth[27] in every attempt (runs/eco1). Round two routes its changed nets,
+# up to three times, each time with the nets of the cells whose pins stopped the attempts before.
+ECO1_ROUTE1_MODES ?= keepclock all
+ECO1_ROUTE2_MODES ?= changed changed changed keepclock all
 
 ORFS_ECO1_REF = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -31,7 +39,7 @@ ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-bench eco1-mutants eco1-handoff eco1-signoff eco1-signoff-layout eco1-own-checks
+.PHONY: eco1-src eco1-synth eco1-patch eco1-round1 eco1-round2 eco1 eco1-bench eco1-mutants eco1-handoff eco1-signoff eco1-signoff-layout eco1-own-checks
 
 # Patched copy of the release sources and its design description
 $(ECO1_BUILD)/design.json: $(ECO1_PATCHES) scripts/eco_apply.sh design.json $(wildcard rtl/*.sv tb/*.sv model/*.py)
@@ -59,9 +67,26 @@ $(ECO1_BUILD)/patch.tcl: $(ECO1_REF)/1_2_yosys.v $(ECO1_START)/6_final.v scripts
 
 eco1-patch: $(ECO1_BUILD)/patch.tcl
 
-# The ECO on the released layout, then the flow's finishing steps and the layout stream
-$(ECO1_RESULTS)/6_final.gds: $(ECO1_BUILD)/patch.tcl $(ECO1_START)/6_final.odb $(ECO1_START)/6_final.spef flow/eco1.tcl flow/eco1_route.tcl
-	rm -rf $(ECO1_RESULTS) $(FLOW_WORK)/logs/asap7/jayapura_eq/$(ECO1_VARIANT) \
+ECO1_LOGS = $(FLOW_WORK)/logs/asap7/jayapura_eq/$(ECO1_VARIANT)
+
+# Detailed routing of an ECO round's database: $(call eco1_route,input,output,log stem,modes)
+define eco1_route
+	@rm -f $(ECO1_RESULTS)/$(3)_extra.txt; attempt=0; \
+	for mode in $(4); do \
+	  attempt=$$((attempt + 1)); \
+	  log=$(ECO1_LOGS)/$(3)_$$attempt.log; \
+	  echo "eco1: detailed routing of $(1), attempt $$attempt, mode $$mode"; \
+	  if $(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=$(3)_$$attempt \
+	    ECO_LOG=$$log ECO_ROUTE_IN=$(1) ECO_ROUTE_OUT=$(2) ECO_ROUTE_MODE=$$mode \
+	    ECO_ROUTE_EXTRA=$(ECO1_RESULTS)/$(3)_extra.txt; then exit 0; fi; \
+	  grep -q "^ECO route: retry" $$log || exit 1; \
+	done; \
+	echo "eco1: detailed routing of $(1) stopped on DRT-1231 in every attempt"; exit 1
+endef
+
+# Round one: the patch on the released layout, placed, repaired on estimates and routed
+$(ECO1_RESULTS)/5_5_eco_routed.odb: $(ECO1_BUILD)/patch.tcl $(ECO1_START)/6_final.odb $(ECO1_START)/6_final.spef flow/eco1.tcl flow/eco1_route.tcl
+	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS) \
 		$(FLOW_WORK)/reports/asap7/jayapura_eq/$(ECO1_VARIANT) $(FLOW_WORK)/objects/asap7/jayapura_eq/$(ECO1_VARIANT)
 	mkdir -p $(ECO1_RESULTS)
 	cp $(addprefix $(ECO1_START)/,1_2_yosys.sdc clock_period.txt mem.json 5_route.sdc) $(ECO1_RESULTS)/
@@ -69,18 +94,31 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_BUILD)/patch.tcl $(ECO1_START)/6_final.odb $
 	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1 \
 		ECO_START=$(ECO1_START) ECO_PATCH_TCL=$(CURDIR)/$(ECO1_BUILD)/patch.tcl \
 		ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO_SHIFT_HOLD_MARGIN=$(ECO1_SHIFT_HOLD_MARGIN) \
-		ECO_REROUTE_MICRONS=$(ECO1_REROUTE_MICRONS)
-	@for attempt in $(shell seq $(ECO1_ROUTE_FIRST) $(ECO1_ROUTE_ATTEMPTS)); do \
-	  log=$(FLOW_WORK)/logs/asap7/jayapura_eq/$(ECO1_VARIANT)/5_5_eco1_route_$$attempt.log; \
-	  echo "eco1: detailed routing, attempt $$attempt"; \
-	  if $(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=5_5_eco1_route_$$attempt \
-	    ECO_LOG=$$log ECO_ROUTE_ATTEMPT=$$attempt; then exit 0; fi; \
-	  grep -q "^ECO route: retry" $$log || exit 1; \
-	done; \
-	echo "eco1: detailed routing stopped on DRT-1231 in all $(ECO1_ROUTE_ATTEMPTS) attempts"; exit 1
+		ECO_REROUTE_MICRONS=$(ECO1_REROUTE_MICRONS) ECO_REROUTE_FANOUT=$(ECO1_REROUTE_FANOUT)
+	$(call eco1_route,5_4_eco_placed.odb,5_5_eco_routed.odb,5_5_eco1_route,$(ECO1_ROUTE1_MODES))
+
+# Round two: repair of the routed layout on its extracted parasitics, and the changed nets routed
+$(ECO1_RESULTS)/5_7_eco_routed.odb: $(ECO1_RESULTS)/5_5_eco_routed.odb flow/eco1_extract.tcl flow/eco1_repair.tcl flow/eco1_route.tcl
+	rm -f $(ECO1_RESULTS)/5_6_* $@
+	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1_extract.tcl RUN_LOG_NAME_STEM=5_6_eco1_extract \
+		ECO_EXTRACT_IN=5_5_eco_routed.odb ECO_EXTRACT_OUT=5_6_eco_extracted.spef
+	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1_repair.tcl RUN_LOG_NAME_STEM=5_6_eco1_repair \
+		ECO_START=$(ECO1_START) ECO_REPAIR_IN=5_5_eco_routed.odb ECO_REPAIR_SPEF=5_6_eco_extracted.spef \
+		ECO_REPAIR_OUT=5_6_eco_repaired.odb \
+		ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
+		ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO_SHIFT_HOLD_MARGIN=$(ECO1_SHIFT_HOLD_MARGIN) \
+		ECO_REROUTE_MICRONS=$(ECO1_REROUTE_MICRONS) ECO_REROUTE_FANOUT=$(ECO1_REROUTE_FANOUT)
+	$(call eco1_route,5_6_eco_repaired.odb,5_7_eco_routed.odb,5_7_eco1_route,$(ECO1_ROUTE2_MODES))
+
+# The flow's finishing steps and the layout stream
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_7_eco_routed.odb
+	rm -f $(ECO1_RESULTS)/5_route.odb $(ECO1_RESULTS)/6_*
+	cp $(ECO1_RESULTS)/5_7_eco_routed.odb $(ECO1_RESULTS)/5_route.odb
 	$(ORFS_ECO1) do-finish
 	$(ORFS_ECO1) do-gds
 
+eco1-round1: $(ECO1_RESULTS)/5_5_eco_routed.odb
+eco1-round2: $(ECO1_RESULTS)/5_7_eco_routed.odb
 eco1: $(ECO1_RESULTS)/6_final.gds
 
 # Bench, coverage and mutants on the patched design

@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source [file join [file dirname [info script]] read_libraries.tcl]
 
-foreach name {ECO_START ECO_PATCH_TCL ECO_REROUTE_MICRONS ECO_HOLD_MARGIN ECO_SHIFT_HOLD_MARGIN} {
+foreach name {ECO_START ECO_PATCH_TCL ECO_REROUTE_MICRONS ECO_REROUTE_FANOUT ECO_HOLD_MARGIN ECO_SHIFT_HOLD_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "ECO: $name is not set"
   }
@@ -312,21 +312,33 @@ foreach net [$block getNets] {
 }
 puts [format "ECO: %d leaves of the register tree within 40 um, latest register arrival %.1f ps" [dict size $leaves] $latest]
 
-# Take the nearest qualifying leaf for each new flip-flop
+# Take a qualifying leaf for each new flip-flop
+# Among the free qualifying leaves whose buffer lies within ECO_LEAF_NEAR um, the one whose sinks
+# arrive latest is taken: the new flip-flops capture from registers on late leaves (the bridge's
+# address registers at 338 ps on final4), and a leaf 57 ps earlier cost the first layout its setup.
+# Without such a leaf, the nearest qualifying one is taken.
+set leaf_near [ord::microns_to_dbu [expr {[info exists ::env(ECO_LEAF_NEAR)] ? $::env(ECO_LEAF_NEAR) : 20.0}]]
 set chosen {}
 foreach register $eco_registers {
   set inst [eco_inst [lindex $register 0]]
   lassign [center $inst] x y
   set best ""
+  set nearest ""
   dict for {name leaf} $leaves {
     lassign $leaf net driver arrival hold
     if {$driver eq "" || $arrival > $latest - $leaf_early || $hold eq "" || $hold < $leaf_hold} continue
     if {[lsearch -exact $chosen $name] >= 0} continue
     lassign [center $driver] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $name $distance $arrival $hold]
+    }
+    if {$distance <= $leaf_near && ($best eq "" || $arrival > [lindex $best 2])} {
       set best [list $name $distance $arrival $hold]
     }
+  }
+  if {$best eq ""} {
+    set best $nearest
   }
   if {$best eq ""} {
     error "ECO: no leaf qualifies for [$inst getName]"
@@ -448,15 +460,34 @@ global_route -end_incremental
 # The nets that no new cell reaches are held, so repair can size and buffer only the new logic, its
 # inputs and the chain links. Hold is judged with the scan enable free, then held at 1, so the chain
 # links into and out of the new flip-flops are repaired in this session with the shift margin.
+# Placement estimates first, then the released layout's extracted parasitics over them: the new and
+# changed nets are timed on estimates, every other net, the clock tree's among them, on its extraction.
+# On estimates alone, the first layout's clear decode read 70 ps better than sign-off did.
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::start_spef
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
-eco_report "after the patch, placement parasitics"
+eco_parasitics
+eco_report "after the patch, released nets extracted, the others estimated"
+# A scan-enable net stays held: it is constant in both modes, and buffering it reroutes a net that
+# spans many released flip-flops.
+proc scan_enable_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      return 1
+    }
+  }
+  return 0
+}
 set free_nets {}
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![scan_enable_net $net]} {
       dict set free_nets [$net getName] 1
     }
   }
@@ -499,12 +530,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-estimate_parasitics -placement
-eco_report "after repair, placement parasitics"
+eco_parasitics
+eco_report "after repair, released nets extracted, the others estimated"
 
 # Route again the nets that the ECO changed and those of cells near a new cell
 # A pin without an access point (DRT-1231) stopped an earlier ECO on nets that it never touched; with
-# the neighbours within 3 um routed again it did not recur.
+# the neighbours within 3 um routed again it did not recur. A neighbour's clock net, scan-enable net or
+# net of more than ECO_REROUTE_FANOUT pins keeps its wire, since routing it again reaches pins far from
+# the change: this ECO's first routes stopped on DRT-1231 at scan pins of such nets.
 set changed {}
 set touched_boxes {}
 foreach inst [$block getInsts] {
@@ -538,7 +571,8 @@ foreach inst [$block getInsts] {
     incr neighbours
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![scan_enable_net $net] &&
+          [llength [$net getITerms]] <= $::env(ECO_REROUTE_FANOUT)} {
         dict set changed [$net getName] $net
       }
     }

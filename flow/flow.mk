@@ -144,7 +144,7 @@ SIGNOFF_CONFIG ?= signoff/jayapura_eq.toml
 SIGNOFF_OUT ?= build/signoff_full
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-signoff: handoff
+signoff: handoff-final4
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-layout || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \

@@ -36,9 +36,14 @@ HANDOFF_PORTS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ports/nomina
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/ports/signoff_$(mode)_$(corner).tsv \
 	$(HANDOFF_WORK)/ports/handoff_$(mode)_$(corner).tsv))
 
-.PHONY: handoff handoff-views handoff-sessions handoff-checks views
+.PHONY: handoff handoff-final4 handoff-views handoff-sessions handoff-checks views
 
-handoff: gds
+# Views of both layouts: release 1.0 (final4) under build/handoff, release 1.1 (ECO E1) under
+# build/handoff_eco1
+handoff: handoff-final4
+	$(MAKE) --no-print-directory eco1-handoff
+
+handoff-final4: gds
 	$(MAKE) --no-print-directory handoff-views
 
 # Views, checks and clock reports from the variant's existing layout
