@@ -431,10 +431,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New cells, which get a site of padding: a locked released cell with padding fails the placement check
 proc eco_cells {} {
   set cells {}
-  foreach name [eco_names] {
-    lappend cells {*}[get_cells $name]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::released [$inst getName]]} {
+      lappend cells {*}[get_cells [$inst getName]]
+    }
   }
   return $cells
 }
@@ -515,14 +518,18 @@ foreach net $held_nets {
 }
 
 # Legalize the new and resized cells
+# A released cell that the repair gave another threshold voltage keeps its width and stays locked,
+# so that it does not move; one of another width would have to move, and is reported.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $released $name] && [dict get $released $name] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $released $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[[eco_master [dict get $released $name]] getWidth] != [[$inst getMaster] getWidth]} {
+    puts "ECO: released cell $name changed width and may move"
+    continue
   }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 set_placement_padding -instances [eco_cells] -left 1 -right 1
 detailed_placement

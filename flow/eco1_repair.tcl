@@ -187,16 +187,25 @@ foreach line $released_resized {
 }
 
 # Legalize the new and resized cells, the released ones locked
+# A released cell that the repair gave another threshold voltage keeps its width and stays locked
+# too, so that it does not move; one of another width would have to move, and is reported.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![eco_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $released $name]} continue
+  set master [[ord::get_db] findMaster [lindex [dict get $released $name] 0]]
+  if {[$master getWidth] != [[$inst getMaster] getWidth]} {
+    puts "ECO repair: released cell $name changed width and may move"
+    continue
   }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
+# Only new cells get a site of padding: a locked released cell with padding fails the placement check.
 set eco_cells {}
 foreach inst [$block getInsts] {
-  if {[eco_cell $inst]} {
+  if {![dict exists $released [$inst getName]]} {
     lappend eco_cells {*}[get_cells [$inst getName]]
   }
 }

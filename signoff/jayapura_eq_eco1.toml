@@ -81,12 +81,13 @@ except = ["core_regs.events*"]
 reason = "the five EVENTS flip-flops are new sinks on existing leaves of the ungated register tree"
 
 
-# Size of the change, from the trial run of the ECO (runs/eco1): 128 cells added (113 patch cells,
-# 14 repair buffers, 1 hold buffer), none moved, 21,362 nets rerouted by the full reroute on the
-# guides that its detailed routing falls back to. The bounds leave 10% for a different repair.
+# Size of the change, from the trial run of the two-round ECO (runs/eco1): 138 cells added, 1
+# released cell resized to another threshold voltage (and moved by legalization, which the stage now
+# prevents), 37,605 nets rerouted, nearly all by round one's route of every net but the clock nets.
+# The bounds leave 10% for a different repair; no released cell may move.
 [[goal]]
 figure = "cells_added"
-max = 141
+max = 152
 
 [[goal]]
 figure = "cells_moved"
@@ -94,7 +95,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 23500
+max = 41400
 
 # Hand-off views, rebuilt by make eco1-handoff from the ECO layout
 [[rebuilt]]
