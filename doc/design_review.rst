@@ -176,9 +176,17 @@ those of its own patched bench and sign-off configuration.
        holds neighbours.
      - high
      - The ECO stage routes again every net of a cell within 3 µm of a new
-       cell, and the bounds on cells added, cells moved and nets rerouted
-       in the ECO's sign-off configuration come from a trial run.
-     - ECO run (runs/eco1), ``frozen`` and ``goals`` of the ECO sign-off
+       cell (not their clock, scan-enable or high-fanout nets, which reach
+       far from the change), and the bounds on cells added, cells moved and
+       nets rerouted in the ECO's sign-off configuration come from a trial
+       run. The cause was not found: the route of round one's changed nets
+       stopped on the scan enable of ``estimator.lane[0].mac.booth[27]`` in
+       every attempt, even in round two, which changes no scan-enable net.
+       Round one therefore routes every net but the clock nets again, and
+       round two retries with the nets of each named pin's cell, which
+       routed its changed nets on the second attempt.
+     - ECO run (runs/eco1, both routing logs), ``frozen`` and ``goals`` of
+       the ECO sign-off
    * - E2
      - Without a locked limits file of its own name, nothing binds the ECO's
        sign-off configuration to the block's limits.
@@ -193,8 +201,12 @@ those of its own patched bench and sign-off configuration.
      - high
      - Each new flip-flop goes on its own leaf of the ungated register tree,
        one whose sinks arrive at least 10 ps before the latest register and
-       have at least 10 ps of hold slack with the scan enable free. Hold is
-       repaired with the scan enable free and again with it held at 1.
+       have at least 10 ps of hold slack with the scan enable free; among
+       those within 20 µm, the latest is taken, so that the new flip-flops
+       are not clocked far earlier than the registers that they capture
+       from. Hold is repaired with the scan enable free and again with it
+       held at 1, on placement estimates and again on the routed layout's
+       extraction.
      - ECO run (leaf choice in its log), clock report and sign-off timing of
        both modes on the ECO layout
    * - E4
