@@ -23,17 +23,17 @@ jayapura_eq_eco1,bench_lanes,6
 jayapura_eq_eco1,bench_latency_cycles,305
 jayapura_eq_eco1,bench_traffic_end_ns,91583.5
 jayapura_eq_eco1,bench_traffic_start_ns,86919.3
-jayapura_eq_eco1,cell_area_um2,8305.35
+jayapura_eq_eco1,cell_area_um2,8306.58
 jayapura_eq_eco1,core_area_um2,36013.8
 jayapura_eq_eco1,die_area_um2,37772.7
 jayapura_eq_eco1,excepted_endpoints,626
 jayapura_eq_eco1,exceptions,16
-jayapura_eq_eco1,hold_slack_ns,-0.002444
+jayapura_eq_eco1,hold_slack_ns,0.00297
 jayapura_eq_eco1,latency_over_limit_cycles,-5
 jayapura_eq_eco1,max_delays_ns,10.9766
 jayapura_eq_eco1,period_ns,0.976562
-jayapura_eq_eco1,power_mw,67.43
-jayapura_eq_eco1,setup_slack_ns,-0.062915
+jayapura_eq_eco1,power_mw,67.4325
+jayapura_eq_eco1,setup_slack_ns,0.043972
 jayapura_eq_eco1,synth_cells,52568
 jayapura_eq_eco1,timed_endpoints,30852
-jayapura_eq_eco1,wire_length_um,353380
+jayapura_eq_eco1,wire_length_um,352865
