@@ -126,7 +126,7 @@ an estimate. Before the clock tree, clocks are ideal.
      - 0
      - 8,296.5
      - :doc:`route-final4`
-   * - eco1 (final4_eco1)
+   * - eco1 (final4_eco1), first layout
      - routed, ECO E1 on final4
      - -62.9
      - -74.3
@@ -134,6 +134,15 @@ an estimate. Before the clock tree, clocks are ideal.
      - not reported
      - 0
      - 8,305.4
+     - :doc:`eco1`
+   * - eco1 (final4_eco1), second layout
+     - routed, ECO E1 on final4 in two repair rounds
+     - +44.0
+     - 0
+     - +3.0
+     - not reported
+     - 0
+     - 8,306.6
      - :doc:`eco1`
 
 Cell areas exclude taps and macros. Routed figures are the sign-off

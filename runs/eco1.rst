@@ -6,17 +6,272 @@ ECO E1 adds the sticky ``EVENTS`` register at 0x17 and the revision 0x01 in
 ``ID`` bits 15:8 to the released final4 layout (release 1.0). The RTL, model,
 bench and interface changes are the patches in ``eco/e1``. ``make eco1``
 synthesizes the patched RTL (variant eco1_ref), finds the netlist patch
-(``scripts/eco_netlist_patch.py``), applies and places it on final4's routed
-database (``flow/eco1.tcl``) and routes it (``flow/eco1_route.tcl``). The
-result is layout variant final4_eco1. The plan, section ECO E1, gives the
+(``scripts/eco_netlist_patch.py``), applies it to final4's routed database and
+repairs and routes it in two rounds (``flow/eco1.tcl``,
+``flow/eco1_route.tcl``, ``flow/eco1_extract.tcl``, ``flow/eco1_repair.tcl``).
+The result is layout variant final4_eco1. The plan, section ECO E1, gives the
 method.
 
-The ECO layout is **not signed off**. Its sign-off run passes every check but
-``slack``, with one setup miss of 62.9 ps and one hold miss of 2.4 ps, both on
-the ECO's own logic. Both stand in ``signoff/pending``.
+This record holds two layouts. The **second layout** (two repair rounds) is the
+current one: its whole sign-off run ended in **SIGNOFF PASS** (30 checks), and
+the project's own clock report **fails** on it by a hair: the latest register
+arrives at 350.0 ps at the slow corner, against a limit of 350 ps. The first
+layout, recorded further down, missed setup by 62.9 ps and hold by 2.4 ps.
+
+Second layout
+=============
 
 How it was run
-==============
+--------------
+
+The clone that had built final4 from an empty build folder at commit ba7f626
+(the first layout's clean build, below; its final4 gave SIGNOFF PASS and
+figures equal to route-final4's) was advanced to commit 23ce312, whose final4
+inputs are unchanged, and ran ``make eco1-handoff`` at 8 threads: the ECO from
+the patch on, and the ECO layout's views. The views went into ``views/eco1``
+(commit 21fae53), and ``make eco1-signoff-layout SIGNOFF_ARGS=--record`` then
+ran the whole sign-off run and the own checks on that layout from commit
+21fae53; its figures are in ``runs/signoff.csv`` (commit 281fc99).
+
+A trial of the same method ran before, in the development build from an
+earlier state of the scripts (the leaf rule below, but round one's repair on
+placement estimates of every net, and a released cell left unlocked). Its
+sign-off figures set the goals: 138 cells added, 37,605 nets rerouted, setup
++41.0 ps and hold +4.3 ps, and 1 cell moved, the released cell whose threshold
+voltage the repair changed; the stage now keeps such a cell locked. Its own
+clock report passed at 349.5 ps.
+
+No single clean ``make signoff`` of one commit through both layouts was run.
+One was started at commit 21fae53 and stopped during final4's detailed
+routing, when the clock report's miss was found, to free the machine for the
+next layout.
+
+The patch
+---------
+
+The same patch as the first layout's (section The patch of the first layout):
+108 gates and 5 SDFHx1 flip-flops, 60 nets of the layout reused, 48 released
+gates removed.
+
+Clock leaves and chains
+-----------------------
+
+Among the qualifying leaves within 20 µm, the one whose sinks arrive latest is
+taken. The latest register arrived at 347.6 ps on final4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flip-flop
+     - Leaf
+     - Distance
+     - Sinks arrive by
+     - Least hold slack of its sinks
+     - Chain, before
+   * - ``events[0]``
+     - clknet_leaf_274_clk_regs
+     - 17.3 µm
+     - 337.2 ps
+     - 27.5 ps
+     - 7, ``estimator.lane[3].fetch.read_word[18]``
+   * - ``events[1]``
+     - clknet_leaf_142_clk_regs
+     - 17.3 µm
+     - 333.2 ps
+     - 21.1 ps
+     - 9, ``estimator.lane[4].fetch.read_word[58]``
+   * - ``events[2]``
+     - clknet_leaf_144_clk_regs
+     - 12.4 µm
+     - 328.7 ps
+     - 20.9 ps
+     - 10, ``estimator.lane[5].fetch.tap_word[84]``
+   * - ``events[3]``
+     - clknet_leaf_262_clk_regs
+     - 17.1 µm
+     - 321.4 ps
+     - 20.9 ps
+     - 8, ``estimator.lane[0].fetch.memory_address[1]``
+   * - ``events[4]``
+     - clknet_leaf_150_clk_regs
+     - 19.1 µm
+     - 329.9 ps
+     - 30.5 ps
+     - 6, ``bridge_core.bridge_rdata[86]``
+
+The chains are 442 and 443 long (scan shift simulation of the ECO netlist).
+
+Round one
+---------
+
+Repair on final4's extraction for the released nets and placement estimates
+for the others: 6 buffers on 1 net with a slew violation, 4 hold buffers (2
+with the scan enable free, 2 with it at 1), no setup violation seen. 123 new
+cells. The route (mode keepclock): 55,012 nets lost their wires and were
+routed again on their guides, 849 kept theirs (the clock nets and nets without
+guides); 13,413 violations after the first pass, then 1,557, 805, 34 and 0;
+36.7 minutes of detailed routing, 22.7 GB peak.
+
+Timing of the routed round one, on its extraction (flow's own timing): setup
+at the slow corner -23.6 ps into ``core_regs.events[0]``::
+
+   bridge_core.nmem_addr[0]$_DFFE_PP_/QN   526.0  (launch leaf at 343.3 ps)
+   _50659_/Y (INVx2)                        679.2
+   eco1_g17 .. eco1_g19, eco1_g96           884.3
+   eco1_g97/Y (AND4x1)                      977.4
+   eco1_g98/Y (AO21x1)                     1103.5
+   eco1_g99/Y (AOI21x1)                    1233.1
+   core_regs.events[0]$_SDFF_PP0_/D        1244.0  required 1220.4 (capture at 296.9 ps)
+
+The later leaf took 34 ps off the first layout's miss; the x1 gates of the
+clear decode driving long wires, which estimates had read as fast, made the
+rest. Hold at the fast corner was +8.2 ps.
+
+Round two
+---------
+
+Extraction in a session of its own (0.5 minutes), then repair on it, both modes
+at the slow and fast corners: 7 slew violations mended with 14 buffers on 7
+nets, the one setup endpoint by giving one released cell another threshold
+voltage (``_59348_``, AND3x1 R to SL, same width, kept in place), 2 hold
+buffers. 17 cells added; 6 of the ECO's own cells moved in legalization. With
+the 1,483 released cells within 3 µm, 1,825 nets lost their wires. The flow's
+timing after the repair, with the changed nets on estimates: setup +44.6 ps,
+hold +8.2 ps.
+
+The route of the changed nets stopped twice on DRT-1231 and then finished:
+
+1. DRT-1231 at ``estimator.lane[0].mac.booth[27]/SE`` (8.7 minutes), the same
+   pin as in every attempt of the first layout, though round two changes no
+   scan-enable net.
+2. With that cell's 5 nets unrouted too: DRT-1231 at
+   ``estimator.lane[5].fetch.first_word[1].value[24]/SE`` (10.3 minutes).
+3. With both cells' 10 nets unrouted too: 0 violations, 17.3 minutes of
+   detailed routing (19.7 minutes in all), 22.6 GB peak.
+
+The cause of DRT-1231 was not found. Both pins are scan enables of released
+flip-flops far from the new cells.
+
+Size of the change
+------------------
+
+Sign-off's ``frozen`` check (start: final4's routed database; ports, pins, pin
+order, outline and clock tree kept, the five new sinks excepted) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Goal of the ECO configuration
+   * - cells_added
+     - 139
+     - at most 152
+   * - cells_removed
+     - 48
+     - not bounded
+   * - cells_resized
+     - 1 (``_59348_``, threshold voltage)
+     - not bounded
+   * - cells_moved
+     - 0
+     - at most 0
+   * - nets_rerouted
+     - 37,681
+     - at most 41,400
+
+Stage times (8 threads): ECO stage 2.7 minutes, round one's routing session
+39.5 minutes, extraction 0.5 minutes, repair 2.2 minutes, round two's three
+routing sessions 38.7 minutes, finishing steps and stream 2.7 minutes, hand-off
+views about 8 minutes, sign-off run 11.6 minutes, own checks about 6 minutes.
+The patch and the synthesis of eco1_ref were not run again.
+
+Timing before and after
+-----------------------
+
+Sign-off figures in ps. final4 from the clean build's sign-off run,
+final4_eco1 from the ``--record`` run. Memory paths rest on typical-only views
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - final4
+     - final4_eco1, first layout
+     - final4_eco1, second layout
+   * - Setup, functional, slow / typical / fast
+     - +44.7 / +200.7 / +249.7
+     - **-62.9** / +200.6 / +249.7
+     - +44.0 / +198.7 / +247.9
+   * - Setup, shift, slow / typical / fast
+     - +3,726.6 / not listed / +4,104.0
+     - +3,724.4 / not listed / +4,103.1
+     - +3,733.2 / +3,970.4 / +4,109.3
+   * - Hold, functional, slow / typical / fast
+     - +29.4 / +21.6 / +8.6
+     - +15.6 / +6.4 / **-2.4**
+     - +29.4 / +21.9 / +8.5
+   * - Hold, shift, slow / typical / fast
+     - +3.0 / +5.0 / +3.6
+     - +2.3 / +4.8 / **-2.4**
+     - +3.0 / +5.0 / +3.8
+   * - Clock insertion, clk, slow (own clock report)
+     - 347.6
+     - 349.3
+     - **350.0**
+   * - Skew, clk, memories included (own clock report)
+     - 57.4
+     - 60.0
+     - 60.6
+   * - Clock slew (typical)
+     - 45.3
+     - 46.4
+     - 45.2
+   * - Cell area (µm²), placed cells
+     - 8,296.5, 58,438
+     - 8,305.4, 58,518
+     - 8,306.6, 58,529
+
+Own checks
+----------
+
+``make eco1-own-checks`` on the second layout: the four-state reset simulation
+on the patched RTL and on the ECO netlist passed, the scan shift through all 16
+chains passed (442 to 443 flip-flops, 7,083 in all, none off a chain), SLVT
+share 11.44%, hold-buffer area 5.21% (5,931 hold buffers), chain imbalance
+0.23% and utilization 54.74% passed. The clock report **failed**: at the slow
+corner in the functional mode, the latest register
+(``estimator.lane[4].fetch.read_word[58]``, on clknet_leaf_238_clk_regs)
+arrives at 350.0 ps, over the limit of 350 ps; skew 60.6 ps is within 80.
+
+Cause: no new flip-flop hangs under that leaf's branch. The clock nets kept
+their wires, but round one routed every other net again, and the new wires
+beside the tree changed its coupling: the net of ``clkbuf_1_1_0_clk_regs``
+went from 10.8 to 11.9 fF, and the three levels below it by 0.2 to 0.5 fF
+each, which adds 2.1 to 2.4 ps at every sink of that branch (flat timing of
+both layouts, capture path into ``read_word[58]``). Sign-off does not judge
+insertion, so its run passed. The miss is the own check's, and the README lists
+it among the open items.
+
+Release run
+-----------
+
+``signoff run signoff/jayapura_eq_eco1.toml --release`` on the second layout
+from a checkout of commit 281fc99 (its views, goals and recorded figures)
+ended in **SIGNOFF PASS** with 31 checks passed, ``rebuilt``, ``goals``,
+``record`` and ``frozen`` among them. The clock report's miss above is not a
+check of that run.
+
+First layout (release 1.1 as declared at e8d7978)
+=================================================
+
+The first layout placed each flip-flop on the nearest qualifying leaf, repaired
+on placement estimates of every net, and routed every net again, clock nets
+included. It is kept here as it was recorded.
+
+How it was run
+--------------
 
 A clean clone of commit ba7f626 with an empty build folder ran
 ``make signoff SIGNOFF_ARGS=--record`` at 8 threads. It rebuilt final4, whose
@@ -35,7 +290,7 @@ same pin in both earlier runs. One clean ``make signoff`` of a single commit
 through both layouts was therefore not run.
 
 The patch
-=========
+---------
 
 Random simulation of the patched netlist and final4's netlist on 1,048,576
 patterns found 8 changed endpoints and 5 new ones, exactly those that the
@@ -89,7 +344,7 @@ judged against them only in the release run below. ``frozen`` keeps ports, pins,
 pin order, outline and the clock tree (the five new sinks excepted), and passed.
 
 Clock leaves and chains
-=======================
+-----------------------
 
 Each new flip-flop hangs on its own leaf of the ungated register tree. The
 latest register arrives at 347.6 ps at the slow corner on final4.
@@ -132,7 +387,7 @@ The chains are now 442 and 443 long (scan shift simulation of the ECO
 netlist). The 39.4 µm link of ``events[4]`` is the longest.
 
 Routing
-=======
+-------
 
 The ECO stage rerouted 3,622 nets: those of the 128 new cells and of the 2,878
 released cells within 3 µm of them. Detailed routing of those nets alone stopped
@@ -168,7 +423,7 @@ minutes, finishing steps and stream 3.5 minutes, hand-off views 7 minutes,
 sign-off run 19 minutes.
 
 Timing before and after
-=======================
+-----------------------
 
 Sign-off figures in ps, final4 from the clean build's sign-off run, final4_eco1
 from the ECO's. Memory paths rest on typical-only views and are estimates.
@@ -230,7 +485,7 @@ from ``events[1]`` into ``read_word[58]``, repaired to 15 ps on placement
 estimates and short after the full reroute.
 
 Release run
-===========
+-----------
 
 ``signoff run signoff/jayapura_eq_eco1.toml --release`` on final4_eco1 from a
 checkout of commit e8d7978 (the committed views, goals and recorded figures)
@@ -241,7 +496,7 @@ ended in SIGNOFF FAIL with 30 checks passed and ``slack`` failed, as above.
 misses open.
 
 Own checks
-==========
+----------
 
 ``make eco1-own-checks`` on final4_eco1 passed (``own-checks: PASS``): the
 four-state reset simulation on the patched RTL and on the ECO netlist, the scan
@@ -253,9 +508,8 @@ with their estimated internal delay), SLVT share 11.44%, hold-buffer area
 start utilization is final4's placed database, since the ECO placed only its
 own cells.
 
-Not done
-========
+What followed
+-------------
 
-No post-route repair of the three missing endpoints was run. A repair of the
-routed ECO layout with extracted parasitics, a later leaf for ``events[0]`` or
-a buffered clear decode, and a small routing change is the next step.
+The second layout (above) answers the three causes: a later leaf, a repair on
+the routed layout's extraction, and routing retries of the changed nets.

@@ -13,9 +13,10 @@ weights and the noise tables.
 ![Routed layout](runs/images/layout_small.png)
 
 Release 1.0, the final4 layout, is **signed off** at its targets. Release 1.1,
-the same layout after ECO E1 (the `EVENTS` register), is **not signed off**: it
-misses setup by 62.9 ps and hold by 2.4 ps on the ECO's own logic (section
-Release 1.1 below).
+the same layout after ECO E1 (the `EVENTS` register), passes its whole
+sign-off run (SIGNOFF PASS), and misses one target that the project's own
+clock report judges: its latest register arrives at 350.0 ps against a limit of
+350 ps (section Release 1.1 below).
 
 For release 1.0, one `make signoff` from a clean
 clone of commit 2763377, with an empty build folder and 8 threads, built the
@@ -25,7 +26,7 @@ passing, and the project's own checks passed on it (runs/route-final4.rst).
 Its `--record` run wrote `runs/signoff.csv`. A second clean build of the same
 commit gave identical databases at every stage, and a third clean build (of
 commit ba7f626, runs/eco1.rst) gave the same sign-off figures. Nothing of
-release 1.0 is pending; `signoff/pending` holds only the ECO's three misses. Every timing figure that touches the memories
+release 1.0 or 1.1 is pending in `signoff/pending`. Every timing figure that touches the memories
 rests on their typical-only views and on an estimate of their internal clock
 delay, so those figures are estimates.
 
@@ -45,37 +46,34 @@ final4 layout from a checkout of ccfc6bc ended in SIGNOFF PASS with 30 checks
 passing, `rebuilt` and `record` among them (runs/route-final4.rst). `make handoff` builds the views that chip integration
 reads, and doc/integration.rst tells the chip team how to use them.
 
-## Release 1.1 (ECO E1), not signed off
+## Release 1.1 (ECO E1)
 
 Release 1.1 adds the sticky `EVENTS` register at 0x17 and the revision 0x01 in
 `ID` bits 15:8, made as ECO E1 on the final4 layout. The release's RTL and
 scripts are unchanged, so `make` still rebuilds final4 exactly. The RTL, model,
 bench and interface changes are patches in `eco/e1`, and `make eco1` applies
-the patch to final4's routed database (layout variant final4_eco1). Its
-sign-off configuration is `signoff/jayapura_eq_eco1.toml`, with the same locked
-limits, a `[frozen]` table on final4 and goals on the size of the change. The
-ECO layout's views are in `views/eco1/`.
+the patch to final4's routed database and repairs and routes it in two rounds
+(layout variant final4_eco1; the plan, section ECO E1). Its sign-off
+configuration is `signoff/jayapura_eq_eco1.toml`, with the same locked limits,
+a `[frozen]` table on final4 and goals on the size of the change. The ECO
+layout's views are in `views/eco1/`; `make handoff` builds them beside
+final4's.
 
-The ECO layout is **not signed off**. Its sign-off run passes 28 checks
-(`frozen`, `equiv`, `rtl`, `gatesim`, `drc` and `lvs` among them) and fails
-`slack`: setup at the slow corner misses by 62.9 ps on the new clear decode
-into `core_regs.events[0]`, and hold at the fast corner misses by 2.4 ps on the
-new chain link out of `core_regs.events[1]`, in both modes. Both are listed in
-`signoff/pending` with their cause (runs/eco1.rst). The ECO's detailed routing
-of the changed nets alone stopped on DRT-1231 at scan pins of released
-flip-flops, so the recorded ECO layout has every net routed again on its
-global-route guides (no cell of the release moved). Release 1.1 is commit
-e8d7978 (the ECO's views, goals and recorded figures), declared with those
-misses open: `signoff run signoff/jayapura_eq_eco1.toml --release` on
-final4_eco1 from a checkout of it passed 30 checks (`rebuilt`, `goals`,
-`record` and `frozen` among them) and failed `slack` (runs/eco1.rst).
+The second ECO layout's whole sign-off run ended in **SIGNOFF PASS** with 30
+checks passing (`frozen`, `equiv`, `slack`, `rebuilt`, `goals` among them):
+setup +44.0 ps, hold +3.0 ps, 139 cells added, none of the release moved
+(runs/eco1.rst). The own checks pass except the clock report: round one routed
+every net but the clock nets again, the new wires beside the kept clock wires
+changed their coupling, and the latest register moved from 347.6 to 350.0 ps,
+over the limit of 350 ps. The first ECO layout (commit e8d7978) missed setup by
+62.9 ps and hold by 2.4 ps; it is recorded in the same file.
 
 ## Targets
 
 Figures come from the run named in the last column (records in `runs/`).
 route-final4 is the clean `make signoff` of commit 2763377, and each figure is
-of the final4 layout (release 1.0). The ECO E1 layout final4_eco1 (release 1.1)
-is in the second table.
+of the final4 layout (release 1.0). The ECO E1 layout final4_eco1 (release 1.1,
+second layout, run eco1) is in the second table.
 
 | Target (specification) | Limit | Measured | Met | Run |
 | --- | --- | --- | --- | --- |
@@ -95,27 +93,27 @@ is in the second table.
 | Utilization of the placed design | 52% start | 52.81% (54.71% routed) | yes | route-final4 |
 | DRC and LVS | no error beyond a stock block's | pass | yes | route-final4 |
 
-ECO E1, layout final4_eco1 (run eco1), where it differs from final4:
+ECO E1, layout final4_eco1 (run eco1, second layout), where it differs from final4:
 
 | Target (specification) | Limit | Measured | Met |
 | --- | --- | --- | --- |
-| Core clock, setup at the slow corner | 976.5625 ps period | WNS -62.9 ps (2 endpoints) | **no** |
-| Hold, functional mode, fast corner | met | -2.4 ps (1 endpoint) | **no** |
-| Hold, shift mode | met | +2.3 ps (slow), -2.4 ps (fast, 1 endpoint) | **no** |
-| Clock-pin slew, typical corner | at most 60 ps | 46.4 ps | yes |
-| Core skew, SRAM clock pins with their internal delay | at most 80 ps | 60.0 ps | yes |
-| Insertion delay, same sinks | at most 350 ps | 349.3 ps | yes |
-| Scan chains | 16, balanced within 10% | 16 chains of 442 or 443 | yes |
-| Cells | about 50,000 (ceiling 100,000) | 48,796 logic cells, 58,518 placed | yes |
+| Core clock, setup at the slow corner | 976.5625 ps period | WNS +44.0 ps | yes |
+| Hold, functional mode, fast corner | met | +8.5 ps | yes |
+| Hold, shift mode | met | +3.0 ps (slow), +3.8 ps (fast) | yes |
+| Clock-pin slew, typical corner | at most 60 ps | 45.2 ps | yes |
+| Core skew, SRAM clock pins with their internal delay | at most 80 ps | 60.6 ps | yes |
+| Insertion delay, same sinks | at most 350 ps | 350.0 ps (over by less than 0.05 ps) | **no** |
+| Scan chains | 16, balanced within 10% | 16 chains of 442 or 443, 0.23% apart | yes |
+| Cells | about 50,000 (ceiling 100,000) | 48,796 logic cells, 58,529 placed | yes |
 | Static IR drop | at most 3% per rail | 1.51% | yes |
 | DRC and LVS | no error beyond a stock block's | pass | yes |
 | Throughput, latency | as above | 500.000, 305 cycles | yes |
 | SLVT share of cells | at most 25% | 11.44% | yes |
-| Hold-fix buffers | under 10% of cell area | 5.20% (5,926 hold buffers) | yes |
+| Hold-fix buffers | under 10% of cell area | 5.21% (5,931 hold buffers) | yes |
 
-The own checks on final4_eco1 (reset X simulation, scan shift through all 16
-chains, clock report, hold-buffer area, SLVT share, chain balance) passed
-(runs/eco1.rst).
+The own checks on final4_eco1 passed except the clock report (reset X
+simulation, scan shift through all 16 chains, hold-buffer area, SLVT share and
+chain balance passed; runs/eco1.rst).
 
 Skew, insertion, SLVT share, hold-buffer area, chain balance and placed
 utilization come from the project's own checks; the rest from `signoff`.
@@ -129,13 +127,13 @@ The memories' internal clock delay (64.3 ps for a 256x128 and 52.7 ps for a
 256x32 at the slow corner) is an estimate from their size, pin load and the
 kit's buffer and wire delays (the plan, section Clock tree).
 
-Open items: the ECO E1 layout misses setup by 62.9 ps and hold by 2.4 ps
-(`signoff/pending`, runs/eco1.rst), and a post-route repair of it has not
-been run; the ECO's detailed routing of the changed nets alone has never
-finished (DRT-1231 at released scan pins), so it routes every net again; one
-clean `make signoff` of a single commit through both layouts was not run (the
-final4 part of the recorded clean build passed, and its ECO part was run again
-after two fixes, runs/eco1.rst); the older post-route hold and slew ECO
+Open items: the ECO E1 layout's latest register arrives at 350.0 ps, over the
+insertion limit of 350 ps, because round one routes every net but the clock
+nets again (runs/eco1.rst); the ECO's detailed routing of changed nets stops on
+DRT-1231 at released scan-enable pins until their cells' nets are routed again
+too, for a cause not found; no single clean `make signoff` of one commit
+through both layouts has been run (the ECO's layouts were built on a clean
+final4 build of an earlier commit with the same final4 inputs); the older post-route hold and slew ECO
 (`make eco`) has not routed a layout to the end (runs/eco-final.rst); three
 mutants still survive the sign-off mutant check, which stays within its bar,
 and the assertions that catch them run beside the bench (`make assertions`,
@@ -193,7 +191,8 @@ variant; it has not routed a layout to the end, runs/eco-final.rst),
 checks on it),
 `make handoff` (GDS, LEF abstract, Liberty per corner, netlists with and
 without fill, SPEF, stand-alone SDC per mode and the clock reports under
-`build/handoff/`, with their checks), `make assertions` (the estimator
+`build/handoff/`, with their checks, then the ECO E1 layout's under
+`build/handoff_eco1/`; `make handoff-final4` builds final4's alone), `make assertions` (the estimator
 assertions beside the bench) and `make memory-clock-delay` (the memories'
 internal clock delay estimates).
 
@@ -201,7 +200,8 @@ internal clock delay estimates).
 stage to GDS, the hand-off views, the whole sign-off run and the own checks
 (8 threads, about 1 hour 40 minutes, of which detailed routing takes about 40
 minutes and 23 GB), then the same for ECO E1 (`make eco1-signoff`, about 1 hour
-30 minutes more, of which its detailed routing takes about 45 minutes and 22 GB). `make compare-builds BUILD_A=... BUILD_B=...` compares two
+30 minutes more, of which its detailed routing in two rounds takes about 80
+minutes and 23 GB). `make compare-builds BUILD_A=... BUILD_B=...` compares two
 builds' netlists and DEFs stage by stage. `signoff run signoff/jayapura_eq.toml`
 alone judges `build/flow/results/asap7/jayapura_eq/final4`.
 
