@@ -966,14 +966,14 @@ of the new flip-flops are repaired for the shift mode too.
    on final4's extraction for every other net, the clock tree's among them.
    The first layout was repaired on placement estimates of every net, which
    read its clear decode 70 ps better than sign-off did.
-2. Round one's layout is routed: first its changed nets alone, with the
-   retries of step 4, and only if those fail every net but the clock nets
-   again on its global-route guides (the clock nets keep their wires). The
-   second layout was routed the second way at once, since the changed nets'
-   route had stopped on DRT-1231 at the scan enable of
-   ``estimator.lane[0].mac.booth[27]`` in every earlier attempt; the new wires
-   beside the kept clock wires then changed their coupling and moved the
-   latest register from 347.6 to 350.0 ps, over the insertion limit.
+2. Round one's layout is routed: every net but the clock nets is routed again
+   on its global-route guides, and the clock nets keep their wires. The route
+   of the changed nets alone stopped on DRT-1231 at the scan enable of
+   ``estimator.lane[0].mac.booth[27]`` in every attempt of the first layout,
+   and with retries it routed but moved the kept clock trunks. Either way the
+   wires beside the tree change and the latest register moves later: 349.7 ps
+   after this route against 347.6 ps on final4, and 350.0 ps after round two,
+   over the insertion limit of 350 ps.
 3. Round two (``flow/eco1_repair.tcl``) reads the routed layout with its
    extraction (``flow/eco1_extract.tcl``, in a session of its own: a database
    extracted in the same session and then routed again gave the router

@@ -19,11 +19,12 @@ ECO1_REROUTE_MICRONS ?= 3.0
 # A neighbour's net of more pins than this keeps its wire, as do its clock and scan-enable nets.
 ECO1_REROUTE_FANOUT ?= 16
 # Detailed routing modes, one per attempt, each started after DRT-1231 stopped the one before
-# (flow/eco1_route.tcl). Each round routes its changed nets, up to three times, each time with the nets
-# of the cells whose pins stopped the attempts before; then every net but the clock nets, then every
-# net. Round one's route of every net but the clock nets changed the coupling of the kept clock wires
-# and moved the latest register from 347.6 to 350.0 ps, against the limit of 350 ps (runs/eco1).
-ECO1_ROUTE1_MODES ?= changed changed changed keepclock all
+# (flow/eco1_route.tcl): changed, the changed nets, with the nets of the cells whose pins stopped the
+# attempts before; keepclock, every net but the clock nets; all, every net. Round one routes every net
+# but the clock nets at once. Its changed nets alone routed on the third attempt in a trial, but the
+# router also moved the kept clock trunks there, and the latest register came to 350.7 ps against
+# 349.7 ps after keepclock (runs/eco1). Round two routes its changed nets, up to three times.
+ECO1_ROUTE1_MODES ?= keepclock all
 ECO1_ROUTE2_MODES ?= changed changed changed keepclock all
 
 ORFS_ECO1_REF = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

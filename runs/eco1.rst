@@ -254,6 +254,32 @@ both layouts, capture path into ``read_word[58]``). Sign-off does not judge
 insertion, so its run passed. The miss is the own check's, and the README lists
 it among the open items.
 
+Trial: round one routed on its changed nets
+-------------------------------------------
+
+To take the insertion miss away, commit f9a831f let round one route its
+changed nets first, with the retries of round two. A build of that commit on a
+copy of the same final4 and eco1_ref results ran the ECO stage (identical to
+the second layout's, 123 new cells and 3,211 nets to route again) and then:
+
+1. DRT-1231 at ``estimator.lane[0].mac.booth[27]/SE``;
+2. with that cell's 5 nets unrouted too, DRT-1231 at
+   ``estimator.lane[4].mac.product_carry[15]/SI``, the pin of the first
+   layout's second attempt;
+3. with both cells' 10 nets unrouted too, 0 violations.
+
+Round one's layout then read setup -30.7 ps in round two's timing, and the
+latest register (``read_word[58]``) arrived at 350.7 ps at the slow corner,
+against 349.7 ps after the second layout's round one and 347.6 ps on final4
+(flow timing, slow libraries, each layout's own extraction). The router had
+moved the kept clock trunks too: the nets of ``clkbuf_1_1_0_clk_regs`` and
+``clkbuf_5_30_0_clk_regs`` carried 12.0 and 32.4 fF on final4, 13.0 and 32.7
+fF after the route of every net but the clock nets, and 13.2 and 33.3 fF after
+the route of the changed nets. The trial was stopped there, and round one
+routes every net but the clock nets again (commit after f9a831f). Holding the
+clock wires against the router, as special nets in a scratch session from the
+DEF, was not tried.
+
 Release run
 -----------
 
