@@ -26,6 +26,10 @@ ECO1_REROUTE_FANOUT ?= 16
 # 349.7 ps after keepclock (runs/eco1). Round two routes its changed nets, up to three times.
 ECO1_ROUTE1_MODES ?= keepclock all
 ECO1_ROUTE2_MODES ?= changed changed changed keepclock all
+# Latest register clock pin of clk after the clock step, in ps at the slow corner: the released
+# layout's (final4's clock report), 2.4 ps under the limit of 350 ps (flow/eco1_clock.tcl)
+ECO1_CLOCK_TARGET ?= 347.6
+ECO1_CLOCK_MAX_SWAPS ?= 8
 
 ORFS_ECO1_REF = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -40,7 +44,7 @@ ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1-round1 eco1-round2 eco1 eco1-bench eco1-mutants eco1-handoff eco1-signoff eco1-signoff-layout eco1-own-checks
+.PHONY: eco1-src eco1-synth eco1-patch eco1-round1 eco1-round2 eco1-clock eco1 eco1-bench eco1-mutants eco1-handoff eco1-signoff eco1-signoff-layout eco1-own-checks
 
 # Patched copy of the release sources and its design description
 $(ECO1_BUILD)/design.json: $(ECO1_PATCHES) scripts/eco_apply.sh design.json $(wildcard rtl/*.sv tb/*.sv model/*.py)
@@ -111,15 +115,26 @@ $(ECO1_RESULTS)/5_7_eco_routed.odb: $(ECO1_RESULTS)/5_5_eco_routed.odb flow/eco1
 		ECO_REROUTE_MICRONS=$(ECO1_REROUTE_MICRONS) ECO_REROUTE_FANOUT=$(ECO1_REROUTE_FANOUT)
 	$(call eco1_route,5_6_eco_repaired.odb,5_7_eco_routed.odb,5_7_eco1_route,$(ECO1_ROUTE2_MODES))
 
+# Clock step: clock buffers swapped to SLVT until the latest register arrives by the target
+$(ECO1_RESULTS)/5_8_eco_clock.odb: $(ECO1_RESULTS)/5_7_eco_routed.odb flow/eco1_extract.tcl flow/eco1_clock.tcl
+	rm -f $(ECO1_RESULTS)/5_8_* $@
+	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1_extract.tcl RUN_LOG_NAME_STEM=5_8_eco1_extract \
+		ECO_EXTRACT_IN=5_7_eco_routed.odb ECO_EXTRACT_OUT=5_8_eco_extracted.spef
+	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1_clock.tcl RUN_LOG_NAME_STEM=5_8_eco1_clock \
+		ECO_CLOCK_IN=5_7_eco_routed.odb ECO_CLOCK_SPEF=5_8_eco_extracted.spef ECO_CLOCK_OUT=5_8_eco_clock.odb \
+		ECO_CLOCK_TARGET=$(ECO1_CLOCK_TARGET) ECO_CLOCK_MAX_SWAPS=$(ECO1_CLOCK_MAX_SWAPS) \
+		ECO_CLOCK_REPORT=$(ECO1_RESULTS)/5_8_eco_clock.txt
+
 # The flow's finishing steps and the layout stream
-$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_7_eco_routed.odb
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_8_eco_clock.odb
 	rm -f $(ECO1_RESULTS)/5_route.odb $(ECO1_RESULTS)/6_*
-	cp $(ECO1_RESULTS)/5_7_eco_routed.odb $(ECO1_RESULTS)/5_route.odb
+	cp $(ECO1_RESULTS)/5_8_eco_clock.odb $(ECO1_RESULTS)/5_route.odb
 	$(ORFS_ECO1) do-finish
 	$(ORFS_ECO1) do-gds
 
 eco1-round1: $(ECO1_RESULTS)/5_5_eco_routed.odb
 eco1-round2: $(ECO1_RESULTS)/5_7_eco_routed.odb
+eco1-clock: $(ECO1_RESULTS)/5_8_eco_clock.odb
 eco1: $(ECO1_RESULTS)/6_final.gds
 
 # Bench, coverage and mutants on the patched design

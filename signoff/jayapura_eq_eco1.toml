@@ -73,12 +73,13 @@ from = ["bridge_core.bridge_status*", "bridge_core.bridge_rdata*"]
 reason = "the core side holds status and read data while the acknowledge is high, and the ring node captures them after its synchronized acknowledge"
 
 # The ECO starts from the released final4 layout and keeps its outline, pins and clock tree.
-# Only the new flip-flops join the tree, each on a leaf of the ungated register tree.
+# Only the new flip-flops join the tree, each on a leaf of the ungated register tree, and the ECO's
+# clock step (flow/eco1_clock.tcl) swaps two clock buffers to SLVT cells of the same size in place.
 [frozen]
 start = "build/flow/results/asap7/jayapura_eq/final4/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["core_regs.events*"]
-reason = "the five EVENTS flip-flops are new sinks on existing leaves of the ungated register tree"
+except = ["core_regs.events*", "clkbuf_5_30_0_clk_regs", "clkbuf_0_estimator.lane[1].mac.gate.gated_clk"]
+reason = "the five EVENTS flip-flops are new sinks on existing leaves of the ungated register tree; the two buffers keep their place, size and sinks and change threshold voltage, since the ECO's routes beside the kept clock wires took the latest register from 347.6 to 350.0 ps and the swap brings it to 346.4 ps (runs/eco1, section Clock step)"
 
 
 # Size of the change, from the trial run of the two-round ECO (runs/eco1): 138 cells added, 1
