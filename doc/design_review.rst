@@ -206,9 +206,13 @@ those of its own patched bench and sign-off configuration.
        are not clocked far earlier than the registers that they capture
        from. Hold is repaired with the scan enable free and again with it
        held at 1, on placement estimates and again on the routed layout's
-       extraction.
-     - ECO run (leaf choice in its log), clock report and sign-off timing of
-       both modes on the ECO layout
+       extraction. The new routes beside the kept clock wires still took the
+       latest register from 347.6 to 350.0 ps, under no new sink; the clock
+       step swaps clock buffers one level above the latest register's leaf
+       to SLVT cells of the same size until it arrives by 347.6 ps (two
+       buffers, 346.4 ps on the second layout).
+     - ECO run (leaf choice and clock step in its logs), clock report and
+       sign-off timing of both modes on the ECO layout
    * - E4
      - Bit 4 of ``EVENTS`` cannot meet its clear in one cycle, because a
        refused write and a register write are both accesses of the bridge.

@@ -989,6 +989,18 @@ of the new flip-flops are repaired for the shift mode too.
    named pin loses its wire too, and the route starts again from round two's
    database, up to three times, before the stage falls back to round one's
    route of every net.
+5. The clock step (``flow/eco1_clock.tcl``) reads the routed layout with its
+   own extraction at the slow corner in the functional mode. While the latest
+   register of ``clk`` arrives after 347.6 ps, final4's figure and 2.4 ps under
+   the limit, it swaps one buffer on that register's clock path to the SLVT
+   cell of the same size: the buffer one level above the leaf buffer first,
+   since a leaf buffer pulls in only its dozen registers while the late ones
+   spread over several neighbouring leaves (nine leaf swaps would have been
+   needed on the second layout, against two one level up). The SLVT cells have
+   the outline and pin shapes of the LVT ones, so no wire moves. The step
+   stops with an error after eight swaps. The swapped buffers keep their place
+   and sinks, and the ECO's ``[frozen]`` table names them as exceptions to the
+   kept clock tree.
 
 Main sizes and margins
 ======================

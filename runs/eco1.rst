@@ -12,11 +12,14 @@ repairs and routes it in two rounds (``flow/eco1.tcl``,
 The result is layout variant final4_eco1. The plan, section ECO E1, gives the
 method.
 
-This record holds two layouts. The **second layout** (two repair rounds) is the
-current one: its whole sign-off run ended in **SIGNOFF PASS** (30 checks), and
-the project's own clock report **fails** on it by a hair: the latest register
-arrives at 350.0 ps at the slow corner, against a limit of 350 ps. The first
-layout, recorded further down, missed setup by 62.9 ps and hold by 2.4 ps.
+This record holds two layouts. The **second layout** (two repair rounds and a
+clock step) is the current one. Without its clock step, its whole sign-off run
+ended in **SIGNOFF PASS** (30 checks), but the project's own clock report
+failed on it by a hair: the latest register arrived at 350.0 ps at the slow
+corner, against a limit of 350 ps. The clock step (section Clock step) swaps two
+clock buffers to SLVT cells of the same size and brings it to 346.4 ps; the
+sign-off run (31 checks) and all own checks then pass. The first layout,
+recorded further down, missed setup by 62.9 ps and hold by 2.4 ps.
 
 Second layout
 =============
@@ -156,7 +159,8 @@ Size of the change
 ------------------
 
 Sign-off's ``frozen`` check (start: final4's routed database; ports, pins, pin
-order, outline and clock tree kept, the five new sinks excepted) passed:
+order, outline and clock tree kept, the five new sinks and the clock step's two
+buffers excepted) passed, before and after the clock step:
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +175,8 @@ order, outline and clock tree kept, the five new sinks excepted) passed:
      - 48
      - not bounded
    * - cells_resized
-     - 1 (``_59348_``, threshold voltage)
+     - 1 (``_59348_``, threshold voltage); 3 after the clock step, whose two
+       buffers changed threshold voltage
      - not bounded
    * - cells_moved
      - 0
@@ -184,14 +189,16 @@ Stage times (8 threads): ECO stage 2.7 minutes, round one's routing session
 39.5 minutes, extraction 0.5 minutes, repair 2.2 minutes, round two's three
 routing sessions 38.7 minutes, finishing steps and stream 2.7 minutes, hand-off
 views about 8 minutes, sign-off run 11.6 minutes, own checks about 6 minutes.
-The patch and the synthesis of eco1_ref were not run again.
+The patch and the synthesis of eco1_ref were not run again. The clock step
+added 1.1 minutes (section Clock step). Peak memory was that of detailed
+routing, 22.7 GB.
 
 Timing before and after
 -----------------------
 
 Sign-off figures in ps. final4 from the clean build's sign-off run,
-final4_eco1 from the ``--record`` run. Memory paths rest on typical-only views
-and are estimates.
+final4_eco1 from the ``--record`` run, and after the clock step from the run of
+section Clock step. Memory paths rest on typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -200,43 +207,52 @@ and are estimates.
      - final4
      - final4_eco1, first layout
      - final4_eco1, second layout
+     - second layout after the clock step
    * - Setup, functional, slow / typical / fast
      - +44.7 / +200.7 / +249.7
      - **-62.9** / +200.6 / +249.7
+     - +44.0 / +198.7 / +247.9
      - +44.0 / +198.7 / +247.9
    * - Setup, shift, slow / typical / fast
      - +3,726.6 / not listed / +4,104.0
      - +3,724.4 / not listed / +4,103.1
      - +3,733.2 / +3,970.4 / +4,109.3
+     - +3,733.3 / +3,970.2 / +4,109.9
    * - Hold, functional, slow / typical / fast
      - +29.4 / +21.6 / +8.6
      - +15.6 / +6.4 / **-2.4**
      - +29.4 / +21.9 / +8.5
+     - +29.3 / +21.9 / +8.5
    * - Hold, shift, slow / typical / fast
      - +3.0 / +5.0 / +3.6
      - +2.3 / +4.8 / **-2.4**
      - +3.0 / +5.0 / +3.8
+     - +2.5 / +4.5 / +4.2
    * - Clock insertion, clk, slow (own clock report)
      - 347.6
      - 349.3
      - **350.0**
+     - 346.4
    * - Skew, clk, memories included (own clock report)
      - 57.4
      - 60.0
      - 60.6
+     - 57.0
    * - Clock slew (typical)
      - 45.3
      - 46.4
+     - 45.2
      - 45.2
    * - Cell area (µm²), placed cells
      - 8,296.5, 58,438
      - 8,305.4, 58,518
      - 8,306.6, 58,529
+     - 8,306.6, 58,529
 
 Own checks
 ----------
 
-``make eco1-own-checks`` on the second layout: the four-state reset simulation
+``make eco1-own-checks`` on the second layout before its clock step: the four-state reset simulation
 on the patched RTL and on the ECO netlist passed, the scan shift through all 16
 chains passed (442 to 443 flip-flops, 7,083 in all, none off a chain), SLVT
 share 11.44%, hold-buffer area 5.21% (5,931 hold buffers), chain imbalance
@@ -251,8 +267,8 @@ beside the tree changed its coupling: the net of ``clkbuf_1_1_0_clk_regs``
 went from 10.8 to 11.9 fF, and the three levels below it by 0.2 to 0.5 fF
 each, which adds 2.1 to 2.4 ps at every sink of that branch (flat timing of
 both layouts, capture path into ``read_word[58]``). Sign-off does not judge
-insertion, so its run passed. The miss is the own check's, and the README lists
-it among the open items.
+insertion, so its run passed. The clock step (section Clock step) answers this
+miss.
 
 Trial: round one routed on its changed nets
 -------------------------------------------
@@ -288,6 +304,51 @@ from a checkout of commit 281fc99 (its views, goals and recorded figures)
 ended in **SIGNOFF PASS** with 31 checks passed, ``rebuilt``, ``goals``,
 ``record`` and ``frozen`` among them. The clock report's miss above is not a
 check of that run.
+
+Clock step
+----------
+
+``flow/eco1_clock.tcl`` (``make eco1-clock``, commit fdc25db) runs after round
+two's route. It reads the routed layout with an extraction of its own at the
+slow corner in the functional mode and, while the latest register clock pin of
+``clk`` arrives after 347.6 ps (final4's figure), swaps to its SLVT twin the
+buffer one level above that pin's leaf buffer (the plan, section ECO E1). On the
+second layout (the database of round two's route above, in the same build
+folder) it made two swaps in 1.1 minutes, extraction included::
+
+   latest register clock pin: 350.0 ps at estimator.lane[4].fetch.read_word[58]/CLK
+   swap clkbuf_5_30_0_clk_regs: BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_SL
+   latest register clock pin: 348.6 ps at estimator.lane[1].mac.product_carry[35]/CLK
+   swap clkbuf_0_estimator.lane[1].mac.gate.gated_clk: BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL
+   latest register clock pin: 346.4 ps at estimator.scheduler.context_delay[21]/CLK
+
+The flow's timing at the slow corner was the same before and after the swaps
+(setup +44.0 ps, hold +29.4 ps). A first try that swapped the latest register's
+leaf buffer each time (a probe session, not committed) needed nine leaf buffers
+to reach 347.6 ps, since the late registers spread over leaves 228 to 238; one
+level up, one buffer drives all of those leaves.
+
+The finishing steps, the stream and ``make eco1-handoff`` then ran from commit
+fdc25db's files; the three timing models changed (the LEF abstract did not) and
+went into ``views/eco1`` in that commit. ``make eco1-signoff-layout
+FLOW_CORES=4`` from a checkout of fdc25db ran the whole sign-off run (34.7
+minutes at 4 threads) and the own checks:
+
+- sign-off: **SIGNOFF PASS**, 31 checks passed (``frozen``, ``rebuilt``,
+  ``goals`` and ``record`` among them). ``frozen`` first failed on the two
+  swapped buffers as changes of the kept clock tree; its ``except`` list now
+  names them, with the reason.
+- own checks: **PASS**. Clock report at the slow corner, functional mode:
+  insertion 346.4 ps (limit 350), skew 57.0 ps (limit 80), memories with their
+  estimated internal delay included; reset X simulation, scan shift through
+  all 16 chains (442 or 443 flip-flops), SLVT share 11.44%, hold-buffer area
+  5.21% and chain imbalance 0.23% as before.
+
+Shift-mode hold at the slow corner moved from +3.0 to +2.5 ps, on the same path
+(``scan_in[11]`` into ``estimator.scheduler.inv_sigma2[3]``), whose clocks the
+swaps do not touch: sign-off references the scan inputs' delay to the register
+nearest the mean clock arrival, the swaps moved the mean by a few tenths of a
+picosecond, and the nearest register changed.
 
 First layout (release 1.1 as declared at e8d7978)
 =================================================
