@@ -144,6 +144,16 @@ an estimate. Before the clock tree, clocks are ideal.
      - 0
      - 8,306.6
      - :doc:`eco1`
+   * - eco1 (final4_eco1), second layout with its clock step; clean run of
+       fdc25db (release 1.1)
+     - routed, ECO E1 on final4, two clock buffers to SLVT
+     - +44.0
+     - 0
+     - +2.5
+     - not reported
+     - 0
+     - 8,306.6
+     - :doc:`eco1`
 
 Cell areas exclude taps and macros. Routed figures are the sign-off
 command's, from extracted parasitics at the slow corner (setup) and the worst

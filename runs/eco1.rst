@@ -18,8 +18,47 @@ ended in **SIGNOFF PASS** (30 checks), but the project's own clock report
 failed on it by a hair: the latest register arrived at 350.0 ps at the slow
 corner, against a limit of 350 ps. The clock step (section Clock step) swaps two
 clock buffers to SLVT cells of the same size and brings it to 346.4 ps; the
-sign-off run (31 checks) and all own checks then pass. The first layout,
+sign-off run (31 checks) and all own checks then pass, also in one clean
+``make signoff SIGNOFF_ARGS=--release`` of commit fdc25db through both layouts
+(section Clean run). The first layout,
 recorded further down, missed setup by 62.9 ps and hold by 2.4 ps.
+
+Clean run of commit fdc25db (release 1.1)
+=========================================
+
+A fresh clone of commit fdc25db with an empty build folder ran
+``make signoff SIGNOFF_ARGS=--release`` at 8 threads (``FLOW_CORES``), from
+11:02 to 14:46, 224.7 minutes in all, exit status 0:
+
+- final4 from synthesis to GDS, its views, its release sign-off run:
+  **SIGNOFF PASS** for ``jayapura_eq``, 30 checks (the lock check included;
+  frozen, antenna, levels and faults not applicable), every figure equal to
+  route-final4's (setup +44.7 ps, hold +3.0 ps). Its routed database is
+  bit-identical to that of the clean build of ba7f626 on which the second ECO
+  layout was first made. Own checks: PASS.
+- The ECO, from the patched sources on: the synthesis of eco1_ref (2.3
+  minutes), the netlist patch (1.5 minutes), the ECO stage (3.2 minutes),
+  round one's route of every net but the clock nets (42.1 minutes, 23.3 GB
+  peak), extraction and repair (3.2 minutes), round two's route of its changed
+  nets (DRT-1231 at ``booth[27]/SE`` after 9.2 minutes and at
+  ``first_word[1].value[24]/SE`` after 11.7 minutes, then 0 violations after
+  22.2 minutes; 22.6 GB peak), the clock step (1.0 minute, the same two swaps
+  and 346.4 ps as in section Clock step), finishing steps and stream (3.1
+  minutes). The clock step's output database is bit-identical to the one of
+  section Clock step.
+- The ECO layout's views, then its release sign-off run: **SIGNOFF PASS** for
+  ``jayapura_eq_eco1``, 31 checks (``lock``, ``frozen``, ``equiv``, ``slack``,
+  ``rebuilt``, ``goals`` and ``record`` among them; antenna, levels and faults
+  not applicable). Own checks: **PASS** (reset X simulation on the patched RTL
+  and the ECO netlist, scan shift through all 16 chains, clock report with
+  insertion 346.4 ps and skew 57.0 ps, SLVT share 11.44%, hold-buffer area
+  5.21%, chain imbalance 0.23%).
+
+The sign-off figures of the ECO layout equal those of the last column of the
+timing table below. ``signoff run signoff/jayapura_eq_eco1.toml --only slack
+--record`` in the same build then renewed the recorded worst hold slack in
+``runs/signoff.csv`` (0.00297 to 0.002451 ns, within the record check's bound
+before and after).
 
 Second layout
 =============
@@ -44,10 +83,10 @@ sign-off figures set the goals: 138 cells added, 37,605 nets rerouted, setup
 voltage the repair changed; the stage now keeps such a cell locked. Its own
 clock report passed at 349.5 ps.
 
-No single clean ``make signoff`` of one commit through both layouts was run.
-One was started at commit 21fae53 and stopped during final4's detailed
-routing, when the clock report's miss was found, to free the machine for the
-next layout.
+No single clean ``make signoff`` of one commit through both layouts was run
+before the clock step: one was started at commit 21fae53 and stopped during
+final4's detailed routing, when the clock report's miss was found. Section
+Clean run holds the one of commit fdc25db.
 
 The patch
 ---------

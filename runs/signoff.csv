@@ -28,7 +28,7 @@ jayapura_eq_eco1,core_area_um2,36013.8
 jayapura_eq_eco1,die_area_um2,37772.7
 jayapura_eq_eco1,excepted_endpoints,626
 jayapura_eq_eco1,exceptions,16
-jayapura_eq_eco1,hold_slack_ns,0.00297
+jayapura_eq_eco1,hold_slack_ns,0.002451
 jayapura_eq_eco1,latency_over_limit_cycles,-5
 jayapura_eq_eco1,max_delays_ns,10.9766
 jayapura_eq_eco1,period_ns,0.976562

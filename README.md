@@ -13,10 +13,10 @@ weights and the noise tables.
 ![Routed layout](runs/images/layout_small.png)
 
 Release 1.0, the final4 layout, is **signed off** at its targets. Release 1.1,
-the same layout after ECO E1 (the `EVENTS` register), passes its whole
-sign-off run (SIGNOFF PASS), and misses one target that the project's own
-clock report judges: its latest register arrives at 350.0 ps against a limit of
-350 ps (section Release 1.1 below).
+the same layout after ECO E1 (the `EVENTS` register), is **signed off** at its
+targets too: one clean `make signoff SIGNOFF_ARGS=--release` of commit fdc25db
+built both layouts from the committed files and ended both sign-off runs in
+SIGNOFF PASS, and every own check passed on both (section Release 1.1 below).
 
 For release 1.0, one `make signoff` from a clean
 clone of commit 2763377, with an empty build folder and 8 threads, built the
@@ -52,28 +52,33 @@ Release 1.1 adds the sticky `EVENTS` register at 0x17 and the revision 0x01 in
 `ID` bits 15:8, made as ECO E1 on the final4 layout. The release's RTL and
 scripts are unchanged, so `make` still rebuilds final4 exactly. The RTL, model,
 bench and interface changes are patches in `eco/e1`, and `make eco1` applies
-the patch to final4's routed database and repairs and routes it in two rounds
-(layout variant final4_eco1; the plan, section ECO E1). Its sign-off
+the patch to final4's routed database, repairs and routes it in two rounds and
+ends with a clock step (layout variant final4_eco1; the plan, section ECO E1). Its sign-off
 configuration is `signoff/jayapura_eq_eco1.toml`, with the same locked limits,
 a `[frozen]` table on final4 and goals on the size of the change. The ECO
 layout's views are in `views/eco1/`; `make handoff` builds them beside
 final4's.
 
-The second ECO layout's whole sign-off run ended in **SIGNOFF PASS** with 30
-checks passing (`frozen`, `equiv`, `slack`, `rebuilt`, `goals` among them):
-setup +44.0 ps, hold +3.0 ps, 139 cells added, none of the release moved
-(runs/eco1.rst). The own checks pass except the clock report: round one routed
-every net but the clock nets again, the new wires beside the kept clock wires
-changed their coupling, and the latest register moved from 347.6 to 350.0 ps,
-over the limit of 350 ps. The first ECO layout (commit e8d7978) missed setup by
-62.9 ps and hold by 2.4 ps; it is recorded in the same file.
+Release 1.1 is commit fdc25db. One `make signoff SIGNOFF_ARGS=--release` from a
+clean clone of that commit, with an empty build folder and 8 threads, rebuilt
+final4 (its databases equal to every earlier clean build's), ran final4's
+release sign-off run (SIGNOFF PASS, 30 checks) and own checks (pass), then
+built the ECO layout from the patch on, its views, and ran its release sign-off
+run (**SIGNOFF PASS**, 31 checks: `lock`, `frozen`, `equiv`, `slack`,
+`rebuilt`, `goals` and `record` among them) and its own checks (pass):
+setup +44.0 ps, hold +2.5 ps, 139 cells added, none of the release moved,
+latest register 346.4 ps (runs/eco1.rst, section Clean run). The ECO's last
+step swaps two clock buffers to SLVT cells of the same size: the ECO's routes
+beside the kept clock wires had taken the latest register from 347.6 to
+350.0 ps. The first ECO layout (commit e8d7978) missed setup by 62.9 ps and
+hold by 2.4 ps; it is recorded in the same file.
 
 ## Targets
 
 Figures come from the run named in the last column (records in `runs/`).
 route-final4 is the clean `make signoff` of commit 2763377, and each figure is
 of the final4 layout (release 1.0). The ECO E1 layout final4_eco1 (release 1.1,
-second layout, run eco1) is in the second table.
+run eco1, the clean run of fdc25db) is in the second table.
 
 | Target (specification) | Limit | Measured | Met | Run |
 | --- | --- | --- | --- | --- |
@@ -93,16 +98,16 @@ second layout, run eco1) is in the second table.
 | Utilization of the placed design | 52% start | 52.81% (54.71% routed) | yes | route-final4 |
 | DRC and LVS | no error beyond a stock block's | pass | yes | route-final4 |
 
-ECO E1, layout final4_eco1 (run eco1, second layout), where it differs from final4:
+ECO E1, layout final4_eco1 (run eco1, clean run of fdc25db), where it differs from final4:
 
 | Target (specification) | Limit | Measured | Met |
 | --- | --- | --- | --- |
 | Core clock, setup at the slow corner | 976.5625 ps period | WNS +44.0 ps | yes |
 | Hold, functional mode, fast corner | met | +8.5 ps | yes |
-| Hold, shift mode | met | +3.0 ps (slow), +3.8 ps (fast) | yes |
+| Hold, shift mode | met | +2.5 ps (slow), +4.2 ps (fast) | yes |
 | Clock-pin slew, typical corner | at most 60 ps | 45.2 ps | yes |
-| Core skew, SRAM clock pins with their internal delay | at most 80 ps | 60.6 ps | yes |
-| Insertion delay, same sinks | at most 350 ps | 350.0 ps (over by less than 0.05 ps) | **no** |
+| Core skew, SRAM clock pins with their internal delay | at most 80 ps | 57.0 ps | yes |
+| Insertion delay, same sinks | at most 350 ps | 346.4 ps | yes |
 | Scan chains | 16, balanced within 10% | 16 chains of 442 or 443, 0.23% apart | yes |
 | Cells | about 50,000 (ceiling 100,000) | 48,796 logic cells, 58,529 placed | yes |
 | Static IR drop | at most 3% per rail | 1.51% | yes |
@@ -111,9 +116,9 @@ ECO E1, layout final4_eco1 (run eco1, second layout), where it differs from fina
 | SLVT share of cells | at most 25% | 11.44% | yes |
 | Hold-fix buffers | under 10% of cell area | 5.21% (5,931 hold buffers) | yes |
 
-The own checks on final4_eco1 passed except the clock report (reset X
-simulation, scan shift through all 16 chains, hold-buffer area, SLVT share and
-chain balance passed; runs/eco1.rst).
+The own checks on final4_eco1 passed: reset X simulation, scan shift through
+all 16 chains, the clock report, hold-buffer area, SLVT share and chain balance
+(runs/eco1.rst).
 
 Skew, insertion, SLVT share, hold-buffer area, chain balance and placed
 utilization come from the project's own checks; the rest from `signoff`.
@@ -121,19 +126,17 @@ The worst path of each mode is in `runs/worst-paths-final4.txt`, the clock
 report in `runs/clock-report-final4.txt`.
 
 Margins that are thin, all on the memories' typical-only views: the
-insertion delay is 2.4 ps under its limit (set by ungated registers and one
-lane's gated registers, not by the memories), and shift-mode hold is +3.0 ps.
+insertion delay is 2.4 ps under its limit on final4 and 3.6 ps on the ECO
+layout (set by ungated registers and one lane's gated registers, not by the
+memories), and shift-mode hold is +3.0 ps on final4 and +2.5 ps on the ECO
+layout.
 The memories' internal clock delay (64.3 ps for a 256x128 and 52.7 ps for a
 256x32 at the slow corner) is an estimate from their size, pin load and the
 kit's buffer and wire delays (the plan, section Clock tree).
 
-Open items: the ECO E1 layout's latest register arrives at 350.0 ps, over the
-insertion limit of 350 ps, because round one routes every net but the clock
-nets again (runs/eco1.rst); the ECO's detailed routing of changed nets stops on
-DRT-1231 at released scan-enable pins until their cells' nets are routed again
-too, for a cause not found; no single clean `make signoff` of one commit
-through both layouts has been run (the ECO's layouts were built on a clean
-final4 build of an earlier commit with the same final4 inputs); the older post-route hold and slew ECO
+Open items: the ECO's detailed routing of changed nets stops on DRT-1231 at
+released scan-enable pins until their cells' nets are routed again too, for a
+cause not found (runs/eco1.rst); the older post-route hold and slew ECO
 (`make eco`) has not routed a layout to the end (runs/eco-final.rst); three
 mutants still survive the sign-off mutant check, which stays within its bar,
 and the assertions that catch them run beside the bench (`make assertions`,
