@@ -60,6 +60,12 @@ timing table below. ``signoff run signoff/jayapura_eq_eco1.toml --only slack
 ``runs/signoff.csv`` (0.00297 to 0.002451 ns, within the record check's bound
 before and after).
 
+The routed release layout, drawn by ``flow/images.tcl`` from the clean run's
+``6_final.odb`` of final4_eco1 and scaled to 800 pixels (ImageMagick
+``convert -resize 800x -colorspace Gray``):
+
+.. image:: images/route_final4_eco1_routing.png
+
 Second layout
 =============
 
