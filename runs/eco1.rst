@@ -60,6 +60,11 @@ timing table below. ``signoff run signoff/jayapura_eq_eco1.toml --only slack
 ``runs/signoff.csv`` (0.00297 to 0.002451 ns, within the record check's bound
 before and after).
 
+Excerpts of this run, written by ``scripts/report_excerpts.py``: the worst
+path of each mode in ``runs/worst-paths-final4_eco1.txt`` (from the sign-off
+run's timing reports) and the clock report of the slow corner in the
+functional mode in ``runs/clock-report-final4_eco1.txt``.
+
 The routed release layout, drawn by ``flow/images.tcl`` from the clean run's
 ``6_final.odb`` of final4_eco1 and scaled to 800 pixels (ImageMagick
 ``convert -resize 800x -colorspace Gray``):

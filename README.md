@@ -123,7 +123,8 @@ all 16 chains, the clock report, hold-buffer area, SLVT share and chain balance
 Skew, insertion, SLVT share, hold-buffer area, chain balance and placed
 utilization come from the project's own checks; the rest from `signoff`.
 The worst path of each mode is in `runs/worst-paths-final4.txt`, the clock
-report in `runs/clock-report-final4.txt`.
+report in `runs/clock-report-final4.txt`; those of the ECO E1 layout in
+`runs/worst-paths-final4_eco1.txt` and `runs/clock-report-final4_eco1.txt`.
 
 Margins that are thin, all on the memories' typical-only views: the
 insertion delay is 2.4 ps under its limit on final4 and 3.6 ps on the ECO
