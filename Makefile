@@ -1,7 +1,7 @@
 # Jayapura-EQ
 
 SHELL := /bin/bash
-CONFIG := signoff/jayapura_eq.toml
+CONFIG := signoff/jayapura_eq_b0.toml
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python3
@@ -18,7 +18,7 @@ lint:
 	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v \
-	  tb/models/icg_model.v
+	  tb/models/icg_model.v tb/models/tie_models.v
 
 # reference model checks
 model:

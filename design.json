@@ -19,6 +19,7 @@
     "rtl/jeq_reciprocal.sv",
     "rtl/jeq_equalizer.sv",
     "rtl/jeq_output_stage.sv",
+    "rtl/jeq_revision.sv",
     "rtl/jeq_core_regs.sv",
     "rtl/jeq_bridge_core.sv",
     "rtl/jeq_ring_node.sv",
@@ -61,6 +62,7 @@
       "tb/jeq_tb_traffic_runs.sv",
       "tb/jeq_tb_reset_runs.sv",
       "tb/jeq_tb_check_runs.sv",
+      "tb/jeq_tb_event_runs.sv",
       "tb/jayapura_eq_tb.sv"
     ],
     "inc": [],
@@ -79,7 +81,8 @@
       "+test=arith_extremes",
       "+test=wset_rewrite",
       "+test=ring_spacing",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=events"
     ],
     "timescale": "1ns/1ps"
   },

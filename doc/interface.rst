@@ -353,8 +353,8 @@ The core registers are 32 bits wide and are reached with the ring target 00.
    * - 0x00
      - ``ID``
      - read only
-     - 0x4A4500LL
-     - LL is ``LANES`` (06, 07 or 08)
+     - 0x4A4510LL
+     - [31:16] 0x4A45, [15:8] revision, [7:0] ``LANES`` (06, 07 or 08)
    * - 0x01
      - ``WSET_ENABLE``
      - read and write
@@ -396,10 +396,52 @@ The core registers are 32 bits wide and are reached with the ring target 00.
      - 0
      - [12:11] target, [10:8] index, [7:0] address of the last write that the
        core side refused with 0x02 or 0x03
+   * - 0x17
+     - ``EVENTS``
+     - read, write one to clear
+     - 0
+     - [0] framing error, [1] overrun drop, [2] pilot overflow, [3] disabled
+       set, [4] refused write, other bits read 0
 
 Counters saturate at 0xFFFF and their bits 31:16 read 0. A write of any value
 to a counter clears it and is answered 0x01. A write to ``ID`` or
 ``LAST_REFUSED``, and any access to another address, is refused with 0x04.
+
+Each bit of ``EVENTS`` is set in every cycle in which the counter of its
+class (0x11 to 0x15 for bits 0 to 4) counts an event, and also in every cycle
+in which that counter would count but is saturated. A bit stays set until you
+clear it. A write to ``EVENTS`` clears the bits written as 1, leaves the other
+bits and the counters unchanged, and is answered 0x01. Bits 31:5 of the write
+are ignored. Clearing a counter does not change ``EVENTS``.
+
+The revision in ``ID`` bits 15:8 is 0x10. Its high nibble is the base
+stepping (A 0, B 1) and its low nibble the revision on that base, which from
+stepping B0 on is a metal-only change:
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 10 10 20 60
+
+   * - Stepping
+     - ``ID`` [15:8]
+     - Release
+     - Function
+   * - A0
+     - 0x00
+     - 1.0
+     - as this document, without ``EVENTS``: 0x17 is not mapped, so a read or
+       write of it is refused with 0x04
+   * - A1
+     - 0x01
+     - 1.1 (ECO E1)
+     - as this document
+   * - B0
+     - 0x10
+     - 1.2
+     - as A1, on a new base with spare cells; only the revision differs
+
+You can tell A0 from the later revisions by either register, and A1 from B0
+only by the revision.
 
 Register ring
 =============
@@ -567,6 +609,20 @@ Datapath and ring on one resource
      - A ring read and an event
      - The read returns the count before or after the event, and the order is
        free.
+   * - ``EVENTS`` bits 0 to 3
+     - A ring write that clears the bit and an event of its class in one
+       cycle
+     - The bit stays set. A write clears only events of earlier cycles.
+   * - ``EVENTS`` bit 4
+     - A ring write that clears it and a write that the core side refuses
+     - Never in one cycle, because both are accesses of the bridge, which
+       carries out one access at a time. A write refused in an earlier
+       access than the clearing write is cleared by it, and one refused in a
+       later access sets the bit again, even at the least packet spacing.
+   * - ``EVENTS``
+     - A ring read and an event
+     - The read returns the bit before or after the event, and the order is
+       free.
    * - Bridge
      - Two core accesses closer than the least spacing
      - The second is refused with 0x03 if the bridge is not idle when it
@@ -598,8 +654,9 @@ free, but each access is reported exactly as it was carried out.
    * - Core reset
      - An access whose request rose before the node saw the reset and that
        was not acknowledged when the core's reset ended
-     - Refused with 0x03 after the reset, not carried out, and counted in
-       ``REFUSED_WRITES`` if it is a write
+     - Refused with 0x03 after the reset and not carried out. A write
+       refused this way is counted in ``REFUSED_WRITES`` and recorded in
+       ``LAST_REFUSED``, and it sets bit 4 of ``EVENTS``.
    * - Core reset
      - An access already acknowledged when the reset rose
      - Its true result is reported. A write reported 0x01 has been carried
@@ -611,7 +668,10 @@ free, but each access is reported exactly as it was carried out.
        acknowledge are both low
    * - Core reset
      - A read of a core register in the first access served after the reset
-     - Returns the reset value. The memories keep their contents.
+     - Returns the reset value, except that a write refused after the reset
+       as in the row above already shows in ``REFUSED_WRITES``,
+       ``LAST_REFUSED`` and bit 4 of ``EVENTS``. The memories keep their
+       contents.
    * - Ring reset
      - Bytes during the reset
      - Ignored and not forwarded, ``ring_out_valid`` is 0

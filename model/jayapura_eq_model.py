@@ -15,6 +15,7 @@ SET_STRIDE = 64
 COUNTER_MAX = 0xFFFF
 
 ID_BASE = 0x4A450000
+REVISION = 0x10
 
 STATUS_DONE = 0x01
 STATUS_SET_BUSY = 0x02
@@ -29,6 +30,19 @@ COUNTERS = {
     0x14: "DISABLED_SET",
     0x15: "REFUSED_WRITES",
 }
+
+EVENTS_ADDRESS = 0x17
+LAST_REFUSED_ADDRESS = 0x16
+
+# EVENTS bit of each counted event class
+EVENT_BITS = {
+    "FRAMING_ERRORS": 0,
+    "OVERRUN_DROPS": 1,
+    "PILOT_OVERFLOWS": 2,
+    "DISABLED_SET": 3,
+    "REFUSED_WRITES": 4,
+}
+EVENTS_MASK = 0x1F
 
 SEED = [(1 << 23) // (129 + 2 * i) for i in range(64)]
 
@@ -265,38 +279,81 @@ class JayapuraEqModel:
         self.wset_enable = wset_enable & 0xF
         self.counters = {name: 0 for name in COUNTERS.values()}
         self.last_refused = 0
+        self.events = 0
+        self.event_cycle = [None] * len(EVENT_BITS)
         self.timing = EstimatorTiming(lanes)
         self.open = None
         self.ignoring = False
         self.outputs = []
         self.minislot_log = []
 
-    # Status counters
+    # Status counters and their event bits
+    #
+    # An event sets its EVENTS bit even when its counter is saturated. The cycle
+    # of the latest event of each bit is kept for a clear in that same cycle.
 
-    def count(self, name):
+    def count(self, name, cycle=None):
         self.counters[name] = min(COUNTER_MAX, self.counters[name] + 1)
+        if name in EVENT_BITS:
+            self.events |= 1 << EVENT_BITS[name]
+            self.event_cycle[EVENT_BITS[name]] = cycle
+
+    def note_refused(self, target, index, address, cycle=None):
+        self.count("REFUSED_WRITES", cycle)
+        self.last_refused = (target << 11) | (index << 8) | address
 
     # Core registers
 
     def register_read(self, address):
         if address == 0x00:
-            return STATUS_DONE, ID_BASE | self.lanes
+            return STATUS_DONE, ID_BASE | (REVISION << 8) | self.lanes
         if address == 0x01:
             return STATUS_DONE, self.wset_enable
         if address in COUNTERS:
             return STATUS_DONE, self.counters[COUNTERS[address]]
-        if address == 0x16:
+        if address == LAST_REFUSED_ADDRESS:
             return STATUS_DONE, self.last_refused
+        if address == EVENTS_ADDRESS:
+            return STATUS_DONE, self.events
         return STATUS_BAD_COMMAND, 0
 
-    def register_write(self, address, value):
+    def register_write(self, address, value, cycle=None):
+        """Write a core register; a clear of EVENTS in the cycle of an event leaves that event's bit set."""
         if address == 0x01:
             self.wset_enable = value & 0xF
             return STATUS_DONE
         if address in COUNTERS:
             self.counters[COUNTERS[address]] = 0
             return STATUS_DONE
+        if address == EVENTS_ADDRESS:
+            for bit in range(len(EVENT_BITS)):
+                same_cycle = cycle is not None and self.event_cycle[bit] == cycle
+                if (value >> bit) & 1 and not same_cycle:
+                    self.events &= ~(1 << bit)
+            return STATUS_DONE
         return STATUS_BAD_COMMAND
+
+    # Core reset
+    #
+    # The first edge that samples rst_n low is in cycle reset_cycle. Registers,
+    # counters, framing and the estimator start again, words due from the third
+    # such edge on are lost, and the memories keep their contents.
+
+    def core_reset(self, reset_cycle):
+        self.wset_enable = 0
+        self.counters = {name: 0 for name in COUNTERS.values()}
+        self.last_refused = 0
+        self.events = 0
+        self.event_cycle = [None] * len(EVENT_BITS)
+        self.timing = EstimatorTiming(self.lanes)
+        self.open = None
+        self.ignoring = False
+        self.outputs = [word for word in self.outputs if word["cycle"] < reset_cycle + 2]
+
+    def refuse_stale_write(self, target, index, address, cycle=None):
+        """A write whose request was already high during a core reset, refused after it."""
+        self.note_refused(target, index, address, cycle)
+        return STATUS_NOT_SERVED
 
     # Memories over the ring
 
@@ -307,8 +364,7 @@ class JayapuraEqModel:
         open_sets = (self.open.weight_set,) if self.open and self.open.enabled else ()
         busy = cycle is not None and self.timing.set_in_use(weight_set, cycle, open_sets)
         if (self.wset_enable >> weight_set) & 1 or busy:
-            self.count("REFUSED_WRITES")
-            self.last_refused = (0b01 << 11) | (lane << 8) | address
+            self.note_refused(0b01, lane, address, cycle)
             return STATUS_SET_BUSY
         self.weights[lane][address] = word & ((1 << 128) - 1)
         return STATUS_DONE
@@ -331,19 +387,19 @@ class JayapuraEqModel:
         """Take one element; return the output words of a minislot that it completes."""
         if first:
             if self.open is not None:
-                self.count("FRAMING_ERRORS")
+                self.count("FRAMING_ERRORS", cycle)
                 self.timing.discard(self.open.bank)
                 self.open = None
             self.ignoring = False
             bank = self.timing.admit(cycle)
             if bank is None:
-                self.count("OVERRUN_DROPS")
+                self.count("OVERRUN_DROPS", cycle)
                 self.ignoring = not last
                 return []
-            self.count("MINISLOTS")
+            self.count("MINISLOTS", cycle)
             enabled = bool((self.wset_enable >> weight_set) & 1)
             if not enabled:
-                self.count("DISABLED_SET")
+                self.count("DISABLED_SET", cycle)
             entry = self.noise[channel][index]
             taps = taps_from_image(self.weights, self.lanes, weight_set) if enabled else None
             self.open = Minislot(bank, cycle, channel, index, weight_set, enabled,
@@ -353,12 +409,12 @@ class JayapuraEqModel:
                 self.ignoring = False
             return []
         elif self.open is None:
-            self.count("FRAMING_ERRORS")
+            self.count("FRAMING_ERRORS", cycle)
             return []
 
         minislot = self.open
         if len(minislot.elements) == POSITIONS:
-            self.count("FRAMING_ERRORS")
+            self.count("FRAMING_ERRORS", cycle)
             self.timing.discard(minislot.bank)
             self.open = None
             self.ignoring = not last
@@ -370,7 +426,7 @@ class JayapuraEqModel:
                 minislot.pilots.append((signed(i, 12), signed(q, 12)))
             elif not minislot.overflowed:
                 minislot.overflowed = True
-                self.count("PILOT_OVERFLOWS")
+                self.count("PILOT_OVERFLOWS", cycle)
         if not last:
             return []
         self.open = None

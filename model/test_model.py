@@ -349,7 +349,7 @@ def test_overrun_boundary():
 
 def test_registers_and_refusal():
     run = model.JayapuraEqModel(7)
-    assert run.register_read(0x00) == (model.STATUS_DONE, 0x4A450007)
+    assert run.register_read(0x00) == (model.STATUS_DONE, 0x4A451007)
     assert run.register_write(0x00, 1) == model.STATUS_BAD_COMMAND
     assert run.register_write(0x16, 1) == model.STATUS_BAD_COMMAND
     assert run.register_read(0x02) == (model.STATUS_BAD_COMMAND, 0)
@@ -365,6 +365,131 @@ def test_registers_and_refusal():
     for _ in range(70000):
         run.count("MINISLOTS")
     assert run.register_read(0x10) == (model.STATUS_DONE, 0xFFFF)
+
+
+# Revision and event register
+
+def test_id_revision():
+    for lanes in (6, 7, 8):
+        run = model.JayapuraEqModel(lanes)
+        assert run.register_read(0x00) == (model.STATUS_DONE, 0x4A451000 | lanes)
+    # stepping B0: base B (high nibble 1), revision 0 on that base
+    assert model.REVISION == 0x10
+
+
+def event_stream(cycle):
+    # stray element: F1, bit 0
+    stream = [(cycle, False, False, False, 0, 0, 0, 5, 5)]
+
+    # one-element minislot, then a first element 3 cycles later: F6, bit 1
+    stream += minislot_elements(cycle + 10, 0, 1, 0, [(5, 5)], set())
+    stream += minislot_elements(cycle + 13, 0, 2, 0, [(5, 5)], set())
+
+    # 13 pilots: bit 2
+    stream += minislot_elements(cycle + 300, 1, 3, 0, [(9, 9)] * 14, set(range(13)))
+
+    # disabled set: bit 3
+    stream += minislot_elements(cycle + 600, 2, 4, 3, [(9, 9)], {0})
+    return stream
+
+
+def test_events_register():
+    run = model.JayapuraEqModel(6, one_tap_table(256, 0), None, 0x1)
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0)
+    run.run(event_stream(0))
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0x0F)
+    assert run.weight_write(2, 0x07, 1, 900) == model.STATUS_SET_BUSY
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0x1F)
+    assert [run.counters[name] for name in model.EVENT_BITS] == [1, 1, 1, 1, 1]
+
+    # bits 31:5 are neither written nor read
+    assert run.register_write(0x17, 0xFFFFFFE0) == model.STATUS_DONE
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0x1F)
+
+    # one bit cleared while the others stay, counters untouched
+    assert run.register_write(0x17, 0x04) == model.STATUS_DONE
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0x1B)
+    assert run.register_write(0x17, 0x11) == model.STATUS_DONE
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0x0A)
+    assert run.counters["PILOT_OVERFLOWS"] == 1 and run.counters["REFUSED_WRITES"] == 1
+    assert run.register_write(0x17, 0x1F) == model.STATUS_DONE
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0)
+
+    # a counter clear leaves the event bits alone
+    run.run(event_stream(2000))
+    assert run.register_write(0x11, 0) == model.STATUS_DONE
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0x0F)
+
+    # 0x18 stays unmapped
+    assert run.register_read(0x18) == (model.STATUS_BAD_COMMAND, 0)
+    assert run.register_write(0x18, 1) == model.STATUS_BAD_COMMAND
+
+
+def test_events_same_cycle():
+    # A clear in the cycle of an event keeps the bit, a clear one cycle later removes it
+    for clear_offset, kept in ((0, 0x0F), (1, 0)):
+        run = model.JayapuraEqModel(6, one_tap_table(256, 0), None, 0x1)
+        stream = event_stream(0)
+        event_cycles = [stream[0][0], stream[2][0], stream[3 + 12][0], stream[-1][0]]
+        run.run(stream)
+        assert run.register_read(0x17) == (model.STATUS_DONE, 0x0F)
+        for bit, cycle in enumerate(event_cycles):
+            assert run.event_cycle[bit] == cycle
+            assert run.register_write(0x17, 1 << bit, cycle + clear_offset) == model.STATUS_DONE
+        assert run.register_read(0x17) == (model.STATUS_DONE, kept)
+
+    # refused writes are bridge accesses, so the clear comes in a later cycle
+    run = model.JayapuraEqModel(6, None, None, 0x1)
+    run.weight_write(0, 0x00, 1, 100)
+    run.register_write(0x17, 0x10, 101)
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0)
+    run.register_write(0x17, 0x10, 200)
+    run.weight_write(0, 0x00, 1, 201)
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0x10)
+
+
+def test_events_while_saturated():
+    run = model.JayapuraEqModel(6)
+    for cycle in range(70000):
+        run.count("FRAMING_ERRORS", cycle)
+    assert run.counters["FRAMING_ERRORS"] == model.COUNTER_MAX
+    run.register_write(0x17, 0x01, 70000)
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0)
+    run.run([(70001, False, False, False, 0, 0, 0, 1, 1)])
+    assert run.register_read(0x11) == (model.STATUS_DONE, model.COUNTER_MAX)
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0x01)
+
+
+def test_core_reset():
+    # A core reset in mid-traffic clears every register, and the minislot cut by it gives nothing
+    run = model.JayapuraEqModel(6, one_tap_table(256, 0), None, 0x1)
+    run.run(event_stream(0))
+    run.weight_write(2, 0x07, 1, 900)
+    stream = minislot_elements(1000, 0, 5, 0, [(7, 7)] * 40, {0})
+    words = run.run(stream)
+    assert len(words) == 39
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0x1F)
+    before = len(run.outputs)
+    run.core_reset(words[10]["cycle"])
+    assert len(run.outputs) == before - 28
+    assert run.outputs[-1] is words[10]
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0)
+    assert run.register_read(0x01) == (model.STATUS_DONE, 0)
+    assert all(run.register_read(address) == (model.STATUS_DONE, 0) for address in model.COUNTERS)
+    assert run.register_read(0x16) == (model.STATUS_DONE, 0)
+
+    # a write held through the reset is refused after it, and already shows in 0x15, 0x16 and bit 4
+    assert run.refuse_stale_write(0b10, 1, 92) == model.STATUS_NOT_SERVED
+    assert run.register_read(0x15) == (model.STATUS_DONE, 1)
+    assert run.register_read(0x16) == (model.STATUS_DONE, (0b10 << 11) | (1 << 8) | 92)
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0x10)
+
+    # the input waits for a first element, and traffic is served again
+    words = run.run([(5000, False, True, False, 0, 0, 0, 1, 1)])
+    assert words == [] and run.counters["FRAMING_ERRORS"] == 1
+    run.register_write(0x01, 1)
+    words = run.run(minislot_elements(5300, 0, 6, 0, [(7, 7)] * 4, {0}))
+    assert len(words) == 3
 
 
 # Run without pytest

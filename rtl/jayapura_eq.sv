@@ -143,7 +143,7 @@ module jayapura_eq (
   logic [3:0]  wset_enable;
   logic        reg_write;
   logic [7:0]  reg_address;
-  logic [3:0]  reg_wdata;
+  logic [4:0]  reg_wdata;
   logic [31:0] reg_rdata;
   logic        reg_read_ok;
   logic        reg_write_ok;
@@ -312,6 +312,13 @@ module jayapura_eq (
     .nmem_rdata    (nmem_rdata)
   );
 
+  // ID bits 15:8 from the revision cells
+  logic [7:0] revision;
+
+  jeq_revision revision_cells (
+    .revision (revision)
+  );
+
   jeq_core_regs core_regs (
     .clk                  (clk),
     .rst                  (rst),
@@ -328,6 +335,7 @@ module jayapura_eq (
     .event_disabled       (event_disabled),
     .event_refused        (event_refused),
     .refused_info         (refused_info),
+    .revision             (revision),
     .wset_enable          (wset_enable)
   );
 

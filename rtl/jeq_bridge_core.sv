@@ -16,7 +16,7 @@ module jeq_bridge_core (
 
   output logic         reg_write,
   output logic [7:0]   reg_address,
-  output logic [3:0]   reg_wdata,
+  output logic [4:0]   reg_wdata,
   input  logic [31:0]  reg_rdata,
   input  logic         reg_read_ok,
   input  logic         reg_write_ok,
@@ -203,7 +203,7 @@ module jeq_bridge_core (
 
   // Register port
   assign reg_address = address;
-  assign reg_wdata = wdata[3:0];
+  assign reg_wdata = wdata[4:0];
 
   // Memory ports
   // Requests are held low during a core reset so that no write starts in a reset cycle.

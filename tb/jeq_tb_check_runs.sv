@@ -452,7 +452,7 @@ module jeq_tb_check_runs;
       item = '{id: 0, status: STATUS_DONE, check_data: 1, data: word, served: 1, what: "weight read", request: null};
       item.request = ring.queue_access(0, TARGET_WEIGHT, 3'(lane), 8'(192 + group), '0, 8'h00, 0);
       pending.push_back(item);
-      item = '{id: 0, status: STATUS_DONE, check_data: 1, data: {96'h0, 16'h4A45, 8'h00, 8'(LANES)}, served: 1, what: "ID read", request: null};
+      item = '{id: 0, status: STATUS_DONE, check_data: 1, data: {96'h0, ID_CODE, REVISION, 8'(LANES)}, served: 1, what: "ID read", request: null};
       item.request = ring.queue_access(0, TARGET_REGISTER, 3'd0, REG_ID, '0, 8'h00, 0);
       pending.push_back(item);
       item = '{id: 0, status: 8'h00, check_data: 0, data: '0, served: 0, what: "write for another node", request: null};

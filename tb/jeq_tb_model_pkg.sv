@@ -24,6 +24,7 @@ package jeq_tb_model_pkg;
   logic [3:0] wset_enable = '0;
   int counters [COUNTERS];
   logic [15:0] last_refused = '0;
+  logic [EVENT_BITS-1:0] events = '0;
 
   // Windows in which a pending ring write makes a first element ambiguous
   typedef struct {
@@ -96,9 +97,12 @@ package jeq_tb_model_pkg;
   int minislots_finished = 0;
 
   // Counters and layout helpers
+  // An event sets its EVENTS bit also when its counter is saturated.
   function automatic void count(int index);
     if (counters[index] < 65535)
       counters[index]++;
+    if (index >= COUNT_FRAMING)
+      events[index - COUNT_FRAMING] = 1'b1;
   endfunction
 
   function automatic int estimation_cycles(int length);
@@ -151,6 +155,7 @@ package jeq_tb_model_pkg;
     ignoring = 0;
     wset_enable = '0;
     last_refused = '0;
+    events = '0;
     foreach (counters[n])
       counters[n] = 0;
     foreach (uses[n]) begin
@@ -233,9 +238,10 @@ package jeq_tb_model_pkg;
   function automatic logic [7:0] register_read(logic [7:0] address, output logic [31:0] value);
     value = '0;
     case (address)
-      REG_ID: value = {16'h4A45, 8'h00, 8'(LANES)};
+      REG_ID: value = {ID_CODE, REVISION, 8'(LANES)};
       REG_WSET_ENABLE: value = {28'h0, wset_enable};
       REG_LAST_REFUSED: value = {16'h0, last_refused};
+      REG_EVENTS: value = 32'(events);
       default: begin
         if (address >= REG_MINISLOTS && address <= REG_REFUSED_WRITES)
           value = counters[address - REG_MINISLOTS];
@@ -247,7 +253,7 @@ package jeq_tb_model_pkg;
   endfunction
 
   function automatic logic [7:0] register_write_status(logic [7:0] address);
-    if (address == REG_WSET_ENABLE || (address >= REG_MINISLOTS && address <= REG_REFUSED_WRITES))
+    if (address == REG_WSET_ENABLE || address == REG_EVENTS || (address >= REG_MINISLOTS && address <= REG_REFUSED_WRITES))
       return STATUS_DONE;
     return STATUS_BAD_COMMAND;
   endfunction
@@ -257,6 +263,8 @@ package jeq_tb_model_pkg;
       wset_enable = value[3:0];
     else if (address >= REG_MINISLOTS && address <= REG_REFUSED_WRITES)
       counters[address - REG_MINISLOTS] = 0;
+    else if (address == REG_EVENTS)
+      events &= ~value[EVENT_BITS-1:0];
   endfunction
 
   // Discard the open minislot

@@ -25,6 +25,11 @@ package jeq_tb_pkg;
   localparam logic [7:0] REG_DISABLED_SET = 8'h14;
   localparam logic [7:0] REG_REFUSED_WRITES = 8'h15;
   localparam logic [7:0] REG_LAST_REFUSED = 8'h16;
+  localparam logic [7:0] REG_EVENTS = 8'h17;
+
+  // ID register
+  localparam logic [15:0] ID_CODE = 16'h4A45;
+  localparam logic [7:0] REVISION = 8'h10;  // stepping B0: base B, revision 0
 
   // status counter indices, address 0x10 + index
   localparam int COUNT_MINISLOTS = 0;
@@ -34,6 +39,9 @@ package jeq_tb_pkg;
   localparam int COUNT_DISABLED = 4;
   localparam int COUNT_REFUSED = 5;
   localparam int COUNTERS = 6;
+
+  // EVENTS bit n belongs to the counter at index n + 1
+  localparam int EVENT_BITS = 5;
 
   // minislot shape and timing
   localparam int POSITIONS = 144;

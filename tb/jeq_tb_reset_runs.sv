@@ -58,15 +58,20 @@ module jeq_tb_reset_runs;
   endfunction
 
   // Take the refusal count from the design after a reset that may have refused one pending write
+  // Bit 4 of EVENTS must agree with the count, because the reset cleared both and nothing cleared them since.
   task automatic sync_refusals(input logic [15:0] allowed_last);
     logic [31:0] refused;
     logic [31:0] last;
+    logic [31:0] seen;
     read_retry(TARGET_REGISTER, 0, REG_REFUSED_WRITES, refused);
     read_retry(TARGET_REGISTER, 0, REG_LAST_REFUSED, last);
+    read_retry(TARGET_REGISTER, 0, REG_EVENTS, seen);
     if (refused > 1 || (refused == 1 && last != {16'h0, allowed_last}) || (refused == 0 && last != 0))
       fail($sformatf("after a core reset REFUSED_WRITES is %0d and LAST_REFUSED 0x%04h", refused, last));
     counters[COUNT_REFUSED] = refused;
     last_refused = last[15:0];
+    events[COUNT_REFUSED - COUNT_FRAMING] = (refused != 0);
+    check_equal($sformatf("EVENTS after a core reset with REFUSED_WRITES at %0d", refused), longint'(seen), longint'(events));
   endtask
 
   // A noise write held through a long core reset, then a second write at each ring edge around the release
@@ -142,8 +147,11 @@ module jeq_tb_reset_runs;
       read_retry(TARGET_REGISTER, 0, REG_LAST_REFUSED, last);
       check_equal("REFUSED_WRITES after the held write", longint'(refused), 1);
       check_equal("LAST_REFUSED after the held write", longint'(last), longint'({2'b10, 3'b001, 8'd92}));
+      read_retry(TARGET_REGISTER, 0, REG_EVENTS, value);
+      check_equal("EVENTS after the held write", longint'(value), 32'h10);
       counters[COUNT_REFUSED] = refused;
       last_refused = last[15:0];
+      events = value[EVENT_BITS-1:0];
 
       // The held request is pending until after the release, so an earlier command must be refused.
       // The node sees the core out of reset at most three ring cycles after clk edge 2 of the release,

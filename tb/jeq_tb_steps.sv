@@ -50,6 +50,8 @@ module jeq_tb_steps (
       enable_windows[window].t_to = $realtime;
     if (address >= REG_MINISLOTS && address <= REG_REFUSED_WRITES)
       require_quiet(write ? "counter clear" : "counter read", started);
+    if (address == REG_EVENTS)
+      require_quiet(write ? "EVENTS clear" : "EVENTS read", started);
   endtask
 
   task automatic do_write_register(input logic [7:0] address, input logic [31:0] value);
@@ -81,8 +83,9 @@ module jeq_tb_steps (
     for (int n = 0; n < COUNTERS; n++)
       do_check_register(8'(REG_MINISLOTS + n));
     do_check_register(REG_LAST_REFUSED);
-    $display("status registers: minislots %0d framing %0d overrun %0d pilot overflow %0d disabled %0d refused %0d",
-             counters[0], counters[1], counters[2], counters[3], counters[4], counters[5]);
+    do_check_register(REG_EVENTS);
+    $display("status registers: minislots %0d framing %0d overrun %0d pilot overflow %0d disabled %0d refused %0d, events %05b",
+             counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], events);
   endtask
 
   // Noise tables
