@@ -57,7 +57,8 @@ memory-clock-delay:
 # flow stages
 -include flow/flow.mk
 -include flow/handoff.mk
--include flow/eco1.mk
+
+-include flow/metal.mk
 
 # constraints and taps on the globally placed design
 early: check-global-place

@@ -21,7 +21,7 @@ export ADDITIONAL_LEFS = $(foreach cell,$(MEMORY_CELLS),$(PLATFORM_DIR)/lef/$(ce
 export ADDITIONAL_LIBS = $(foreach cell,$(MEMORY_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(cell).lib)
 
 # Libraries and corners
-# LVT comes first, so flip-flops, clock gates and clock buffers are LVT.
+# LVT comes first, so flip-flops and clock gates are LVT; the clock tree names its own buffers.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -51,6 +51,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare-cell groups on a grid of 16 by 8 points over the core (16.8 by 16.7 um), added ahead of scan
+# stitching; a point on a memory moves to the memory's nearest edge.
+export SPARE_GRID = 16 8
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
@@ -60,12 +63,14 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 # Clock tree
 # Timing repair follows in the hook, once the memory clocks hang on the tree and the port budgets
 # count from the built tree's mean arrival.
-# LVT buffers only, BUFx12 at the leaves, and clock gates clustered in small groups on their own tree
-# so that the gated branches arrive together with the free ones.
+# SLVT buffers only, BUFx12 at the leaves, and clock gates clustered in small groups on their own tree
+# so that the gated branches arrive together with the free ones. The register tree is eight buffer
+# stages deep, and with LVT buffers each stage took 39 to 52 ps at the slow corner, which set the
+# latest register at 347.6 ps on A0. SLVT buffers leave a metal-only change headroom under 350 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
-  -sink_clustering_buffer BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  -sink_clustering_buffer BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 # Memory internal clock delay estimates, written by make memory-clock-delay

@@ -4,7 +4,7 @@ ifeq ($(strip $(FLOW_HOME)),)
 $(error FLOW_HOME must name the flow folder of OpenROAD-flow-scripts)
 endif
 
-FLOW_VARIANT ?= final4
+FLOW_VARIANT ?= b0
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/jayapura_eq/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/jayapura_eq/$(FLOW_VARIANT)
@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan global-place check-global-place check-floorplan place place-report flow-ci flow-images
-.PHONY: cts route finish gds do-cts do-route do-finish signoff handoff route-images eco signoff-layout compare-builds
+.PHONY: cts route finish gds do-cts do-route do-finish signoff handoff route-images signoff-layout compare-builds
 
 synth:
 	$(ORFS) synth
@@ -93,34 +93,6 @@ route-images: finish
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/images.tcl RUN_LOG_NAME_STEM=6_images \
 		IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PREFIX=$(FLOW_WORK)/reports/asap7/jayapura_eq/$(FLOW_VARIANT)/6_final
 
-# Post-route hold ECO on a routed variant, written as a new variant that is then finished and streamed
-# make eco FLOW_VARIANT=<routed variant> ECO_MODE=shift|func ECO_VARIANT=<new variant>
-# Each mode is a session of its own; for both, run it twice, the second from the first's variant.
-ECO_MODE ?= shift
-ECO_HOLD_MARGIN ?= 5
-# Nets of cells this close to a changed cell are routed again; route-final needed 3 um (DRT-1231 at 1 um).
-ECO_REROUTE_MICRONS ?= 1.0
-ECO_VARIANT ?= $(FLOW_VARIANT)_eco_$(ECO_MODE)
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/jayapura_eq/$(ECO_VARIANT)
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) \
-	FLOW_VARIANT=$(ECO_VARIANT) \
-	NUM_CORES=$(FLOW_CORES) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
-.PHONY: eco
-eco:
-	test -f $(FLOW_RESULTS)/5_route.odb && test -f $(FLOW_RESULTS)/6_final.spef
-	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/jayapura_eq/$(ECO_VARIANT) \
-		$(FLOW_WORK)/reports/asap7/jayapura_eq/$(ECO_VARIANT) $(FLOW_WORK)/objects/asap7/jayapura_eq/$(ECO_VARIANT)
-	mkdir -p $(ECO_RESULTS)
-	cp $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc clock_period.txt mem.json 5_route.sdc) $(ECO_RESULTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SOURCE=$(FLOW_RESULTS) ECO_MODE=$(ECO_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_REROUTE_MICRONS=$(ECO_REROUTE_MICRONS)
-	$(ORFS_ECO) do-finish
-	$(ORFS_ECO) do-gds
-
 # Compare two builds stage by stage: make compare-builds BUILD_A=<build folder> BUILD_B=<build folder>
 compare-builds:
 	bash scripts/compare_builds.sh $(BUILD_A) $(BUILD_B) $(FLOW_VARIANT)
@@ -137,18 +109,28 @@ CLOCK_DB := $(OWN_RESULTS)/6_final.odb
 CLOCK_SPEF := $(OWN_RESULTS)/6_final.spef
 FIGURES_DB := $(OWN_RESULTS)/6_final.odb
 
+# A0's floorplan, built from the release 1.0 commit in a worktree of its own
+# B0's sign-off keeps its ports, pins, pin order and outline against this database.
+A0_COMMIT := ccfc6bc
+A0_TREE := build/a0/src
+A0_FLOORPLAN := $(A0_TREE)/build/flow/results/asap7/jayapura_eq/final4/2_floorplan.odb
+.PHONY: a0-floorplan
+a0-floorplan: $(A0_FLOORPLAN)
+$(A0_FLOORPLAN):
+	rm -rf $(A0_TREE)
+	git worktree prune
+	git worktree add --detach $(A0_TREE) $(A0_COMMIT)
+	$(MAKE) --no-print-directory -C $(A0_TREE) floorplan
+
 # Rebuild every stage to the layout stream and the hand-off views, run the whole sign-off, then the
 # project's own checks
 # Both always run, and the target fails if either failed.
-SIGNOFF_CONFIG ?= signoff/jayapura_eq.toml
+SIGNOFF_CONFIG ?= signoff/jayapura_eq_b0.toml
 SIGNOFF_OUT ?= build/signoff_full
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-signoff: handoff-final4
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-layout || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	exit $$status
+signoff: a0-floorplan handoff
+	$(MAKE) --no-print-directory signoff-layout
 
 # The whole sign-off run and the own checks on the variant's existing layout
 signoff-layout:

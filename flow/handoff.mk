@@ -36,14 +36,9 @@ HANDOFF_PORTS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ports/nomina
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/ports/signoff_$(mode)_$(corner).tsv \
 	$(HANDOFF_WORK)/ports/handoff_$(mode)_$(corner).tsv))
 
-.PHONY: handoff handoff-final4 handoff-views handoff-sessions handoff-checks views
+.PHONY: handoff handoff-views handoff-sessions handoff-checks views
 
-# Views of both layouts: release 1.0 (final4) under build/handoff, release 1.1 (ECO E1) under
-# build/handoff_eco1
-handoff: handoff-final4
-	$(MAKE) --no-print-directory eco1-handoff
-
-handoff-final4: gds
+handoff: gds
 	$(MAKE) --no-print-directory handoff-views
 
 # Views, checks and clock reports from the variant's existing layout
@@ -51,6 +46,7 @@ handoff-views:
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-sessions
 	cp $(OWN_RESULTS)/6_final.gds $(HANDOFF_DIR)/jayapura_eq.gds
+	openroad -python -exit -no_splash scripts/spare_cells.py --db $(OWN_RESULTS)/6_final.odb --out $(HANDOFF_DIR)/spare_cells.csv
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(OWN_RESULTS)/6_final.spef $(HANDOFF_DIR)/jayapura_eq_$$corner.spef; \
 	done
@@ -62,6 +58,7 @@ handoff-views:
 	  "jayapura_eq_nofill.v             netlist without physical-only cells" \
 	  "jayapura_eq_{slow,typ,fast}.spef parasitics" \
 	  "jayapura_eq_{func,shift}.sdc     constraints of each mode, reading no other file" \
+	  "spare_cells.csv                  every spare cell with its group, type and place" \
 	  "clock_report/                    insertion delay at every memory clock pin and sink group" \
 	  "liberty_comparison.txt           timing models against flat timing of the ports" "" \
 	  "ASAP7 has one extraction rule set for every corner, so the three SPEF files hold the same extraction." \
@@ -150,8 +147,11 @@ handoff-checks:
 	if [ -n "$$failed" ]; then echo "handoff: FAIL:$$failed"; exit 1; fi; \
 	echo "handoff: PASS"
 
-# Copy the abstract and the timing models into the repository, where sign-off compares each
-# rebuild with them
+# Copy the abstract, the timing models and the spare list into the repository, where sign-off
+# compares each rebuild with them
+
+
 views:
-	mkdir -p views
-	cp $(HANDOFF_DIR)/jayapura_eq.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/jayapura_eq_$(corner).lib) views/
+	mkdir -p views/b0
+	cp $(HANDOFF_DIR)/jayapura_eq.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/jayapura_eq_$(corner).lib) \
+	  $(HANDOFF_DIR)/spare_cells.csv views/b0/

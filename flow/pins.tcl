@@ -49,3 +49,18 @@ set_io_pin_constraint -region bottom:$low-$high -group -order \
   -pin_names [port_names {scan_in* scan_en rst_n clk test_mode scan_out*}]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.5
+
+# Keep the revision cells and their nets out of the tie fan-out repair that follows
+set revision_cells {}
+foreach inst [$block getInsts] {
+  if {[string match revision_cells.* [$inst getName]]} { lappend revision_cells $inst }
+}
+if {[llength $revision_cells] != 8} {
+  error "Pins: found [llength $revision_cells] revision cells, expected 8"
+}
+foreach inst $revision_cells {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+  }
+}

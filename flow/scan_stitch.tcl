@@ -1,5 +1,8 @@
 # Scan chain stitching
 
+# Add the spare cells first, so that their flip-flops join the chains
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
@@ -262,9 +265,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $report
 puts "Scan stitch: $lockups lockup latches"
 
-# Remove tie cells that now drive nothing
+# Remove tie cells that now drive nothing, except the revision and spare cells
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set output [lindex [$inst getITerms] 0]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { set output $iterm }
@@ -275,6 +278,32 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
   }
 }
+
+# Place the opposite tie cell of each revision bit beside it
+# A metal-only revision moves the bit's net from its revision cell to this cell. Its output stays open.
+set revision 0
+foreach inst [$block getInsts] {
+  if {![regexp {^revision_cells\.bits\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} continue
+  set master [[$inst getMaster] getName]
+  if {![$inst isDoNotTouch]} {
+    error "Scan stitch: revision cell [$inst getName] is not dont_touch"
+  }
+  if {[string match TIEHI* $master]} {
+    set opposite_master [string map {TIEHI TIELO} $master]
+  } else {
+    set opposite_master [string map {TIELO TIEHI} $master]
+  }
+  set opposite [odb::dbInst_create $block [$db findMaster $opposite_master] "revision_opposite_$bit"]
+  set box [$inst getBBox]
+  $opposite setLocation [$box xMax] [$box yMin]
+  $opposite setPlacementStatus PLACED
+  $opposite setDoNotTouch 1
+  incr revision
+}
+if {$revision != 8} {
+  error "Scan stitch: found $revision revision cells, expected 8"
+}
+puts "Scan stitch: placed the opposite tie cell beside each of $revision revision cells"
 
 # Buffer test ports that port buffering skips because the mode holds them
 foreach name {scan_en test_mode} {
@@ -301,4 +330,11 @@ foreach name {scan_en test_mode} {
 }
 
 # Join the new cells to the supply nets
+# global_connect skips dont_touch cells, so the revision and spare cells are released around it.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { lappend kept $inst }
+}
+foreach inst $kept { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $kept { $inst setDoNotTouch 1 }

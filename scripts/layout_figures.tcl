@@ -50,6 +50,8 @@ set slvt_cells 0
 set macros 0
 set macro_area 0.0
 set hold_buffers 0
+set spare_cells 0
+set spare_area 0.0
 set hold_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -76,6 +78,10 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[string match "*_ASAP7_75t_SL" [$master getName]]} {
     incr slvt_cells
   }
@@ -121,6 +127,12 @@ if {$core_area <= 0} {
 }
 set utilization [expr {100.0 * ($cell_area + $physical_area + $macro_area) / $core_area}]
 puts "layout-figures: core [format %.2f [expr {[$core dx] / double($dbu)}]] x [format %.2f [expr {[$core dy] / double($dbu)}]] um"
+puts [format "layout-figures: %d spare cells, %.2f um2, %.2f%% of standard-cell area" $spare_cells $spare_area \
+  [expr {100.0 * $spare_area / $cell_area}]]
+puts [format "layout-figures: utilization with spare cells %.2f%%" $utilization]
+
+# Hold the design's own cells to the starting utilization, since the spare cells came later on the same outline
+set utilization [expr {100.0 * ($cell_area - $spare_area + $physical_area + $macro_area) / $core_area}]
 figure "utilization" [format %.2f $utilization] % "$utilization_low to $utilization_high %" [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}]
 
 # Follow a scan net through buffers, inverters and lockup latches

@@ -29,12 +29,12 @@ PLACED_DB ?= $(dir $(FIGURES_DB))3_place.odb
 START_UTILIZATION_LOW ?= 51
 START_UTILIZATION_HIGH ?= 53
 
-.PHONY: own-checks reset-xsim scan-sim clock-report layout-figures
+.PHONY: own-checks reset-xsim scan-sim clock-report layout-figures revision-check spare-check
 
-# Run all four checks and fail at the end if any failed
+# Run every check and fail at the end if any failed
 own-checks:
 	@failed=""; \
-	for check in reset-xsim scan-sim clock-report layout-figures; do \
+	for check in reset-xsim scan-sim clock-report layout-figures revision-check spare-check; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
@@ -79,3 +79,27 @@ layout-figures:
 	FIGURES_DB=$(PLACED_DB) HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' SCAN_CHAINS=$(SCAN_CHAINS) \
 	UTILIZATION_LOW=$(START_UTILIZATION_LOW) UTILIZATION_HIGH=$(START_UTILIZATION_HIGH) \
 	openroad -exit -no_init scripts/layout_figures.tcl
+
+# Revision cells: all eight pairs side by side with the RTL's bits, and the check itself seen to fail on
+# a copy of the same layout without the opposite cell of bit 3
+REVISION_DB ?= $(OWN_RESULTS)/6_final.odb
+revision-check:
+	mkdir -p $(OWN_OUT)/revision
+	openroad -python -exit -no_splash scripts/revision_check.py --db $(REVISION_DB)
+	FAULT_IN=$(REVISION_DB) FAULT_OUT=$(OWN_OUT)/revision/without_opposite.odb \
+	  openroad -exit -no_init -no_splash tests/own/drop_opposite.tcl
+	@openroad -python -exit -no_splash scripts/revision_check.py --db $(OWN_OUT)/revision/without_opposite.odb \
+	  > $(OWN_OUT)/revision/without_opposite.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "revision-check: FAIL: bit 3: no opposite cell" $(OWN_OUT)/revision/without_opposite.log; then \
+	  echo "revision-check: fails on the layout without the opposite cell of bit 3, as it must"; \
+	else \
+	  cat $(OWN_OUT)/revision/without_opposite.log; \
+	  echo "revision-check: FAIL: exit $$status on the layout without the opposite cell of bit 3"; exit 1; \
+	fi
+
+# Spare cells: every group complete, tied and dont_touch as planned, flip-flops on the tree and the
+# chains, and the list that the hand-off carries
+SPARE_DB ?= $(OWN_RESULTS)/6_final.odb
+spare-check:
+	mkdir -p $(OWN_OUT)
+	openroad -python -exit -no_splash scripts/spare_cells.py --db $(SPARE_DB) --out $(OWN_OUT)/spare_cells.csv
