@@ -22,13 +22,14 @@ fail() {
 
 design=design.json
 checker=tb/checks/jeq_estimator_assertions.sv
+tie_models=tb/models/tie_models.v
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 
 # Check tools and inputs
 for tool in verilator python3 timeout make; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
-for file in "$design" "$checker" "$kit/fakeram_256x128.v" "$kit/fakeram7_256x32.v"; do
+for file in "$design" "$checker" "$tie_models" "$kit/fakeram_256x128.v" "$kit/fakeram7_256x32.v"; do
   [ -f "$file" ] || fail "$file not found"
 done
 
@@ -104,7 +105,7 @@ build() {
   if ! verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j "$jobs" \
       -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=" --top-module "$top" -Mdir "$out/$name/obj" -o bench \
-      "${options[@]}" "${sources[@]}" "$out/models/icg_model.v" "$out/models/fakeram_256x128.v" \
+      "${options[@]}" "${sources[@]}" "$out/models/icg_model.v" "$tie_models" "$out/models/fakeram_256x128.v" \
       "$out/models/fakeram7_256x32.v" "${bench_files[@]}" "$checker" > "$out/$name/build.log" 2>&1; then
     grep -m 5 "%Error" "$out/$name/build.log"
     echo "assertions: $name: build FAILED, log $out/$name/build.log"

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 design=${DESIGN_JSON:-design.json}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
+tie_models=tb/models/tie_models.v
 
 # Check tools and inputs
 for tool in verilator python3 timeout; do
@@ -13,7 +14,7 @@ for tool in verilator python3 timeout; do
     exit 1
   fi
 done
-for file in "$design" "$kit/fakeram_256x128.v" "$kit/fakeram7_256x32.v"; do
+for file in "$design" "$tie_models" "$kit/fakeram_256x128.v" "$kit/fakeram7_256x32.v"; do
   if [ ! -f "$file" ]; then
     echo "check_lanes: $file not found"
     exit 1
@@ -89,7 +90,7 @@ for lanes in 6 7 8; do
   done
   if ! verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 --top-module "$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")" \
-      -Mdir "$copy/obj" -o bench "${sources[@]}" "$work/icg_model.v" "$work/fakeram_256x128.v" \
+      -Mdir "$copy/obj" -o bench "${sources[@]}" "$work/icg_model.v" "$tie_models" "$work/fakeram_256x128.v" \
       "$work/fakeram7_256x32.v" "${bench_files[@]}" > "$copy/build.log" 2>&1; then
     grep -m 5 "%Error" "$copy/build.log"
     echo "=== lanes $lanes: build FAILED"

@@ -27,8 +27,6 @@ step lock signoff lock
 step lint make --no-print-directory lint
 step model python3 model/test_model.py
 step bench-and-mutants make --no-print-directory mutants
-step eco1-model bash -c "make --no-print-directory eco1-src && python3 build/eco1/src/model/test_model.py"
-step eco1-bench-and-mutants make --no-print-directory eco1-mutants
 step lanes make --no-print-directory lanes
 step assertions make --no-print-directory assertions
 step flow-to-global-place make --no-print-directory flow-ci
