@@ -17,20 +17,30 @@ section on surviving mutants run with ``make assertions``.
 Results
 =======
 
+The figures below are of stepping B0's RTL and bench as of commit f8360c1,
+which is the RTL of release 1.1 with ID bits 15:8 taken from the revision
+cells.
+
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-     - Run
-   * - Bench, 11 runs
-     - all pass, about 2.3 s of simulation in all
+     - Command
+   * - RTL lint
+     - no warning
+     - ``make lint``
+   * - Reference model checks
+     - 24 of 24 pass
+     - ``make model``
+   * - Bench, 12 runs
+     - all pass, about 3.7 s of simulation in all
      - ``make mutants``
    * - Line coverage
-     - 100% (964 of 964)
+     - 100% (976 of 976)
      - ``make mutants``
    * - Branch coverage
-     - 98.9% (270 of 273)
+     - 98.9% (277 of 280)
      - ``make mutants``
    * - Mutants, whole design
      - 29 of 30 caught
@@ -39,14 +49,23 @@ Results
      - 18 of 20 caught
      - ``make mutants``
    * - LANES 6, 7 and 8
-     - every run passes at each value
+     - all 12 runs pass at each value
      - ``make lanes``
-   * - Estimator assertions, 11 runs from three starts
-     - no assertion fires, all 33 runs pass
+   * - Estimator assertions, 12 runs from three starts
+     - no assertion fires, all 36 runs pass
      - ``make assertions``
    * - Estimator assertions against the three mutations
      - each mutation fires its own assertion
      - ``make assertions-mutants``
+   * - Reset X simulation on the RTL
+     - no unknown output after either reset, alone or together
+     - ``bash scripts/reset_xsim.sh``
+
+The revision cells are instances of the kit's TIEHIx1_ASAP7_75t_L and
+TIELOx1_ASAP7_75t_L. The sign-off checks take their function from the kit.
+Lint, the LANES check and the assertion simulation read the behavioural
+models in ``tb/models``, and the reset X simulation reads the kit's own cell
+models.
 
 Surviving mutants
 =================
@@ -69,7 +88,7 @@ holds only inside the estimator.
        bit flips at every lane clock. Lane 0 reads that register only in odd
        tap cycles, when the bit is back at its true value. At LANES 8 the
        lane reads it in every third cycle, and the same fault gives wrong
-       outputs in 10 of the 11 runs.
+       outputs in 10 of the 12 runs.
      - A lane pilot register changes only on the edge that copies a
        minislot's pilots to the lanes, and then holds pilot (j + n · LANES)
        mod 12 in register n of lane j.
@@ -93,21 +112,21 @@ The three mutants still survive the sign-off mutant check. The test written
 for them is a checker (``tb/checks/jeq_estimator_assertions.sv``) that is
 bound into ``jeq_estimator`` and asserts each rule of the table. You run it
 with ``make assertions``, which builds the bench with the checker and runs
-its 11 runs from a start of zeros and from two random starts. The target
+its 12 runs from a start of zeros and from two random starts. The target
 fails if an assertion fires or a run fails. It takes about a minute and a
 half, most of it the Verilator build.
 
 ``make assertions-mutants`` applies each of the three mutations to a copy of
 the RTL under ``build/assertions`` and passes only if every mutation makes
-its own assertion fire. The pilot and clock-gate assertions fire in all 11 runs, and
-the weight-read assertion in the 10 runs that estimate a minislot. It takes
-about four minutes.
+its own assertion fire. The pilot and clock-gate assertions fire in all 12
+runs, and the weight-read assertion in the 11 runs that estimate a minislot.
+It takes about four minutes.
 
 The checker cannot be part of the bench, so it is kept out of the bench's
 file list. The sign-off design check fails a bench that binds into the
 design or names a signal through ``dut``, and the mutant check simulates each
-mutant in a flattened copy of the design in which only the memory and
-clock-gate instances keep their names. With the checker added to the bench
+mutant in a flattened copy of the design in which only the memory, clock-gate
+and tie-cell instances keep their names. With the checker added to the bench
 list, the design check failed and the three mutants still survived. They are
 within the allowance of the mutant check, which needs 26 of the 30 mutants
 over the whole design and 14 of the 20 in control logic.
@@ -137,12 +156,13 @@ the release of ``rst_n``, and the run requires at least one refusal as busy.
 Event register
 ==============
 
-The ``events`` run checks the revision in ``ID`` and the ``EVENTS`` register of
-ECO E1 (interface document, section Core registers). It sets each bit with one
-event of its class, clears single bits while the others stay set, writes the
-counters, ``WSET_ENABLE`` and bits 31:5 to show that they clear nothing, and
-checks that 0x18 is still refused with 0x04. The scoreboard keeps ``EVENTS``
-beside the counters, so every run compares it in its status register reads.
+The ``events`` run checks revision 0x10 of stepping B0 in ``ID`` and the
+``EVENTS`` register, which came with ECO E1 (interface document, section Core
+registers). It sets each bit with one event of its class, clears single bits
+while the others stay set, writes the counters, ``WSET_ENABLE`` and bits 31:5
+to show that they clear nothing, and checks that 0x18 is still refused with
+0x04. The scoreboard keeps ``EVENTS`` beside the counters, so every run
+compares it in its status register reads.
 
 The cycle in which a register write acts cannot be seen at the ports, so the
 clear in the same cycle as an event is found by a sweep. For each of bits 0 to
@@ -175,46 +195,68 @@ once the reset ends, and the first reads after the reset show it in
 and every reset check that takes ``REFUSED_WRITES`` from the design also
 requires bit 4 to agree with it.
 
-Results on ECO E1
------------------
+Broken by hand
+--------------
 
-You apply the ECO to a copy with ``bash scripts/eco_apply.sh eco/e1 build/eco1``
-and run its bench, coverage and mutants with ``signoff run
-signoff/jayapura_eq_eco1.toml --only lock,design,bench,coverage,mutants``.
+No mutant of the default draw or of the two review draws below falls in the
+sticky bits of ``EVENTS`` or their clear. Each rule of the register was
+therefore broken by hand in a copy of the ECO E1 sources, whose ``EVENTS``
+logic stepping B0 keeps unchanged, and each copy failed the bench: a clear
+that wins over an event of its cycle, no event while a counter is saturated,
+no core reset of ``EVENTS``, a clear by any register write, a clear on a read
+of 0x17, bit 4 never cleared, the read data shifted by one bit and a stale
+write that is not counted.
+
+Revision cells
+--------------
+
+``ID`` bits 15:8 come from eight tie cells in ``jeq_revision``, one for each
+bit, and read 0x10. The scoreboard expects 0x10 in every read of ``ID``, which
+the ``ring_traffic``, ``protocol_errors``, ``ring_spacing`` and ``events``
+runs make. The mutant check can place no mutant in ``jeq_revision``,
+because the module holds no operator, constant or register, only kit cells,
+which the check keeps as instances with the kit's function. A copy of the RTL
+in which a plusarg inverts any revision bit at its cell's output was
+therefore built once and run with each of the eight bits inverted in turn.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Result
-   * - Bench, 12 runs
-     - all pass, the ``events`` run in 168 µs of simulated time
-   * - Line coverage
-     - 100% (976 of 976)
-   * - Branch coverage
-     - 98.9% (277 of 280), the three places of the table above
-   * - Mutants, default draw
-     - 29 of 30 caught over the whole design, 18 of 20 in control logic.
-       The survivors are the three estimator mutants of the section on
-       surviving mutants.
-   * - LANES 6, 7 and 8
-     - every run passes at each value
-   * - Reference model checks
-     - 24 of 24 pass
+   * - Bit inverted
+     - Runs that fail
+     - Runs that pass
+   * - none
+     - none
+     - all 12
+   * - each of bits 0 to 7
+     - ``ring_traffic``, ``protocol_errors``, ``ring_spacing``, ``events``
+     - the other 8
 
-No mutant of the default draw falls in the new logic. Each rule of the
-register was therefore broken by hand in a copy of the RTL, and each copy
-failed the bench: a clear that wins over an event of its cycle, no event
-while a counter is saturated, no core reset of ``EVENTS``, a clear by any
-register write, a clear on a read of 0x17, bit 4 never cleared, the read data
-shifted by one bit, revision 0x00 in ``ID``, and a stale write that is not
-counted. The estimator assertions were not run on ECO E1, which does not
-change the estimator.
+Each failing run reports a mismatch at its first ``ID`` read and ends in
+``BENCH FAIL``. With bit 0 inverted the ``events`` run reports ``MISMATCH at
+15226.159 ns: register 0x00: expected 0x4a451006, got 0x4a451106``.
 
-Two review draws (``--seed 2`` and ``--seed 3``) drew no mutant in the new
-logic either, but they left survivors in release 1.0 logic that the bench does
-not catch. The draw of seed 2 misses the bar of the whole design with 25 of
-30 caught. These are open weaknesses of the bench.
+Review draws
+------------
+
+Two review draws on stepping B0, ``signoff run signoff/jayapura_eq_b0.toml
+--only mutants --seed 2`` and the same with ``--seed 3``, leave survivors in
+release 1.0 logic that the bench does not catch. They are the survivors that
+the same draws left on the ECO E1 sources, and none is in logic that ECO E1
+or the revision cells added. These are open weaknesses of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Whole design
+     - Control logic
+   * - seed 2
+     - 25 of 30 caught, under the bar of 26
+     - 19 of 20 caught
+   * - seed 3
+     - 28 of 30 caught
+     - 19 of 20 caught
 
 .. list-table::
    :header-rows: 1

@@ -174,10 +174,10 @@ make ci
 ```
 
 It runs the lock check, the RTL lint, the model's checks, the bench with
-coverage and mutants under `signoff`, the same three on the ECO E1 sources,
-the bench at LANES 6, 7 and 8, the estimator assertions, the flow through
-global placement with its checks, and `signoff run --early` on the placed
-database, and ends with a line `ci: N passed, M failed`. `.ci/run` calls it.
+coverage and mutants under `signoff`, the bench at LANES 6, 7 and 8, the
+estimator assertions, the flow through global placement with its checks, and
+`signoff run --early` on the placed database, and ends with a line
+`ci: N passed, M failed`. `.ci/run` calls it.
 
 Other targets: `make lint`, `make bench`, `make lanes`, `make place` (through detailed
 placement), `make early`, `make cases` (regenerates the bench vectors from
