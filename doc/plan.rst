@@ -922,85 +922,163 @@ figures are estimates.
 ECO E1
 ======
 
-Release 1.1 adds the revision in ``ID`` and the ``EVENTS`` register as an ECO on
-the released final4 layout. The RTL, model, testbench and interface changes are
-patches in ``eco/e1``, which ``make`` applies to a copy of the release sources
-under ``build/eco1``. The release's own files, scripts and layout stay as they
-are, so ``make`` still rebuilds final4 exactly.
+Release 1.1 (stepping A1) added the revision in ``ID`` and the ``EVENTS``
+register as an ECO on the released final4 layout. Its RTL, model, testbench
+and interface changes were patches applied to a copy of the release sources.
+The patched RTL was synthesized with the flow's settings, and the patch was
+found by simulating that netlist and the layout's netlist on the same random
+register and port values. It was applied to final4's routed database and
+repaired and routed in two rounds, and a last step swapped two clock buffers to
+SLVT cells of the same size. Round one routed every signal net again (37,681
+nets for 139 new cells). The route of the changed nets alone stopped on
+DRT-1231 at scan-enable pins of released cells, and the new wires beside the
+kept clock tree took the latest register from 347.6 to 350.0 ps. Release 1.1's
+commit (fdc25db) holds those scripts and rebuilds the ECO layout. Stepping B0
+keeps only what a metal-only change can use again: the patch tool
+(``scripts/eco_apply.sh``), the patch finder (``scripts/eco_netlist_patch.py``)
+and the extraction session (``flow/eco1_extract.tcl``).
 
-The patched RTL is synthesized with the flow's settings (variant eco1_ref),
-and that netlist is the equivalence reference. A synthesis of the whole design
-does not repeat the release's gates, so the patch is found by function, not by
-structure. ``scripts/eco_netlist_patch.py`` simulates the patched netlist and
-the released layout's netlist on the same 1,048,576 random values of every
-register output, memory output and input port. A register or memory input
-whose function differs is changed, and a register that the layout lacks is new.
-Each changed cone is built from the patched netlist's cells, but every net whose
-function the layout already has (or its inverse, through a new inverter) is
-taken from the layout. A net that is 1 or 0 in fewer than 64 of the patterns
-is never taken, because rare functions cannot be told apart that way. The
-simulation only chooses the patch. Equivalence is proved by sign-off.
+Stepping B0
+===========
 
-``flow/eco1.tcl`` applies the patch to final4's routed database. It removes the
-released gates that no longer drive anything and places each new cell at the
-middle of the cells that it connects to. Each new flip-flop hangs on its own
-leaf of the ungated register tree. A leaf qualifies when its sinks arrive at
-least 10 ps before the latest register and have at least 10 ps of hold slack
-with the scan enable free; five new sinks on one leaf would add 2 to 3 ps at
-all of its sinks, against 2.4 ps of insertion margin. Among the qualifying
-leaves whose buffer lies within 20 µm, the one whose sinks arrive latest is
-taken, since the new flip-flops capture from the bridge's address registers on
-late leaves (338 ps). The first layout took the nearest qualifying leaf instead,
-57 ps earlier than the launching register, and missed setup by 62.9 ps. Each
-new flip-flop joins a different chain between two ungated registers, on a
-chain at most one flip-flop longer than the shortest.
+Stepping A has no spare cells, so every change of function on it needs new
+base layers. B0 is therefore a new base that carries A1's function on A0's
+outline, pins and limits, and adds what a metal-only change needs: spare cells,
+revision cells and headroom in the clock tree and in hold. This is the one
+change after the RTL freeze. The ECO E1 patch is merged into the RTL, model,
+testbench and interface document, and ``ID`` bits 15:8 read 0x10 (base B,
+revision 0). Later changes (B1 and on) are metal-only ECOs on B0, each with a
+configuration and locked limits of its own name and a ``[frozen]`` table that
+keeps ``base_layers``.
 
-The ECO then runs two rounds of repair. Only the ECO's own nets are free for
-repair (a scan-enable net stays held, since it is constant in both modes and
-spans many released flip-flops), and the released cells are locked when the
-new ones are legalized. Repair uses the flow's margins, 15 ps of hold with the
-scan enable free and 20 ps with it held at 1, so the chain links into and out
-of the new flip-flops are repaired for the shift mode too.
+B0 must drop into release 1.0's place in the chip. Its sign-off configuration
+keeps ``ports``, ``pins``, ``pin_order`` and ``outline`` against A0's floorplan
+database, which ``make a0-floorplan`` builds from the release 1.0 commit
+(ccfc6bc) in a worktree of its own under ``build/a0``.
 
-1. Round one repairs on placement estimates for the new and changed nets and
-   on final4's extraction for every other net, the clock tree's among them.
-   The first layout was repaired on placement estimates of every net, which
-   read its clear decode 70 ps better than sign-off did.
-2. Round one's layout is routed: every net but the clock nets is routed again
-   on its global-route guides, and the clock nets keep their wires. The route
-   of the changed nets alone stopped on DRT-1231 at the scan enable of
-   ``estimator.lane[0].mac.booth[27]`` in every attempt of the first layout,
-   and with retries it routed but moved the kept clock trunks. Either way the
-   wires beside the tree change and the latest register moves later: 349.7 ps
-   after this route against 347.6 ps on final4, and 350.0 ps after round two,
-   over the insertion limit of 350 ps.
-3. Round two (``flow/eco1_repair.tcl``) reads the routed layout with its
-   extraction (``flow/eco1_extract.tcl``, in a session of its own: a database
-   extracted in the same session and then routed again gave the router
-   hundreds of thousands of violations), times both modes at the slow and
-   fast corners, and repairs slew, setup (with 40 ps of margin, since the nets
-   that it changes are timed on placement estimates) and hold on the ECO's own
-   cells and nets. A released cell on a free net can be resized (the repair
-   cannot buffer a net with a held load), and is reported.
-4. Round two's changed nets lose their wires, with those of released cells
-   within 3 µm of a changed cell (not their clock, scan-enable or high-fanout
-   nets, whose new routes reach far from the change), and only they are
-   routed. When the router stops on DRT-1231, every net of the cell of the
-   named pin loses its wire too, and the route starts again from round two's
-   database, up to three times, before the stage falls back to round one's
-   route of every net.
-5. The clock step (``flow/eco1_clock.tcl``) reads the routed layout with its
-   own extraction at the slow corner in the functional mode. While the latest
-   register of ``clk`` arrives after 347.6 ps, final4's figure and 2.4 ps under
-   the limit, it swaps one buffer on that register's clock path to the SLVT
-   cell of the same size: the buffer one level above the leaf buffer first,
-   since a leaf buffer pulls in only its dozen registers while the late ones
-   spread over several neighbouring leaves (nine leaf swaps would have been
-   needed on the second layout, against two one level up). The SLVT cells have
-   the outline and pin shapes of the LVT ones, so no wire moves. The step
-   stops with an error after eight swaps. The swapped buffers keep their place
-   and sinks, and the ECO's ``[frozen]`` table names them as exceptions to the
-   kept clock tree.
+Revision cells
+--------------
+
+Each of ``ID`` bits 15:8 is one net from one tie cell instantiated in the RTL
+(``jeq_revision``), so the read mux takes a signal and no constant reaches the
+logic. The floorplan stage makes the eight cells and nets dont_touch before its
+tie fan-out repair, and the scan stitching's sweep of unloaded tie cells skips
+dont_touch cells. After that sweep, the opposite tie cell of each bit
+(``revision_opposite_N``, output open) is created beside it, and after detailed
+placement each pair is set side by side in one row and fixed there. A metal
+change of one bit moves that bit's net from one cell of the pair to the other.
+The own check ``make revision-check`` fails unless all eight pairs stand side
+by side and carry the RTL's bits; it is run on a copy of the layout without
+one opposite cell too, where it must fail.
+
+Spare cells
+-----------
+
+A spare gate is useful only within reach of the logic that a change touches.
+The plan's reach is 15 µm of wire (Manhattan distance) from any point of the
+standard-cell rows to a group. On a regular grid of pitch p the farthest point
+is p away, so p is about 15 to 17 µm. The rows cover about 22,800 µm² of the
+36,014 µm² core, which gives about 22,800 / 16² = 90 to 22,800 / 15² = 100
+groups. The flow takes a grid of 16 by 8 points over the core (16.81 by
+16.74 µm). A point on a memory moves to the nearest point 3 µm clear of it, if
+that is within half a pitch, and otherwise is dropped, and a moved point closer
+than half a pitch to another group is dropped too. This leaves 95 groups. On
+the placed B0, 97.6% of the row points lie within 15 µm of a group's center,
+99% within 16.0 µm, and the farthest point lies 20.1 µm away, in the narrow
+row strips between the weight-memory pairs.
+
+Each group holds cells that the flow allows and that a change of this design
+uses, after ECO E1's patch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - register; output QN only
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - inversion, QN to Q
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - decode and enables
+   * - ``AOI21x1``, ``AOI22x1``, ``AO21x1``, ``OA211x2``, ``XOR2x1`` (LVT)
+     - 1 each
+     - set and clear terms, mux, compare
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - a repeater on a long new wire
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every spare input low
+
+That is 15 cells and 1.98 µm² a group, so 95 groups add 1,425 cells and
+188 µm², 2.3% of the standard-cell area and 0.5 points of utilization. The
+spares are LVT like the design's flip-flops, because ECO E1's first layout
+missed setup by 62.9 ps on long wires with weaker gates. The groups are added
+after global placement and before scan stitching (``flow/spare_cells.tcl``),
+not in the RTL, where no test could catch a mutant of them. Names begin with
+``spare_NNN_``.
+
+The spare gates are dont_touch, and their outputs stay open. The spare
+flip-flops are not, because a dont_touch flip-flop stops the tree builder
+(ODB-0370). They are clocked from ``clk`` like the ungated registers, so the
+tree builder hangs them on the nearest leaf of the ungated register tree, and
+scan stitching makes them links of the chains. A change that uses one rewires D
+and takes QN, which already drives the next link's SI: QN is inverted, and the
+new loads on that net change its shift hold. ``make spare-check`` checks every
+group's contents, ties and connections on the layout, measures the reach, and
+writes the list of every spare cell with its group, type and place
+(``views/b0/spare_cells.csv``) for the ECO engineer.
+
+Headroom for metal-only changes
+-------------------------------
+
+A0 met the insertion delay limit by 2.4 ps and shift-mode hold by 3.0 ps. ECO
+E1's routes alone added 2.4 ps of insertion, and its clock step, a threshold
+swap of two clock buffers, moved the shift-mode reference register and cost
+0.5 ps of shift hold. A metal-only change can use neither the swap nor any
+other change of base layers, so B0 is built with headroom, as its own targets
+beside the limits: insertion delay at most 340 ps at the slow corner with the
+spare flip-flops in the tree, and hold at least +5 ps in both modes at every
+corner.
+
+On A0 the latest registers came from the depth of the register tree: eight
+buffer stages from the port to a register, each 39 to 52 ps at the slow corner
+with LVT buffers. B0's tree uses SLVT buffers, in the register tree and in the
+memories' clock feeds alike, which took the latest register on the trial's
+clock-tree database from 367.1 ps (A0) to 320.9 ps on placement estimates. The
+worst shift-mode hold paths on A0 were tester inputs into late registers:
+their budgets count from the register nearest the mean clock arrival, so an
+input into a register 31 ps later lost those 31 ps. The shift-mode hold repair
+now repairs the tester inputs to 10 ps more than its margin.
+
+Metal-only route
+----------------
+
+A metal change reroutes only the nets that it names. OpenROAD's router moves
+neighbours and clock trunks whatever their wire type, so the route step holds
+every other net: in a scratch session from the DEF, each held net becomes a
+special net with its shapes as special wires, the changed nets are routed, and
+their wiring is spliced into the changed database. B0 is proved for that on
+scratch copies: a null change, in which about 300 signal nets spread over the
+block lose their wires and are routed again, and a spare trial, which connects
+the inputs and outputs of every spare type in several groups, one of them in
+the densest area. Each must end with zero violations, every other net's wires
+unchanged, and insertion and hold measured again.
+
+Where each check ran
+--------------------
+
+A placed database cannot show that equivalence, LVS or the clock report
+accept the spares. The scan shift simulation runs on the stitched placed
+netlist, the clock report on the clock-tree database of a trial build, and
+equivalence and LVS on the first routed B0. The release build runs them all
+again on its own layout.
 
 Main sizes and margins
 ======================

@@ -251,8 +251,8 @@ puts "Clock tree: $trimmed buffers taken out"
 # stage 174 ps at 135 um. The stage model is the two buffers plus the wire's Elmore delay on the
 # clock wire estimate (M5), and a second pass corrects each choice by the error measured in the first.
 source $::env(MEMORY_CLOCK_DELAY_FILE)
-set ::memory_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set ::memory_driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set ::memory_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set ::memory_driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set ::tap_reach [ord::microns_to_dbu 110.0]
 proc stage_delay {distance} {
   return [expr {62.0 + 0.1 * $distance + 0.0017 * $distance * $distance}]

@@ -12,6 +12,12 @@ if {![file exists $::env(SHIFT_SDC_FILE)]} {
   error "Shift hold: $::env(SHIFT_SDC_FILE) not found"
 }
 source $::env(SHIFT_SDC_FILE)
+
+# Repair the tester inputs to 10 ps more than the margin
+# Their budgets count from the register nearest the mean clock arrival, so an input into a late register
+# loses the difference at sign-off: on A0, scan_in[11] had 20 ps here and +3.0 ps at sign-off.
+set_input_delay {*}$tester_edge -min -10 $tester_inputs
+
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

@@ -125,8 +125,11 @@ if {$spef_file ne ""} {
 } else {
   puts "clock-report: estimating parasitics from placement"
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+  # Estimate clock wires on M5, as the flow does, where the global router puts the tree
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires as M5"
 }
 
 # Read the mode's constraints once the tree is built
