@@ -7,7 +7,8 @@ part in it and worked only from the requirements and the plan. They worked
 concrete cases through it and reported only faults they could show, each with
 its failing case (R1 to R14). A second review of the bridge across a core
 reset added C1 and C2, and the plan of ECO E1 (the revision in ``ID`` and
-the ``EVENTS`` register, made on the released layout) added E1 to E5. The
+the ``EVENTS`` register, made on the released layout) added E1 to E5. A review
+of the stepping B0 plan added S1 to S9. The
 table gives each fault, the fix now in the specification and the run that
 covers it. Bench runs are named by their plusargs, and the ECO's runs are
 those of its own patched bench and sign-off configuration.
@@ -227,3 +228,80 @@ those of its own patched bench and sign-off configuration.
      - Stated in the interface, and the reset test expects 0x10 in
        ``EVENTS`` after such a write.
      - ``+test=events`` (stale write), ``+test=core_reset``
+   * - S1
+     - B0 keeps pins and outline against A0, but a B0 checkout holds B0's RTL
+       and cannot build A0's routed database, so the ``[frozen]`` start is
+       missing in a clean ``make signoff``.
+     - high
+     - ``make a0-floorplan`` builds A0 through the floorplan from the release
+       1.0 commit in a worktree of its own, and the start is that floorplan
+       database, where pins and outline are set.
+     - ``frozen`` in the clean ``make signoff`` of B0 (runs/b0)
+   * - S2
+     - OpenROAD's router moves neighbours and clock trunks whatever their
+       wire type, so a null change that asks for no other net changed either
+       fails or is loosened until it proves nothing.
+     - high
+     - The metal-only route step holds every other net as a special net in a
+       scratch session from the DEF, routes the changed nets and splices
+       their wiring back. The null change compares every other net's wires,
+       and insertion and hold are measured again.
+     - null change and spare trial on scratch copies of B0 (runs/b0)
+   * - S3
+     - The first spare set used cells of the flow's don't-use list (xp5
+       gates), weaker than the x1 gates that already cost ECO E1 62.9 ps, and
+       no spare pin is routed before B1.
+     - high
+     - Spares are allowed x1 and x2 LVT cells guided by ECO E1's patch
+       (plan, section Stepping B0). A trial connects the inputs and outputs
+       of every spare type in several groups, one in the densest area, and
+       routes them.
+     - spare trial, its route and DRC (runs/b0)
+   * - S4
+     - The scan stitching's sweep of unloaded tie cells deletes an opposite
+       revision cell, and the floorplan's tie fan-out repair replaces tie
+       cells by new ones at their loads. Equivalence, LVS and ``frozen`` all
+       pass without them.
+     - high
+     - The eight revision cells and nets are dont_touch before the tie
+       repair, the sweep skips dont_touch cells, and the opposite cells are
+       created after the sweep and fixed beside their bits after detailed
+       placement.
+     - ``make revision-check``, which also runs on a copy of the layout
+       without one opposite cell and must fail there
+   * - S5
+     - A placed database cannot show that equivalence, LVS or the clock
+       report accept the spares, and a dont_touch spare flip-flop stops the
+       tree builder (ODB-0370).
+     - high
+     - Spare flip-flops are not dont_touch. Scan shift simulation runs on the
+       stitched placed netlist, the clock report on a trial's clock-tree
+       database, equivalence and LVS on the first routed B0.
+     - the trial build's records of those runs (runs/b0)
+   * - S6
+     - The plan put A1's shift-hold loss on its routes, but it came with the
+       clock step, a threshold swap that a metal-only change cannot use.
+     - low
+     - The plan's headroom paragraph says so.
+     - plan, section Stepping B0
+   * - S7
+     - SDFHx1 has no Q, so a change that uses a spare flip-flop takes QN,
+       which already drives the next link's SI.
+     - low
+     - The plan's spare paragraph states the inversion and the new loads on
+       that net's shift hold.
+     - plan, section Stepping B0
+   * - S8
+     - A1 added 139 cells and routed 37,681 nets again, so the low nibble of
+       the revision cannot mean metal-only on stepping A.
+     - low
+     - The low nibble counts changes on one base, which are metal-only from
+       B0 on (interface, revision table).
+     - ``+test=events`` (``ID`` reads 0x10), interface revision table
+   * - S9
+     - Each metal change's configuration differs in its ``[frozen]`` table,
+       and the lock check makes every configuration include locked limits of
+       its own name.
+     - low
+     - The limits of each metal change are locked when that change is filed.
+     - ``lock`` (B0's configuration includes its own locked limits)

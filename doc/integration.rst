@@ -21,26 +21,73 @@ instances.
 Revisions
 =========
 
-Two revisions of the block exist. Release 1.0 is the final4 layout. Release
-1.1 is the same layout after ECO E1, which adds the ``EVENTS`` register at 0x17
-and sets the revision in ``ID`` bits 15:8 to 0x01. Software tells them apart by
-``ID`` (0x4A4500LL against 0x4A4501LL) or by an access to 0x17, which release
-1.0 refuses with 0x04. Both have the same outline, pins, pin order, clock tree
-and port timing budgets, so a floorplan made for one takes the other.
+Three revisions of the block exist. Software tells them apart by ``ID`` bits
+15:8, whose high nibble is the base stepping and whose low nibble is the
+revision on that base.
 
-``make handoff`` builds release 1.0's views into ``build/handoff/``, and
-``make eco1-handoff`` builds release 1.1's into ``build/handoff_eco1/``. The
-repository keeps the abstract and the timing models of release 1.0 in
-``views/`` and those of release 1.1 in ``views/eco1/``. The rest of this
-document holds for both.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 68
+
+   * - Stepping
+     - ``ID``
+     - Release
+     - Layout
+   * - A0
+     - 0x4A4500LL
+     - 1.0
+     - final4, commit ccfc6bc; 0x17 is refused with 0x04
+   * - A1
+     - 0x4A4501LL
+     - 1.1
+     - final4 after ECO E1 (the ``EVENTS`` register), commit fdc25db
+   * - B0
+     - 0x4A4510LL
+     - 1.2
+     - a new base with A1's function, spare cells and revision cells
+
+B0 drops into release 1.0's place: its die, core, ports and every pin's layer,
+shape and place are those of A0, and its sign-off run checks them against A0's
+floorplan database. Its abstract has the same outline and signal pins as A0's.
+The clock tree, the placement and the port timing are new, so take B0's timing
+models and clock reports, not A0's. Each release's views rebuild from its
+commit with the command that the README gives; the repository at B0 keeps B0's
+abstract, timing models and spare list in ``views/b0/``, and the rest of this
+document describes B0.
+
+Spare cells and metal-only revisions
+------------------------------------
+
+Later revisions of B0 (B1 and on) are metal-only changes. For them, B0 carries
+95 groups of spare cells on a grid of about 16.8 by 16.7 µm over the
+standard-cell rows, and 97.6% of the rows lie within 15 µm of a group. Each
+group holds two scan flip-flops (``SDFHx1``), two ``INVx2``, two ``NAND2x1``,
+two ``NOR2x1``, one each of ``AOI21x1``, ``AOI22x1``, ``AO21x1``, ``OA211x2``,
+``XOR2x1`` and ``BUFx4`` (all LVT) and one ``TIELOx1`` that holds every spare
+input low. ``views/b0/spare_cells.csv`` lists every spare cell with its group,
+kind, cell and place.
+
+To use a spare gate, you cut its input from the group's tie net, connect the
+inputs and the output to the nets of the change, and route only those nets
+with the metal-only route step. The spare gates are dont_touch, so the flow's
+repairs leave them. A spare flip-flop is already clocked from a leaf of the
+ungated register tree and sits in a scan chain, with D tied low. A change that
+uses one rewires D and takes QN, which is inverted and already drives the next
+link's SI, so allow for the inversion and for the new load on that net's shift
+hold.
+
+The eight revision cells that drive ``ID`` bits 15:8 stand in pairs with the
+opposite tie cell of each bit (``revision_opposite_N``). A revision moves a
+bit's net from its cell to the opposite cell beside it, so a metal change can
+set the low nibble to the change's number.
 
 Views
 =====
 
 ``make handoff`` builds the views from the final layout into
 ``build/handoff/``. The folder's ``README.txt`` names the layout they come
-from, and the repository keeps copies of the abstract and the three timing
-models in ``views/``.
+from, and the repository keeps copies of the abstract, the three timing
+models and the spare list in ``views/b0/``.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +112,8 @@ models in ``views/``.
        other file
    * - ``build/handoff/jayapura_eq.gds``
      - Filled layout, as signed off
+   * - ``build/handoff/spare_cells.csv``
+     - Every spare cell with its group, kind, cell and place
    * - ``build/handoff/clock_report/``
      - Insertion delay at each memory clock pin and sink group, for each
        mode and corner
@@ -149,7 +198,7 @@ the pins are packed at 0.096 µm, every second track, and each pin is a
 
 Within each group the bits of a bus follow the bus order, bit 0 at the south
 or west end. The spans are those of the final3 layout's abstract
-(``views/jayapura_eq.lef``), which gives the exact coordinates.
+(``views/b0/jayapura_eq.lef``), which gives the exact coordinates.
 
 Supplies
 --------

@@ -88,8 +88,8 @@ do-finish:
 gds: finish
 	$(ORFS) do-gds
 
-# Draw the routed design without a display
-route-images: finish
+# Draw the routed design without a display, from the existing final database
+route-images:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/images.tcl RUN_LOG_NAME_STEM=6_images \
 		IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PREFIX=$(FLOW_WORK)/reports/asap7/jayapura_eq/$(FLOW_VARIANT)/6_final
 

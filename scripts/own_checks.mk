@@ -29,7 +29,7 @@ PLACED_DB ?= $(dir $(FIGURES_DB))3_place.odb
 START_UTILIZATION_LOW ?= 51
 START_UTILIZATION_HIGH ?= 53
 
-.PHONY: own-checks reset-xsim scan-sim clock-report layout-figures revision-check spare-check
+.PHONY: own-checks reset-xsim scan-sim clock-report layout-figures revision-check spare-check spare-picture
 
 # Run every check and fail at the end if any failed
 own-checks:
@@ -103,3 +103,8 @@ SPARE_DB ?= $(OWN_RESULTS)/6_final.odb
 spare-check:
 	mkdir -p $(OWN_OUT)
 	openroad -python -exit -no_splash scripts/spare_cells.py --db $(SPARE_DB) --out $(OWN_OUT)/spare_cells.csv
+
+# Routed layout with the spare cells marked, from the GDS and the spare list
+SPARE_PICTURE ?= $(OWN_OUT)/spare_cells.png
+spare-picture: spare-check
+	$(PYTHON_EXE) scripts/spare_picture.py $(OWN_RESULTS)/6_final.gds $(OWN_OUT)/spare_cells.csv $(SPARE_PICTURE)

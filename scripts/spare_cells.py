@@ -44,6 +44,24 @@ def free_clock(net):
     return False
 
 
+def reaches_scan_input(net):
+    # True where the net reaches an SI pin or a port through buffers, as hold repair leaves a chain link
+    for _ in range(32):
+        if net is None:
+            return False
+        if net.getBTerms():
+            return True
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if any(load.getMTerm().getName() == "SI" for load in loads):
+            return True
+        buffers = [load for load in loads if load.getInst().getMaster().getName().startswith(("BUF", "HB"))]
+        if len(buffers) != 1 or len(loads) != 1:
+            return False
+        outputs = [iterm for iterm in buffers[0].getInst().getITerms() if iterm.isOutputSignal()]
+        net = outputs[0].getNet() if outputs else None
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True)
@@ -108,8 +126,7 @@ def main():
                     if kind == "tielo":
                         continue
                     if kind == "sdfh":
-                        if net is None or not any(load.getMTerm().getName() == "SI" for load in net.getITerms()
-                                                  if load.isInputSignal()) and not net.getBTerms():
+                        if not reaches_scan_input(net):
                             failures.append(f"{inst.getName()}/{pin} is no scan link")
                     elif net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
                         failures.append(f"{inst.getName()}/{pin} drives {net.getName()}")
@@ -157,7 +174,7 @@ def main():
             handle.write(f"{group},{name},{kind},{master},{x:.3f},{y:.3f},{orient}\n")
     print(f"spare-cells: {len(rows)} cells written to {args.out}")
 
-    for failure in failures[:50]:
+    for failure in failures[:200]:
         print(f"spare-cells: FAIL: {failure}")
     if failures:
         print(f"spare-cells: FAIL: {len(failures)} failures")
