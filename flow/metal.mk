@@ -14,8 +14,12 @@ METAL_RESULTS = $(METAL_HOME)/$(METAL_VARIANT)
 METAL_LOGS = $(METAL_WORK_HOME)/logs/asap7/jayapura_eq/$(METAL_VARIANT)
 METAL_SCRATCH = $(METAL_WORK_HOME)/objects/asap7/jayapura_eq/$(METAL_VARIANT)/metal
 METAL_THREADS ?= 4
-# A detailed route of a few hundred nets takes minutes; one that runs for an hour does not converge.
+# A detailed route of a few hundred nets takes minutes; one that runs for an hour, or has violations
+# left after the flow's 64 iterations, does not converge.
 METAL_ROUTE_TIMEOUT ?= 3600
+METAL_ROUTE_ITERATIONS ?= 64
+# Tracks kept free of changed nets on each side of a clock wire on M4 and above (0: none)
+METAL_CLOCK_CLEARANCE ?= 1
 
 ORFS_METAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -28,13 +32,16 @@ ORFS_METAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 metal-route:
 	test -f "$(METAL_DB)" && test -f "$(METAL_NETS)" && test -f "$(METAL_SDC)"
+	@case "$(abspath $(METAL_DB))" in $(METAL_RESULTS)/6_*) \
+	  echo "metal route: $(METAL_DB) is an output of variant $(METAL_VARIANT); name a new variant"; exit 1;; esac
 	rm -rf $(METAL_SCRATCH) $(METAL_RESULTS)/6_*
 	mkdir -p $(METAL_RESULTS) $(METAL_SCRATCH)
 	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_prepare.tcl RUN_LOG_NAME_STEM=5_9_metal_prepare \
 		METAL_CHANGED_DB=$(abspath $(METAL_DB)) METAL_NETS=$(abspath $(METAL_NETS)) METAL_WORK=$(METAL_SCRATCH)
 	timeout $(METAL_ROUTE_TIMEOUT) /usr/bin/time -f "metal route: routing session %e s, peak memory %M kB" \
 		$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_route.tcl RUN_LOG_NAME_STEM=5_9_metal_route \
-		METAL_NETS=$(abspath $(METAL_NETS)) METAL_WORK=$(METAL_SCRATCH) METAL_THREADS=$(METAL_THREADS)
+		METAL_NETS=$(abspath $(METAL_NETS)) METAL_WORK=$(METAL_SCRATCH) METAL_THREADS=$(METAL_THREADS) \
+		METAL_CLOCK_CLEARANCE=$(METAL_CLOCK_CLEARANCE) METAL_ROUTE_ITERATIONS=$(METAL_ROUTE_ITERATIONS)
 	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_splice.tcl RUN_LOG_NAME_STEM=5_9_metal_splice \
 		METAL_CHANGED_DB=$(abspath $(METAL_DB)) METAL_NETS=$(abspath $(METAL_NETS)) METAL_WORK=$(METAL_SCRATCH) \
 		METAL_OUT=$(METAL_RESULTS)/6_1_fill.odb

@@ -20,6 +20,7 @@ read_def $::env(METAL_WORK)/changed.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# Read the changed nets' names
 set changed [dict create]
 foreach name [metal_read_names $::env(METAL_NETS)] {
   dict set changed $name 1
@@ -69,6 +70,38 @@ foreach name [dict keys $changed] {
 }
 puts "metal route: $held nets held with $boxes special shapes, $routed nets to route ([expr {[clock seconds] - $start}] s)"
 
+# Keep the changed nets off the tracks beside clock wires on M4 and above
+# In the null change on A0 one changed net laid along the register tree's root wire added 2.5 fF to
+# it and 3.2 ps to every register's clock arrival. Pins lie below M4, so the obstructions block none.
+set clearance [env_var_or_empty METAL_CLOCK_CLEARANCE]
+if {$clearance eq ""} {
+  set clearance 0
+}
+set obstructions 0
+if {$clearance > 0} {
+  set lowest [[$tech findLayer M4] getRoutingLevel]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $changed [$net getName]]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} continue
+        set layer [$sbox getTechLayer]
+        if {[$layer getRoutingLevel] < $lowest} continue
+        set reach [expr {$clearance * [$layer getPitch]}]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          odb::dbObstruction_create $block $layer [$sbox xMin] [expr {[$sbox yMin] - $reach}] \
+            [$sbox xMax] [expr {[$sbox yMax] + $reach}]
+        } else {
+          odb::dbObstruction_create $block $layer [expr {[$sbox xMin] - $reach}] [$sbox yMin] \
+            [expr {[$sbox xMax] + $reach}] [$sbox yMax]
+        }
+        incr obstructions
+      }
+    }
+  }
+}
+puts "metal route: $obstructions obstructions keep $clearance tracks free beside clock wires on M4 and above"
+
 # Route the changed nets globally, with the flow's layers and adjustments
 source $::env(FASTROUTE_TCL)
 global_route -verbose
@@ -78,7 +111,11 @@ puts "metal route: global route done ([expr {[clock seconds] - $start}] s)"
 set_thread_count $::env(METAL_THREADS)
 set drc_report $::env(METAL_WORK)/route_drc.rpt
 file delete $drc_report
-set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+set iterations [env_var_or_empty METAL_ROUTE_ITERATIONS]
+if {$iterations eq ""} {
+  set iterations 64
+}
+set route_args [list -output_drc $drc_report -droute_end_iter $iterations -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1

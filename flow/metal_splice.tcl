@@ -47,8 +47,9 @@ foreach name $changed {
 }
 puts "metal route: [llength $changed] changed nets checked for opens, $open open ([expr {[clock seconds] - $start}] s)"
 
-# Index the changed nets' wire boxes by layer and by 1 um tile
-# The router saw the held wires only as special wires, so overlaps with them are looked for here.
+# Index the changed nets' wire and pin boxes by layer and by 1 um tile
+# The router saw the held wires only as special wires, so overlaps with them are looked for here. A held
+# wire that still reaches a pin moved onto a changed net overlaps that pin.
 set tile 1000
 set coarse 10000
 set changed_boxes [dict create]
@@ -56,7 +57,6 @@ set coarse_tiles [dict create]
 foreach name $changed {
   foreach box [metal_net_boxes [$block findNet $name]] {
     lassign $box layer x1 y1 x2 y2 group
-    if {[string match pin:* $group]} continue
     for {set tx [expr {$x1 / $tile}]} {$tx <= $x2 / $tile} {incr tx} {
       for {set ty [expr {$y1 / $tile}]} {$ty <= $y2 / $tile} {incr ty} {
         dict lappend changed_boxes $layer,$tx,$ty [list $x1 $y1 $x2 $y2 $name]
