@@ -233,9 +233,12 @@ those of its own patched bench and sign-off configuration.
        and cannot build A0's routed database, so the ``[frozen]`` start is
        missing in a clean ``make signoff``.
      - high
-     - ``make a0-floorplan`` builds A0 through the floorplan from the release
-       1.0 commit in a worktree of its own, and the start is that floorplan
-       database, where pins and outline are set.
+     - ``make a0-start`` builds A0 from the release 1.0 commit in a worktree
+       of its own, and the start is A0's globally placed database. The
+       floorplan database proved too early: the flow places the pins again
+       after the first global placement, within the floorplan's pin
+       constraints, so against it 148 of B0's 150 pins moved (trial sign-off
+       run), while against A0's placed and routed databases none did.
      - ``frozen`` in the clean ``make signoff`` of B0 (runs/b0)
    * - S2
      - OpenROAD's router moves neighbours and clock trunks whatever their

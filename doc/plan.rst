@@ -952,9 +952,14 @@ configuration and locked limits of its own name and a ``[frozen]`` table that
 keeps ``base_layers``.
 
 B0 must drop into release 1.0's place in the chip. Its sign-off configuration
-keeps ``ports``, ``pins``, ``pin_order`` and ``outline`` against A0's floorplan
-database, which ``make a0-floorplan`` builds from the release 1.0 commit
-(ccfc6bc) in a worktree of its own under ``build/a0``.
+keeps ``ports``, ``pins``, ``pin_order`` and ``outline`` against A0's globally
+placed database, which ``make a0-start`` builds from the release 1.0 commit
+(ccfc6bc) in a worktree of its own under ``build/a0``. The floorplan sets the
+outline and the pin constraints, but ORFS drops ``FOOTPRINT_TCL`` after the
+floorplan stage, so the I/O placement step after the first global placement
+places the pins again within those constraints. A0's floorplan database
+therefore holds pins in other places than A0's layout, and the globally placed
+database holds them where the layout has them.
 
 Revision cells
 --------------

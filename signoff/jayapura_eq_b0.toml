@@ -76,10 +76,10 @@ reason = "the core side holds status and read data while the acknowledge is high
 
 
 # B0 drops into release 1.0's place in the chip: its ports, pin shapes, pin order, die and core are
-# those of A0's floorplan, which make builds from the release 1.0 commit in a worktree of its own
-# (make a0-floorplan).
+# A0's. make a0-start builds A0 from the release 1.0 commit in a worktree of its own through global
+# placement, where the flow has placed the pins for good.
 [frozen]
-start = "build/a0/src/build/flow/results/asap7/jayapura_eq/final4/2_floorplan.odb"
+start = "build/a0/src/build/flow/results/asap7/jayapura_eq/final4/3_3_place_gp.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # Hand-off views and the spare-cell list, rebuilt by make handoff from the judged layout
