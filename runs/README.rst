@@ -154,6 +154,16 @@ an estimate. Before the clock tree, clocks are ideal.
      - 0
      - 8,306.6
      - :doc:`eco1`
+   * - b0-trial, stepping B0 (spare and revision cells, SLVT clock tree)
+     - GDS, sign-off run (frozen failed on A0's floorplan start, then passed
+       against A0's globally placed database)
+     - +23.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 8,504.4
+     - :doc:`b0`
 
 Cell areas exclude taps and macros. Routed figures are the sign-off
 command's, from extracted parasitics at the slow corner (setup) and the worst
