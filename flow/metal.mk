@@ -11,7 +11,6 @@ METAL_HOME = $(METAL_WORK_HOME)/results/asap7/jayapura_eq
 # metal-finish writes the final database, parasitics and GDS.
 METAL_VARIANT ?= $(FLOW_VARIANT)_metal
 METAL_RESULTS = $(METAL_HOME)/$(METAL_VARIANT)
-METAL_LOGS = $(METAL_WORK_HOME)/logs/asap7/jayapura_eq/$(METAL_VARIANT)
 METAL_SCRATCH = $(METAL_WORK_HOME)/objects/asap7/jayapura_eq/$(METAL_VARIANT)/metal
 METAL_THREADS ?= 4
 # A detailed route of a few hundred nets takes minutes; one that runs for an hour, or has violations
@@ -67,6 +66,7 @@ METAL_NULL_ROWS ?= 16
 
 metal-null:
 	test -f $(METAL_BASE)/6_final.odb && test -f $(METAL_BASE)/6_final.sdc
+	test "$(METAL_VARIANT)" != "$(METAL_BASE_VARIANT)"
 	mkdir -p $(METAL_RESULTS)
 	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_null.tcl RUN_LOG_NAME_STEM=5_9_metal_null \
 		METAL_BASE_DB=$(METAL_BASE)/6_final.odb METAL_CHANGED_DB=$(METAL_RESULTS)/5_9_metal_changed.odb \

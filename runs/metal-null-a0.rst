@@ -11,7 +11,11 @@ router ended with no violation and no changed net is open. In a first run the
 insertion delay still rose by 3.2 ps, through one new wire laid beside the
 register tree's root; with the step's clock clearance, added for that, the
 second run left the insertion delay at final4's 347.6 ps and every hold slack
-within 0.9 ps of final4's or better (section Timing).
+within 0.9 ps of final4's or better (section Timing). Its layout passed the
+sign-off LVS but **failed the sign-off DRC** on six corner-spacing markers
+between changed and held wires, a rule that the router does not apply against
+special wires (section Sign-off DRC and LVS); the step is not yet fit to
+release a metal change.
 
 How the step works
 ==================
@@ -225,10 +229,38 @@ three scan-enable nets of the A1 pins (``net6667``, ``net6809``,
 0 violations, and every other net kept its wire. No DRT-1231 appeared in any
 run of the step.
 
+Sign-off DRC and LVS
+====================
+
+``signoff run signoff/jayapura_eq.toml -D variant=a0_null2 --only drc,lvs`` (the
+release 1.0 configuration, from an export of commit ccfc6bc whose build folder
+points at the scratch results) passed LVS and **failed DRC**::
+
+   PASS  lvs          7 of 7 items passed, 93 s
+   FAIL  drc          3 of 5 items passed, 631 s
+         fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (150.65, 43.37) ...
+         fail rule/M3.S.6: 4 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (135.78, 48.23) ...
+         note: the deck ran on 79 of the die's 392 windows; --seed draws others
+
+Each of the six markers lies between the end of a changed net's wire and the
+end of a held net's wire on the next track (at 150.65, 43.37: ``_47497_``,
+changed, and ``_17182_``, held, 8 nm apart along the track and 18 nm across).
+The technology LEF gives M2 and M3 a corner spacing of 20 nm
+(``LEF58_CORNERSPACING``), and the router checks it between regular wires: its
+own ``drt::check_drc`` on the spliced database, where every net is regular
+again, reports that marker as ``Corner Spacing`` between the two nets. In the
+routing session the held wire was a special wire, and the router did not hold
+the changed net to that rule against it, so its count was 0. The step's own
+checks therefore do not cover every rule that the router applies between
+regular wires. The spliced layout must pass the sign-off DRC before a metal
+change is released; a check of the spliced database by ``drt::check_drc``, and
+a second routing round that holds the changed nets clear of the marked corners,
+were not written. A first try of ``drt::check_drc`` over the whole die used
+27.8 GB within 92 s and was terminated (signal 15); it was not repeated on this
+shared machine.
+
 Not run
 =======
 
-The spare trial waits for the B0 layout. No sign-off run (DRC, LVS) was made
-on the null-change layout; its GDS was written. The antenna check of the
-changed nets is reported, not enforced, since a diode would change base
-layers.
+The spare trial waits for the B0 layout. The antenna check of the changed nets
+is reported, not enforced, since a diode would change base layers.
