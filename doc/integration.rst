@@ -48,7 +48,7 @@ revision on that base.
 
 B0 drops into release 1.0's place: its die, core, ports and every pin's layer,
 shape and place are those of A0, and its sign-off run checks them against A0's
-floorplan database. Its abstract has the same outline and signal pins as A0's.
+globally placed database. Its abstract has the same outline and pins as A0's.
 The clock tree, the placement and the port timing are new, so take B0's timing
 models and clock reports, not A0's. Each release's views rebuild from its
 commit with the command that the README gives; the repository at B0 keeps B0's
@@ -245,10 +245,10 @@ Connect VDD and VSS from above, through V9 from the Pad layer onto the M9
 straps. The abstract obstructs M1 to M9 over the whole outline and no supply
 pin reaches the edge, so the straps cannot be reached from the side.
 
-The sign-off power analysis of the workload run gives 67.4 mW (final4) for one
+The sign-off power analysis of the workload run gives 69.2 mW (B0, run b0) for one
 instance at the typical corner, most of it the memories' figures from their
 typical-only views. The block's static IR drop, from its M9 pins to the cells,
-is 1.51% (final4) of the supply against the specification's 3% per rail. Your
+is 1.56% (B0, run b0) of the supply against the specification's 3% per rail. Your
 grid's drop to the M9 pins adds to it, so the sum of the two must stay within
 the chip's limit.
 
@@ -496,8 +496,9 @@ answered within 9 core cycles of its request, well inside the packet's gap
 bytes, so the ring sees the packet timing that document gives.
 
 Connect the link between the instances directly, without logic. Setup has
-nearly the whole 10 ns period to spare, and hold is what you check. On final4
-at the fast corner, the earliest ring output leaves instance 0 176 ps after the
+nearly the whole 10 ns period to spare, and hold is what you check. On A0
+(final4; B0's faster clock tree moves these figures, so take B0's from its
+timing models) at the fast corner, the earliest ring output leaves instance 0 176 ps after the
 edge at its ``ring_clk`` pin, and instance 1 needs its ring inputs held until
 83 ps after the edge at its ``ring_clk`` pin. That leaves about 93 ps
 for the wire, the skew between the two ``ring_clk`` pins and the 8 ps
@@ -594,7 +595,7 @@ What the views leave out
    * - Timing models
      - The earliest output delay. The model has one delay per output arc, the
        latest, and the outputs can change up to about 22 ps (slow), 12 ps
-       (typ) and 8 ps (fast) earlier (final4).
+       (typ) and 8 ps (fast) earlier (A0, final4; not measured on B0).
      - Take that much off the hold margin at each receiver, or time hold
        flat
    * - Timing models
