@@ -164,6 +164,15 @@ an estimate. Before the clock tree, clocks are ideal.
      - 0
      - 8,504.4
      - :doc:`b0`
+   * - b0, clean run of 37fdfdf (release 1.2)
+     - GDS, release sign-off run (SIGNOFF PASS, 31 checks)
+     - +23.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 8,504.4
+     - :doc:`b0`
 
 Cell areas exclude taps and macros. Routed figures are the sign-off
 command's, from extracted parasitics at the slow corner (setup) and the worst

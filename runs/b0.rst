@@ -9,6 +9,37 @@ from the committed files with 8 threads: a trial build in the working checkout,
 stage by stage, and a clean ``make signoff SIGNOFF_ARGS=--release`` of one
 commit in a fresh clone (section Clean run).
 
+Clean run of commit 37fdfdf (release 1.2)
+==========================================
+
+A fresh clone of commit 37fdfdf with an empty build folder ran
+``make signoff SIGNOFF_ARGS=--release`` at 8 threads. It took 77 minutes and
+exited 0:
+
+- ``make a0-start`` added a worktree of commit ccfc6bc under ``build/a0/src``
+  and built A0 through global placement in 5 minutes.
+- B0 went from synthesis to GDS in 47 minutes, detailed routing taking 28.9
+  minutes and 24.0 GB. Every database from synthesis to the final DEF and
+  netlist is bit for bit the trial build's, so every figure of the trial
+  below holds for the release.
+- ``make handoff`` built the views and passed its checks, and the abstract,
+  the three timing models and the spare list equal those in ``views/b0``.
+- The release sign-off run ended in **SIGNOFF PASS** for ``jayapura_eq_b0``
+  with 31 checks passing, among them ``lock``, ``frozen`` (4 of 4 items, against
+  A0's globally placed database), ``equiv``, ``lvs``, ``drc``, ``rebuilt``,
+  ``record`` (21 of 21 figures within their bounds) and ``goals``. Antenna
+  (the kit has no rules), levels and faults were not applicable.
+- ``make own-checks`` passed: reset X simulation on the RTL and the netlist,
+  scan shift through all 16 chains, the clock report in both modes at every
+  corner (``clk`` 247.3 to 304.5 ps, skew 57.2 ps, at the slow corner in the
+  functional mode), the layout figures (SLVT 10.83%, hold buffers 5.11%,
+  chains 0.22% apart, placed utilization 52.84% without the spares), the
+  revision check and its fault, and the spare check.
+
+Release 1.2 is declared on commit 37fdfdf. The worst path of each mode from
+this run is in ``runs/worst-paths-b0.txt`` and the slow-corner clock report in
+``runs/clock-report-b0.txt``.
+
 Trial build
 ===========
 

@@ -15,10 +15,14 @@ weights and the noise tables.
 Main holds stepping B0, release 1.2: a new base with release 1.1's function
 (the `EVENTS` register), release 1.0's outline, pins and limits, 95 groups of
 spare cells and eight revision cells, so that later changes (B1 and on) can be
-metal-only. `ID` bits 15:8 read 0x10. Its trial build signed off in every check
-but one, `frozen`, whose start was then moved to A0's globally placed database
-(section Release 1.2 below); the clean `make signoff SIGNOFF_ARGS=--release`
-of one commit that declares the release is recorded in runs/b0.rst.
+metal-only. `ID` bits 15:8 read 0x10. Release 1.2 is **signed off**: one clean
+`make signoff SIGNOFF_ARGS=--release` of commit 37fdfdf built A0's start
+database and B0 from the committed files and ended B0's sign-off run in
+SIGNOFF PASS (31 checks, `lock`, `frozen`, `equiv`, `lvs`, `rebuilt` and
+`record` among them), and every own check passed, the revision cell check and
+the spare check included (runs/b0.rst, section Clean run). B0's own headroom
+targets are met: insertion delay 304.5 ps against 340 ps, and hold at least
++8.9 ps in both modes at every corner.
 
 Every timing figure that touches the memories rests on their typical-only
 views and on an estimate of their internal clock delay, so those figures are
@@ -33,7 +37,7 @@ Each release rebuilds from its own commit, in a clean checkout with an empty
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | A0, layout final4 | 0x00 | ccfc6bc | `make signoff SIGNOFF_ARGS=--release` | runs/route-final4.rst |
 | 1.1 | A1, final4 after ECO E1 | 0x01 | fdc25db | `make signoff SIGNOFF_ARGS=--release` (builds A0, then A1) | runs/eco1.rst |
-| 1.2 | B0, layout b0 | 0x10 | see runs/b0.rst | `make signoff SIGNOFF_ARGS=--release` (builds A0's start, then B0) | runs/b0.rst |
+| 1.2 | B0, layout b0 | 0x10 | 37fdfdf | `make signoff SIGNOFF_ARGS=--release` (builds A0's start, then B0) | runs/b0.rst |
 
 ## Release 1.2 (stepping B0)
 
@@ -70,8 +74,10 @@ core of 268.92 x 133.92 um in a die of 273.24 x 138.24 um, as on A0.
 
 ## Targets of B0
 
-Figures come from the trial build of B0 (run b0-trial, runs/b0.rst); its
-layout is the one that the clean release run rebuilds.
+Figures come from run b0, the clean release run of commit 37fdfdf, whose
+databases are bit for bit those of the trial build (runs/b0.rst). The worst
+path of each mode is in `runs/worst-paths-b0.txt` and the slow-corner clock
+report in `runs/clock-report-b0.txt`.
 
 | Target (specification) | Limit | B0 | A0 (release 1.0) | Met |
 | --- | --- | --- | --- | --- |
@@ -162,9 +168,9 @@ and its null change), `make assertions` (the estimator assertions beside the
 bench) and `make memory-clock-delay` (the memories' internal clock delay
 estimates).
 
-`make signoff` (variant b0) runs from the committed files, with 8 threads.
-On the trial build, detailed routing took 30 minutes and 24.3 GB, and every
-stage to GDS took about an hour. `make compare-builds BUILD_A=... BUILD_B=...`
+`make signoff` (variant b0) runs from the committed files, with 8 threads,
+in about 80 minutes, of which B0's detailed routing takes about 30 minutes
+and 24 GB. `make compare-builds BUILD_A=... BUILD_B=...`
 compares two builds' netlists and DEFs stage by stage.
 `signoff run signoff/jayapura_eq_b0.toml` alone judges
 `build/flow/results/asap7/jayapura_eq/b0`.
