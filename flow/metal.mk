@@ -19,6 +19,8 @@ METAL_ROUTE_TIMEOUT ?= 3600
 METAL_ROUTE_ITERATIONS ?= 64
 # Tracks kept free of changed nets on each side of a clock wire on M4 and above (0: none)
 METAL_CLOCK_CLEARANCE ?= 1
+# Tile of the design-rule check around the changed nets, in um
+METAL_CHECK_TILE ?= 25
 
 ORFS_METAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -27,7 +29,7 @@ ORFS_METAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(METAL_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: metal-route metal-finish metal-null metal-null-timing
+.PHONY: metal-route metal-reroute metal-finish metal-null metal-null-timing metal-spare-trial metal-compare
 
 metal-route:
 	test -f "$(METAL_DB)" && test -f "$(METAL_NETS)" && test -f "$(METAL_SDC)"
@@ -40,14 +42,29 @@ metal-route:
 	timeout $(METAL_ROUTE_TIMEOUT) /usr/bin/time -f "metal route: routing session %e s, peak memory %M kB" \
 		$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_route.tcl RUN_LOG_NAME_STEM=5_9_metal_route \
 		METAL_NETS=$(abspath $(METAL_NETS)) METAL_WORK=$(METAL_SCRATCH) METAL_THREADS=$(METAL_THREADS) \
-		METAL_CLOCK_CLEARANCE=$(METAL_CLOCK_CLEARANCE) METAL_ROUTE_ITERATIONS=$(METAL_ROUTE_ITERATIONS)
+		METAL_CLOCK_CLEARANCE=$(METAL_CLOCK_CLEARANCE) METAL_BLOCKED=$(METAL_BLOCKED) METAL_ROUTE_ITERATIONS=$(METAL_ROUTE_ITERATIONS)
 	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_splice.tcl RUN_LOG_NAME_STEM=5_9_metal_splice \
 		METAL_CHANGED_DB=$(abspath $(METAL_DB)) METAL_NETS=$(abspath $(METAL_NETS)) METAL_WORK=$(METAL_SCRATCH) \
 		METAL_OUT=$(METAL_RESULTS)/6_1_fill.odb
+	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_check.tcl RUN_LOG_NAME_STEM=5_9_metal_check \
+		METAL_OUT=$(METAL_RESULTS)/6_1_fill.odb METAL_NETS=$(abspath $(METAL_NETS)) METAL_WORK=$(METAL_SCRATCH) \
+		METAL_CHECK_TILE=$(METAL_CHECK_TILE)
 	cp $(METAL_SDC) $(METAL_RESULTS)/6_1_fill.sdc
 	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_compare.tcl RUN_LOG_NAME_STEM=5_9_metal_compare \
 		METAL_BEFORE=$(abspath $(METAL_DB)) METAL_AFTER=$(METAL_RESULTS)/6_1_fill.odb \
 		METAL_NETS=$(abspath $(METAL_NETS)) METAL_DUMPS=$(METAL_SCRATCH)/compare
+
+# Second round: make metal-reroute METAL_VARIANT=<variant> METAL_SDC=<constraints>, after the rule check
+# of metal-route failed. The changed nets with markers lose their wires again and are routed with each
+# marker's area blocked; every check of metal-route runs again.
+metal-reroute:
+	test -f $(METAL_RESULTS)/6_1_fill.odb.drc_failed && test -f $(METAL_SCRATCH)/check_blocks.txt
+	cp $(METAL_SCRATCH)/check_blocks.txt $(METAL_RESULTS)/metal_blocks.txt
+	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_reroute.tcl RUN_LOG_NAME_STEM=5_9_metal_reroute \
+		METAL_FAILED_DB=$(METAL_RESULTS)/6_1_fill.odb.drc_failed METAL_BLOCKS=$(METAL_RESULTS)/metal_blocks.txt \
+		METAL_CHANGED_DB=$(METAL_RESULTS)/5_9_metal_rerouted.odb METAL_NETS=$(METAL_RESULTS)/metal_rerouted.txt
+	$(MAKE) --no-print-directory metal-route METAL_DB=$(METAL_RESULTS)/5_9_metal_rerouted.odb \
+		METAL_NETS=$(METAL_RESULTS)/metal_rerouted.txt METAL_BLOCKED=$(METAL_RESULTS)/metal_blocks.txt
 
 # Final database, parasitics, netlist and GDS of the routed variant
 metal-finish:
@@ -75,9 +92,30 @@ metal-null:
 	$(MAKE) --no-print-directory metal-route METAL_DB=$(METAL_RESULTS)/5_9_metal_changed.odb \
 		METAL_NETS=$(METAL_RESULTS)/metal_nets.txt METAL_SDC=$(METAL_BASE)/6_final.sdc
 	$(MAKE) --no-print-directory metal-finish
+	$(MAKE) --no-print-directory metal-compare
+
+# Spare trial: make metal-spare-trial METAL_BASE_VARIANT=<routed variant> METAL_VARIANT=<new variant>
+# Every spare type of five groups, the densest among them, is wired from nearby nets into the spare
+# flip-flops; the new and touched nets are routed, and every other net must come out unchanged.
+metal-spare-trial:
+	test -f $(METAL_BASE)/6_final.odb && test -f $(METAL_BASE)/6_final.sdc
+	test "$(METAL_VARIANT)" != "$(METAL_BASE_VARIANT)"
+	mkdir -p $(METAL_RESULTS)
+	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_spare_trial.tcl RUN_LOG_NAME_STEM=5_9_metal_spare_trial \
+		METAL_BASE_DB=$(METAL_BASE)/6_final.odb METAL_CHANGED_DB=$(METAL_RESULTS)/5_9_metal_changed.odb \
+		METAL_NETS=$(METAL_RESULTS)/metal_nets.txt METAL_TOUCHED=$(METAL_RESULTS)/metal_touched.txt
+	$(MAKE) --no-print-directory metal-route METAL_DB=$(METAL_RESULTS)/5_9_metal_changed.odb \
+		METAL_NETS=$(METAL_RESULTS)/metal_nets.txt METAL_SDC=$(METAL_BASE)/6_final.sdc
+	$(MAKE) --no-print-directory metal-finish
+	$(MAKE) --no-print-directory metal-compare METAL_COMPARE_NETS=$(METAL_RESULTS)/metal_touched.txt
+
+# Final database against the base's: every net outside the list must keep its wire
+METAL_COMPARE_NETS ?= $(METAL_RESULTS)/metal_nets.txt
+metal-compare:
+	test -f $(METAL_BASE)/6_final.odb && test -f $(METAL_RESULTS)/6_final.odb
 	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_compare.tcl RUN_LOG_NAME_STEM=6_metal_compare \
 		METAL_BEFORE=$(METAL_BASE)/6_final.odb METAL_AFTER=$(METAL_RESULTS)/6_final.odb \
-		METAL_NETS=$(METAL_RESULTS)/metal_nets.txt METAL_DUMPS=$(METAL_SCRATCH)/compare_final
+		METAL_NETS=$(METAL_COMPARE_NETS) METAL_DUMPS=$(METAL_SCRATCH)/compare_final
 
 # Insertion delay and hold of the base and the null change, each on its own extraction
 METAL_TIMING_OUT ?= $(METAL_WORK_HOME)/reports/asap7/jayapura_eq/$(METAL_VARIANT)/metal_timing

@@ -102,6 +102,30 @@ if {$clearance > 0} {
 }
 puts "metal route: $obstructions obstructions keep $clearance tracks free beside clock wires on M4 and above"
 
+# Block the areas of the markers that a first round left, so that the router takes another way
+# The router applies no corner rule against special wires, so the rule check after the splice finds
+# such markers and a second round routes their nets again. A marker's box is the gap between two
+# shapes and can be a line, so it is widened by 10 nm each side.
+set blocked [env_var_or_empty METAL_BLOCKED]
+if {$blocked ne ""} {
+  set micron [$block getDbUnitsPerMicron]
+  set handle [open $blocked]
+  set count 0
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} continue
+    lassign $line name layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || ![dict exists $changed $name]} {
+      error "metal route: line not understood in $blocked: $line"
+    }
+    odb::dbObstruction_create $block $layer [expr {round($x1 * $micron) - 10}] [expr {round($y1 * $micron) - 10}] \
+      [expr {round($x2 * $micron) + 10}] [expr {round($y2 * $micron) + 10}]
+    incr count
+  }
+  close $handle
+  puts "metal route: $count marker areas of the first round blocked"
+}
+
 # Route the changed nets globally, with the flow's layers and adjustments
 source $::env(FASTROUTE_TCL)
 global_route -verbose
