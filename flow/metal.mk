@@ -103,7 +103,8 @@ metal-spare-trial:
 	mkdir -p $(METAL_RESULTS)
 	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/flow/metal_spare_trial.tcl RUN_LOG_NAME_STEM=5_9_metal_spare_trial \
 		METAL_BASE_DB=$(METAL_BASE)/6_final.odb METAL_CHANGED_DB=$(METAL_RESULTS)/5_9_metal_changed.odb \
-		METAL_NETS=$(METAL_RESULTS)/metal_nets.txt METAL_TOUCHED=$(METAL_RESULTS)/metal_touched.txt
+		METAL_NETS=$(METAL_RESULTS)/metal_nets.txt METAL_TOUCHED=$(METAL_RESULTS)/metal_touched.txt \
+		METAL_SPARE_SKIP='$(METAL_SPARE_SKIP)'
 	$(MAKE) --no-print-directory metal-route METAL_DB=$(METAL_RESULTS)/5_9_metal_changed.odb \
 		METAL_NETS=$(METAL_RESULTS)/metal_nets.txt METAL_SDC=$(METAL_BASE)/6_final.sdc
 	$(MAKE) --no-print-directory metal-finish

@@ -54,6 +54,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Leave out the groups named in METAL_SPARE_SKIP, for example one whose pins a held wire covers
+if {[info exists ::env(METAL_SPARE_SKIP)]} {
+  foreach number $::env(METAL_SPARE_SKIP) {
+    if {![dict exists $groups $number]} {
+      error "spare trial: no group $number to leave out"
+    }
+    dict unset groups $number
+    dict unset pins $number
+    dict unset area $number
+    puts "spare trial: group $number left out"
+  }
+}
+
 # Pick the densest group by signal pins, and the group nearest each quarter point of the core
 set densest [lindex [lsort -integer -decreasing -stride 2 -index 1 $pins] 0]
 set picked [list $densest]
@@ -106,12 +119,12 @@ proc nearby_nets {block x y count} {
     lassign [$driver getAvgXY] ok dx dy
     if {!$ok} continue
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < 6000} {
+    if {$distance < 15000} {
       lappend found [list $distance $net]
     }
   }
   if {[llength $found] < $count} {
-    error "spare trial: only [llength $found] usable nets near ($x, $y)"
+    error "spare trial: only [llength $found] usable nets within 15 um of ($x, $y)"
   }
   set nets {}
   foreach item [lrange [lsort -integer -index 0 $found] 0 [expr {$count - 1}]] {
