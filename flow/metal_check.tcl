@@ -89,6 +89,7 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
       set sources {}
       continue
     }
+    # Split the sources at spaces, not as a list, since escaped names such as a\[0\] lose their backslashes
     if {[regexp {^srcs:(.*)$} $line - sources]} {
       continue
     }
@@ -97,13 +98,13 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
       set y [expr {round(($n1 + $n2) / 2.0 * $micron)}]
       if {$x < $a1 || $x >= $a2 || $y < $b1 || $y >= $b2} continue
       set touched {}
-      foreach source $sources {
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {[string match net:* $source] && [dict exists $changed [string range $source 4 end]]} {
           lappend touched [string range $source 4 end]
         }
       }
       if {[llength $touched]} {
-        lappend failing "$type on $layer at ($m1, $n1) - ($m2, $n2):[join $sources]"
+        lappend failing "$type on $layer at ($m1, $n1) - ($m2, $n2):[string trim $sources]"
         foreach name $touched {
           lappend blocks [list $name $layer $m1 $n1 $m2 $n2]
         }
