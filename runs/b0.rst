@@ -222,3 +222,224 @@ of 454 and 455 flip-flops.
 
    The routed B0 layout, with each spare cell marked in red (``make
    spare-picture``, drawn from the GDS and the spare list).
+
+Metal-only trials
+=================
+
+The metal-only route step (the plan, section Stepping B0, Metal-only route)
+was tried on scratch copies of B0's routed layout, whose databases equal the
+release's. Since the null change on A0, the step runs the router's checker
+around the changed nets after the splice and fails on any marker there
+(the metal-null-a0 run record, section Rule check after the splice). Neither
+trial reached a releasable layout. Each routed to 0 violations in its first
+round, kept every other net's wires and passed the splice's checks, and each
+was then stopped by the new rule check. A second round, with the marked areas
+blocked, did not converge. The commands were, with a scratch flow folder that
+holds B0's final files as variant ``b0``::
+
+   make metal-null METAL_WORK_HOME=<flow folder> METAL_BASE_VARIANT=b0 METAL_VARIANT=b0_null
+   make metal-spare-trial METAL_WORK_HOME=<flow folder> METAL_BASE_VARIANT=b0 METAL_VARIANT=b0_spare2 METAL_SPARE_SKIP=068
+   make metal-reroute METAL_WORK_HOME=<flow folder> METAL_VARIANT=<variant> METAL_SDC=<b0's 6_final.sdc>
+
+Null change
+-----------
+
+The pick found 58,525 candidate nets and took one in each of 353 of the 384
+bins: 353 nets with 1,403 pins. The first round routed them in 18.8 minutes at
+4 threads and 22.2 GB, with 390, 29, 2 and then 0 violations. No changed net
+was open and no changed wire overlapped another net or pin. The rule check then
+found 56 markers on 27 of the changed nets::
+
+   metal check: 353 changed nets reach 66 tiles of 25 um
+   metal check: 66 tiles checked, 56 markers on changed nets, 282 between held nets only (362 s)
+   Error: metal_check.tcl, 139 metal check: FAIL, 56 markers on changed nets
+
+They were 32 Corner Spacing, 18 Lef58EolKeepOut, 3 Lef58SpacingEndOfLine and 3
+Metal Spacing markers, each between a changed wire and a held one. The second
+round routed the 27 nets with the 56 areas blocked and went from 169 to 6
+violations in seven iterations, then stayed between 6 and 11 up to the
+fifteenth, at 10.6 GB. It was stopped there for lack of time, so the null
+change on B0 has no finished layout, sign-off DRC, LVS or timing.
+
+Spare trial
+-----------
+
+``flow/metal_spare_trial.tcl`` picks five groups on a copy of B0's final
+database: the one with the most connected signal pins of other cells within
+8 um of its tie cell, and the one nearest each quarter point of the core. In
+each group it wires all 14 spare cells into one chain: three nearby signal nets
+(two to four pins, no scan, clock or port pin) feed the inverters, gates and
+buffer in turn, and the chain ends on both flip-flops' D. Every input leaves
+the group's tie net, and every output drives a spare input or a D pin. A spare
+flip-flop's QN already drives the next link's SI, so the function does not
+change. This gives 60 new nets and 15 existing nets with new loads, so 75 nets
+are routed.
+
+.. list-table:: Groups of the spare trial, figures within 8 um of the group
+   :header-rows: 1
+
+   * - Group
+     - Place (um)
+     - Signal pins
+     - Logic cell area (um²)
+     - Picked as
+   * - 050
+     - 230.0, 60.5
+     - 3,785 (most of 95)
+     - 121.8
+     - densest
+   * - 029
+     - 62.3, 44.0
+     - 3,077
+     - 134.8
+     - south-west quarter
+   * - 023
+     - 196.1, 27.5
+     - 3,422
+     - 142.3
+     - south-east quarter
+   * - 068
+     - 77.7, 94.5
+     - 894
+     - 44.3
+     - north-west quarter, first run only
+   * - 078
+     - 77.8, 111.0
+     - 28
+     - 1.6
+     - north-west quarter, in place of 068
+   * - 081
+     - 212.6, 111.2
+     - 590
+     - 21.0
+     - north-east quarter
+
+The first run (variant b0_spare) ended its 64 iterations with one violation,
+after 5.8 minutes and 7.2 GB::
+
+   violation type: Short
+     srcs: net:spare_068_sdfh_1_scan net:spare_068_trial_buf_0
+     bbox = (80.1270, 94.5360) - (80.1950, 94.5540) on Layer M2
+
+The held scan net from ``spare_068_sdfh_1/QN`` runs on M2 from x 80.136 to
+80.658 um at y 94.536 to 94.554 um, straight over the lower bar of
+``spare_068_buf_0/Y`` (M1, x 80.173 to 80.385, y 94.527 to 94.545). The base's
+router laid it there because Y was open. A spare output can therefore lie
+under a held wire, and the metal-only route cannot reach it without moving
+that wire. This must be fixed in the base, for example by keeping the spare
+pins' M2 tracks free while B0 is routed. The second run left group 068 out
+(``METAL_SPARE_SKIP``), and group 078 took its place. It routed in 1.9 minutes
+and 5.3 GB with 30, 6, 4, 2, 2 and 0 violations, with no open and no overlap.
+The rule check then failed on five Corner Spacing markers, one each on
+``spare_029_trial_inv_1``, ``_10031_``, ``spare_023_trial_aoi22_0``,
+``spare_050_trial_inv_1`` and ``spare_050_trial_nor2_1``. The second round
+routed those five nets in 6.4 minutes and 8.0 GB and ended with one
+Lef58EolKeepOut violation between ``spare_050_trial_inv_1`` and the obstruction
+that blocked its own marker. No run of either trial stopped on a pin without
+an access point (DRT-1231).
+
+To measure what the check does not, the first round of the second run was
+repeated (variant b0_spare3, with the same five markers) and finished
+regardless as variant b0_spare3x. That layout is not releasable.
+``make metal-compare`` found every one of the 59,518 nets outside the 80 touched
+ones (the 75 routed nets and the five tie nets left with their driver alone)
+with the wires that B0 has. ``signoff run`` of B0's configuration, with
+``[files]`` pointed at the scratch layout in a copy outside the repository
+(``--only drc,lvs``), passed LVS and failed DRC on five corner-spacing markers::
+
+   PASS  lvs          7 of 7 items passed, 82 s
+   FAIL  drc          3 of 5 items passed, 208 s
+         fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (229.78, 61.46) in jayapura_eq, (196.77, 27.60) in jayapura_eq; stock blocks have none
+         fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (230.43, 61.19) in jayapura_eq, (63.31, 44.39) in jayapura_eq, (195.51, 27.69) in jayapura_eq; stock blocks have none
+         note: the deck ran on 79 of the die's 392 windows; --seed draws others
+
+Four of them are markers that the rule check had reported. The fifth, between
+``net5332`` and ``equalizer.power_tree\[0\]``, was missed by the check because
+it read a marker's sources as a Tcl list, which drops the backslashes of an
+escaped name, so the net did not match the changed list. With that fixed, the
+check finds ten markers on that layout, this one among them. The null change's
+56 markers and the A0 figures in its run record came from the first version
+and may count too few.
+
+Both layouts were extracted in the same way, and the clock report and the worst
+hold slack were read at one corner a session, as ``make metal-null-timing``
+does. B0's own figures from this measurement equal its sign-off figures.
+
+.. list-table:: Metal-only trials on B0
+   :header-rows: 1
+
+   * - Figure
+     - B0
+     - Null change (b0_null)
+     - Spare trial with group 068 (b0_spare)
+     - Spare trial with group 078 (b0_spare2, b0_spare3x)
+   * - Nets routed
+     - none
+     - 353 (1,403 pins)
+     - 75
+     - 75
+   * - Routing session, first round
+     - none
+     - 18.8 min, 22.2 GB
+     - 5.8 min, 7.2 GB
+     - 1.9 min, 5.3 GB
+   * - Router violations, first round
+     - 0
+     - 0
+     - **1** (short at ``spare_068_buf_0/Y``)
+     - 0
+   * - Rule check, markers on changed nets
+     - none
+     - **56** (first version)
+     - not reached
+     - **5** (first version), **10** (fixed)
+   * - Second round
+     - none
+     - **6 to 11** violations after 15 iterations, stopped
+     - not run
+     - **1** violation after 64 iterations
+   * - Other nets' wires against B0
+     - none
+     - not compared
+     - not compared
+     - 59,518 compared, 0 differ
+   * - Sign-off DRC, LVS
+     - pass, pass
+     - not run
+     - not run
+     - **fail** (5 markers), pass
+   * - Insertion delay and skew of ``clk``, slow corner
+     - 304.5 ps, 57.2 ps
+     - not run
+     - not run
+     - 304.5 ps, 57.2 ps
+   * - Hold, functional mode, fast and slow corner
+     - +9.8 ps, +37.3 ps
+     - not run
+     - not run
+     - +9.8 ps, +37.3 ps
+   * - Hold, shift mode, fast and slow corner
+     - +8.9 ps, +37.3 ps
+     - not run
+     - not run
+     - **-15.7 ps**, +6.2 ps, both at ``spare_081_sdfh_1/D``
+
+The spare trial left the clock tree and the functional hold as they were, but
+its new path into ``spare_081_sdfh_1/D`` misses hold in the shift mode at the
+fast corner. Its cause was not looked at. A real change that uses a spare
+flip-flop must therefore be timed in both modes before it is routed.
+
+What failed or went unchecked:
+
+- No trial ended in a releasable layout. The rule check caught the markers
+  that the router misses against special wires, but its second round did not
+  converge, so the step still cannot release a metal change.
+- The null change on B0 was not finished, compared, signed off or timed.
+- The spare trial's layout was finished and judged in spite of its markers, as
+  an evidence run only.
+- Group 068 cannot be reached, because a held wire covers a spare output pin.
+  The other 94 groups were not looked at for the same case.
+- The sign-off DRC samples 79 of 392 windows, so a pass there does not cover
+  every changed net. Only the rule check looks at all of them. The sign-off
+  ``routing`` check, which runs the router's checker over the whole die, was
+  not run on either trial.

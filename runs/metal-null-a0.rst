@@ -14,8 +14,12 @@ second run left the insertion delay at final4's 347.6 ps and every hold slack
 within 0.9 ps of final4's or better (section Timing). Its layout passed the
 sign-off LVS but **failed the sign-off DRC** on six corner-spacing markers
 between changed and held wires, a rule that the router does not apply against
-special wires (section Sign-off DRC and LVS); the step is not yet fit to
-release a metal change.
+special wires (section Sign-off DRC and LVS). The step now checks the router's
+rules around every changed net after the splice and fails on any marker there,
+which finds those markers (section Rule check after the splice). A second round
+that routes the marked nets again with the marker areas blocked exists but has
+not yet converged on any trial, so the step still cannot release a metal
+change.
 
 How the step works
 ==================
@@ -37,11 +41,19 @@ the constraints and a new variant, and runs four sessions:
    the wire encoder, reads each back, and stops on any changed net whose pins
    and wire pieces are not all joined, or on any overlap of a changed wire with
    another net's wire, special wire or pin. It writes ``6_1_fill.odb``.
-4. ``flow/metal_compare.tcl`` dumps the wire of every net (special nets as
+4. ``flow/metal_check.tcl`` runs the router's checker (``drt::check_drc``) on
+   ``6_1_fill.odb``, where every net is a regular net again, tile by tile over
+   the area that the changed nets reach, and stops on any marker that touches a
+   changed net. It then renames the result ``6_1_fill.odb.drc_failed`` and
+   writes the marked nets and places to ``check_blocks.txt``.
+5. ``flow/metal_compare.tcl`` dumps the wire of every net (special nets as
    their shapes) from the changed database and from the result, and stops if
    any net outside the list differs.
 
-``make metal-finish`` then runs the flow's ``do-6_report`` and ``do-gds`` on the
+After a failed rule check, ``make metal-reroute`` takes the wires off the
+marked nets in the failed result (``flow/metal_reroute.tcl``) and runs the
+four sessions again on those nets alone, with an obstruction over each marker's
+area, so that the router takes another way there. ``make metal-finish`` then runs the flow's ``do-6_report`` and ``do-gds`` on the
 new variant. ``make metal-null`` picks the nets, runs both and compares the
 final database with the base's. ``make metal-null-timing`` extracts both
 layouts as ``flow/eco1_extract.tcl`` does, runs the clock report at the slow
@@ -59,6 +71,7 @@ For a real change::
 
    make metal-route METAL_DB=<changed database> METAL_NETS=<list> METAL_SDC=<base 6_final.sdc> \
      METAL_VARIANT=<variant> [METAL_WORK_HOME=<flow folder>]
+   make metal-reroute METAL_SDC=<base 6_final.sdc> METAL_VARIANT=<variant>     (only after a failed rule check)
    make metal-finish METAL_VARIANT=<variant> [METAL_WORK_HOME=<flow folder>]
 
 Null change
@@ -258,6 +271,77 @@ a second routing round that holds the changed nets clear of the marked corners,
 were not written. A first try of ``drt::check_drc`` over the whole die used
 27.8 GB within 92 s and was terminated (signal 15); it was not repeated on this
 shared machine.
+
+Rule check after the splice
+===========================
+
+Three runs of ``drt::check_drc`` on a window of 4 um around the marker at
+150.65, 43.37, each on the spliced database with the held net ``_17182_``
+represented in a different way, show where the rule is lost (about 5 s and
+1.0 GB each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``_17182_`` as
+     - Marker against ``_47497_``
+   * - regular wire (as after the splice)
+     - Corner Spacing, M2
+   * - special wire (as in the routing session)
+     - none
+   * - routing obstructions over its shapes
+     - Corner Spacing, M2
+
+The router therefore applies the corner rule against obstructions, and two
+ways of holding the other nets as obstructions were tried in the routing
+session. Both failed on memory or convergence, so neither is in the step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Held shapes as obstructions
+     - Changed nets
+     - Outcome
+   * - every held shape (2,222,661 obstructions)
+     - 24 nets with markers
+     - 19.6 GB after 3.6 minutes, still in the first iteration, terminated (signal 15)
+   * - held shapes within 1 um of the changed nets' route guides, kept as special wires too (179,388)
+     - the same 24 nets
+     - 3 violations left after 64 iterations (two Corner Spacing and one Lef58EolKeepOut against obstructions, at the pins of ``_03424_`` and ``_05612_``), 20 minutes, 12.3 GB
+   * - the same, on B0's null change (651,765)
+     - 353 nets
+     - 1,275 violations after the first iteration against 390 without, 29.6 GB, stopped
+
+The step keeps the held nets as special wires and checks the rule after the
+splice instead (``flow/metal_check.tcl``). In the spliced database every net is
+regular again, so the router's checker sees every rule between a changed wire
+and a held one. A check of the whole die took 27.8 GB, and one window grows
+with its area (4 um 3.6 s, 20 um 8.4 s, 40 um 22.7 s, 60 um 40.2 s and
+11.5 GB), so the check runs on tiles of 25 um, each only over the part that the
+changed nets reach plus 0.5 um, with 1 um more around it. Shapes cut at a
+window's edge give false markers there, so only markers inside the tile's own
+part count. A marker that touches a changed net fails the step, and the check
+then writes the nets and places for ``make metal-reroute``. Markers between two
+held nets are counted and reported but do not fail it, since the comparison
+holds those wires to the base.
+
+The check failed as it must on the result of a0_null2, the layout that failed
+the sign-off DRC::
+
+   metal check: 320 changed nets reach 63 tiles of 25 um
+   metal check: 63 tiles checked, 35 markers on changed nets, 317 between held nets only (337 s)
+   metal check: marker Corner Spacing on M3 at (135.7740, 48.2320) - (135.7920, 48.2350):net:_22615_ net:_47497_
+   metal check: marker Corner Spacing on M2 at (150.6520, 43.3620) - (150.6550, 43.3800):net:_17182_ net:_47497_
+   Error: metal_check.tcl, 139 metal check: FAIL, 35 markers on changed nets; result moved to .../6_1_fill.odb.drc_failed
+
+Its 35 markers are 30 Corner Spacing, 3 Lef58EolKeepOut, 1
+Lef58SpacingEndOfLine and 1 Metal Spacing, on 23 changed nets, and include
+both places that the sign-off DRC named; the sign-off deck had looked at 79 of
+the 392 windows. The check took 5.6 to 6.0 minutes and 4.6 GB. A second round
+on A0 (23 nets, 35 areas blocked) went from 185 to 6 violations in seven
+iterations at 9.1 GB and was stopped to leave the memory to B0's trials; it was
+not completed on A0. The trials on B0 are in the B0 run record, section
+Metal-only trials.
 
 Not run
 =======
