@@ -357,9 +357,9 @@ Four of them are markers that the rule check had reported. The fifth, between
 ``net5332`` and ``equalizer.power_tree\[0\]``, was missed by the check because
 it read a marker's sources as a Tcl list, which drops the backslashes of an
 escaped name, so the net did not match the changed list. With that fixed, the
-check finds ten markers on that layout, this one among them. The null change's
-56 markers and the A0 figures in its run record came from the first version
-and may count too few.
+check finds ten markers on that layout, this one among them. On A0's null
+change it finds 36 where the first version found 35. B0's null change was
+counted by the first version only, so its 56 may be too few.
 
 Both layouts were extracted in the same way, and the clock report and the worst
 hold slack were read at one corner a session, as ``make metal-null-timing``

@@ -26,7 +26,7 @@ How the step works
 
 ``make metal-route`` takes a changed database (the routed base with the netlist
 edits applied and the changed nets' wires destroyed), the list of changed nets,
-the constraints and a new variant, and runs four sessions:
+the constraints and a new variant, and runs five sessions:
 
 1. ``flow/metal_prepare.tcl`` checks the list against the database (every
    changed net present, a signal net and without a wire; every other net with
@@ -52,8 +52,10 @@ the constraints and a new variant, and runs four sessions:
 
 After a failed rule check, ``make metal-reroute`` takes the wires off the
 marked nets in the failed result (``flow/metal_reroute.tcl``) and runs the
-four sessions again on those nets alone, with an obstruction over each marker's
-area, so that the router takes another way there. ``make metal-finish`` then runs the flow's ``do-6_report`` and ``do-gds`` on the
+five sessions again on those nets alone, with an obstruction over each marker's
+area, so that the router takes another way there.
+
+``make metal-finish`` then runs the flow's ``do-6_report`` and ``do-gds`` on the
 new variant. ``make metal-null`` picks the nets, runs both and compares the
 final database with the base's. ``make metal-null-timing`` extracts both
 layouts as ``flow/eco1_extract.tcl`` does, runs the clock report at the slow
@@ -337,7 +339,11 @@ the sign-off DRC::
 Its 35 markers are 30 Corner Spacing, 3 Lef58EolKeepOut, 1
 Lef58SpacingEndOfLine and 1 Metal Spacing, on 23 changed nets, and include
 both places that the sign-off DRC named; the sign-off deck had looked at 79 of
-the 392 windows. The check took 5.6 to 6.0 minutes and 4.6 GB. A second round
+the 392 windows. The check took 5.6 to 6.0 minutes and 4.6 GB. That first
+version read a marker's sources as a Tcl list, which drops the backslashes of
+an escaped net name, so a changed net such as ``a\[0\]`` went unmatched (found
+on B0's spare trial). With that fixed, the same layout gives 36 markers on
+changed nets and 316 between held nets only. A second round
 on A0 (23 nets, 35 areas blocked) went from 185 to 6 violations in seven
 iterations at 9.1 GB and was stopped to leave the memory to B0's trials; it was
 not completed on A0. The trials on B0 are in the B0 run record, section
