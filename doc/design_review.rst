@@ -249,7 +249,10 @@ those of its own patched bench and sign-off configuration.
        scratch session from the DEF, routes the changed nets and splices
        their wiring back. The null change compares every other net's wires,
        and insertion and hold are measured again.
-     - null change and spare trial on scratch copies of B0 (runs/b0)
+     - null change and spare trial on scratch copies of B0 (runs/b0). Not
+       passed: both kept every other net's wires, but the router ignores its
+       corner and end-of-line rules against special wires, and the rule check
+       after the splice stopped both; the fix is open.
    * - S3
      - The first spare set used cells of the flow's don't-use list (xp5
        gates), weaker than the x1 gates that already cost ECO E1 62.9 ps, and
@@ -259,7 +262,9 @@ those of its own patched bench and sign-off configuration.
        (plan, section Stepping B0). A trial connects the inputs and outputs
        of every spare type in several groups, one in the densest area, and
        routes them.
-     - spare trial, its route and DRC (runs/b0)
+     - spare trial, its route and DRC (runs/b0). Not passed: a held wire
+       covers a spare output in group 068, and the trial's markers are those
+       of S2; both are open.
    * - S4
      - The scan stitching's sweep of unloaded tie cells deletes an opposite
        revision cell, and the floorplan's tie fan-out repair replaces tie

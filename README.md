@@ -68,9 +68,12 @@ core of 268.92 x 133.92 um in a die of 273.24 x 138.24 um, as on A0.
   from commit ccfc6bc in a worktree under `build/a0`. The LEF abstract has A0's
   outline and all 150 pins unchanged.
 - **Metal-only route.** `make metal-route` routes only the nets that a change
-  names, with every other net held as special wiring, and checks that no other
-  net's wires changed (`flow/metal.mk`). `make metal-null` proves it with a
-  null change (runs/b0.rst).
+  names, with every other net held as special wiring, splices their wires into
+  the changed database, and checks opens, overlaps, that no other net's wires
+  changed, and the router's rules around every changed net (`flow/metal.mk`).
+  `make metal-null` (a null change of about 350 nets) and `make
+  metal-spare-trial` (every spare type wired in five groups) are its trials.
+  **It cannot release a metal change yet** (open items below).
 
 ## Targets of B0
 
@@ -106,13 +109,29 @@ the kit's buffer and wire delays (the plan, section Clock tree).
 
 Open items:
 
-- The spare trial (every spare type connected in several groups and routed
-  with the metal-only step) and the null change on B0 are recorded in
-  runs/b0.rst, or listed there as not yet run.
-- The cause of DRT-1231 on A1's changed-net route was not found on A1
-  (runs/eco1.rst); the metal-only route step's findings are in runs/b0.rst.
+- **Metal-only route step not proven** (runs/b0.rst, section Metal-only
+  trials). On B0 both trials routed to 0 router violations and left every
+  other net's wires unchanged, but the router does not apply its corner and
+  end-of-line rules against held nets, which it sees as special wires. The
+  rule check after the splice therefore stopped the null change on 56 markers
+  and the spare trial on 10, and the spare trial's finished evidence layout
+  fails sign-off DRC on 5 corner-spacing markers (LVS passes). A second round
+  with the marked areas blocked did not converge on either. Holding the other
+  nets as obstructions made the router apply the rules, but it did not
+  converge either. The null change on B0 has no finished layout.
+- **A spare output lies under a held wire** in group 068: B0's route ran a
+  scan link on M2 over the open output pin of `spare_068_buf_0`, so a metal
+  change cannot reach it. The base should keep the spare pins' tracks free;
+  the other 94 groups were not looked at.
+- The spare trial's new path into `spare_081_sdfh_1/D` misses hold in the shift
+  mode at the fast corner by 15.7 ps, on a scratch layout that is not
+  releasable. Its cause was not looked at.
+- The cause of DRT-1231 on A1's changed-net route is likely a kept scan-enable
+  wire that joins an SE pin in plane, but this was not proven by rerunning
+  A1's route. The metal-only step never joins a kept wire, and no run of it
+  stopped on DRT-1231 (runs/metal-null-a0.rst).
 - Three mutants still survive the sign-off mutant check, which stays within
-  its bar; review draws with other seeds leave more (doc/verification.rst).
+  its bar. Review draws with other seeds leave more (doc/verification.rst).
 
 ## Layout of the repository
 
@@ -163,8 +182,10 @@ netlists with and without fill, SPEF, stand-alone SDC per mode, the spare
 list and the clock reports under `build/handoff/`, with their checks),
 `make views` (copies the abstract, the models and the spare list into
 `views/b0/`), `make spare-picture` (the routed layout with the spare cells
-marked), `make metal-route` and `make metal-null` (the metal-only route step
-and its null change), `make assertions` (the estimator assertions beside the
+marked), `make metal-route`, `make metal-reroute`, `make metal-finish`,
+`make metal-compare`, `make metal-null` and `make metal-spare-trial` (the
+metal-only route step, its second round, its finish and wire comparison, and
+its two trials), `make assertions` (the estimator assertions beside the
 bench) and `make memory-clock-delay` (the memories' internal clock delay
 estimates).
 
