@@ -59,6 +59,7 @@ memory-clock-delay:
 -include flow/handoff.mk
 
 -include flow/metal.mk
+-include flow/b1.mk
 
 # constraints and taps on the globally placed design
 early: check-global-place

@@ -32,9 +32,12 @@ module jeq_core_regs
   localparam logic [7:0] ADDRESS_COUNTERS = 8'h10;
   localparam logic [7:0] ADDRESS_LAST_REFUSED = 8'h16;
   localparam logic [7:0] ADDRESS_EVENTS = 8'h17;
+  localparam logic [7:0] ADDRESS_FREEZE = 8'h18;
   localparam int COUNTERS = 6;
 
   logic [COUNTERS-1:0] count_event;
+  logic [COUNTERS-1:0] count_event_gated;
+  logic                freeze;
   logic [COUNTERS-1:0] count_clear;
   logic [COUNTERS-1:0][15:0] count;
   logic [12:0]         last_refused;
@@ -46,10 +49,15 @@ module jeq_core_regs
   assign count_event = {event_refused, event_disabled, event_pilot_overflow,
                         event_overrun, event_framing, event_minislot};
 
+  // While FREEZE bit 0 is set no counter counts; EVENTS and LAST_REFUSED keep the raw events.
+  // The gate sits where each event enters its counter (stepping B1, a metal-only change on B0).
+  assign count_event_gated = freeze ? '0 : count_event;
+
   assign at_counter = reg_address >= ADDRESS_COUNTERS && reg_address < ADDRESS_COUNTERS + 8'(COUNTERS);
 
   // Decode the access
-  assign reg_write_ok = reg_address == ADDRESS_WSET_ENABLE || at_counter || reg_address == ADDRESS_EVENTS;
+  assign reg_write_ok = reg_address == ADDRESS_WSET_ENABLE || at_counter || reg_address == ADDRESS_EVENTS ||
+                        reg_address == ADDRESS_FREEZE;
   assign reg_read_ok = reg_address == ADDRESS_ID || reg_address == ADDRESS_LAST_REFUSED || reg_write_ok;
 
   always_comb begin
@@ -67,15 +75,24 @@ module jeq_core_regs
     end
   end
 
+  // Counter freeze, bit 0 of FREEZE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      freeze <= 1'b0;
+    end else if (reg_write && reg_address == ADDRESS_FREEZE) begin
+      freeze <= reg_wdata[0];
+    end
+  end
+
   // Count events, saturating
-  // A clear and an event in the same cycle leave the count at one.
+  // A clear and an event in the same cycle leave the count at one, or at zero while frozen.
   always_ff @(posedge clk) begin
     for (int n = 0; n < COUNTERS; n++) begin
       if (rst) begin
         count[n] <= '0;
       end else if (count_clear[n]) begin
-        count[n] <= {15'd0, count_event[n]};
-      end else if (count_event[n] && !(&count[n])) begin
+        count[n] <= {15'd0, count_event_gated[n]};
+      end else if (count_event_gated[n] && !(&count[n])) begin
         count[n] <= count[n] + 16'd1;
       end
     end
@@ -115,6 +132,8 @@ module jeq_core_regs
       reg_rdata = {19'd0, last_refused};
     end else if (reg_address == ADDRESS_EVENTS) begin
       reg_rdata = {27'd0, events};
+    end else if (reg_address == ADDRESS_FREEZE) begin
+      reg_rdata = {31'd0, freeze};
     end else begin
       for (int n = 0; n < COUNTERS; n++) begin
         if (reg_address == ADDRESS_COUNTERS + 8'(n)) begin

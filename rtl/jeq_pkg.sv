@@ -28,9 +28,9 @@ package jeq_pkg;
 
   // revision, ID bits 15:8, set by the revision cells (jeq_revision)
   // The high nibble is the base stepping (A 0, B 1), the low nibble the revision on that base: A0
-  // (release 1.0) read 0x00, A1 (release 1.1, ECO E1) 0x01, and B0 reads 0x10. From B0 on, a revision
+  // (release 1.0) read 0x00, A1 (release 1.1, ECO E1) 0x01, B0 (release 1.2) 0x10, and B1 (release 1.3) 0x11. From B0 on, a revision
   // is a metal-only change, which moves a bit's net from its revision cell to the opposite tie cell
   // beside it; this constant then states the revision that the layout carries.
-  localparam logic [7:0] REVISION = 8'h10;
+  localparam logic [7:0] REVISION = 8'h11;
 
 endpackage

@@ -1,0 +1,57 @@
+# Stepping B1: a metal-only change on B0's final database
+
+# B0's final database, built from the release 1.2 commit in a worktree of its own
+B0_COMMIT := 37fdfdf
+B0_TREE := build/b0/src
+B0_RESULTS := $(B0_TREE)/build/flow/results/asap7/jayapura_eq/b0
+B0_START := $(B0_RESULTS)/6_final.odb
+
+.PHONY: b0-start b1-patch b1-route b1-finish b1-layout b1-timing
+b0-start: $(B0_START)
+$(B0_START):
+	rm -rf $(B0_TREE)
+	git worktree prune
+	git worktree add --detach $(B0_TREE) $(B0_COMMIT)
+	$(MAKE) --no-print-directory -C $(B0_TREE) finish
+
+# Patch and binding, generated from B0's layout; the committed binding list must equal the generated one
+B1_WORK := build/b1
+B1_RESULTS := build/flow/results/asap7/jayapura_eq/b1
+B1_BINDING := flow/b1_binding.csv
+B1_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+b1-patch: $(B0_START)
+	mkdir -p $(B1_WORK)
+	openroad -python -exit -no_splash scripts/b1_patch.py --netlist $(B0_RESULTS)/6_final.v --db $(B0_START) \
+	  --liberty $(B1_LIBERTY) --binding $(B1_WORK)/binding.csv --tcl $(B1_WORK)/edits.tcl --nets $(B1_WORK)/nets.txt
+	@if cmp -s $(B1_WORK)/binding.csv $(B1_BINDING); then \
+	  echo "b1-patch: binding equals $(B1_BINDING)"; \
+	else \
+	  diff $(B1_BINDING) $(B1_WORK)/binding.csv || true; \
+	  echo "b1-patch: FAIL: the generated binding differs from $(B1_BINDING)"; exit 1; \
+	fi
+
+# Incremental route of the changed nets on a copy of B0's final database
+# Every other wire stays an ordinary wire, so that the router applies every rule against it. On a
+# pin without access (DRT-1231) the nets at that pin lose their wires too, up to B1_RETRIES times.
+B1_THREADS := 8
+B1_RETRIES ?= 4
+B1_ROUTE_ITERATIONS ?= 64
+b1-route: b1-patch
+	mkdir -p $(B1_RESULTS) $(FLOW_WORK)/logs/asap7/jayapura_eq/b1 $(FLOW_WORK)/reports/asap7/jayapura_eq/b1
+	rm -f $(B1_RESULTS)/6_*
+	cp $(B0_START) $(B1_RESULTS)/b1_start.odb
+	cp $(B0_RESULTS)/6_final.sdc $(B1_RESULTS)/b1_start.sdc
+	cp $(B0_RESULTS)/scan_chains.txt $(B1_RESULTS)/scan_chains.txt
+	/usr/bin/time -f "b1 route: %e s, peak memory %M kB" \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b1_route.tcl RUN_LOG_NAME_STEM=5_9_b1_route \
+	  B1_EDITS=$(CURDIR)/$(B1_WORK)/edits.tcl B1_THREADS=$(B1_THREADS) B1_RETRIES=$(B1_RETRIES) \
+	  B1_ROUTE_ITERATIONS=$(B1_ROUTE_ITERATIONS) B1_REROUTED=$(CURDIR)/$(B1_WORK)/rerouted.txt \
+	  B1_LOG=$(FLOW_WORK)/logs/asap7/jayapura_eq/b1/5_9_b1_route.log
+
+# Final database, parasitics, reports and layout stream of B1
+b1-finish:
+	$(ORFS) do-6_report
+	$(ORFS) do-gds
+
+b1-layout: b1-route
+	$(MAKE) --no-print-directory b1-finish
