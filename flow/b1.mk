@@ -55,3 +55,18 @@ b1-finish:
 
 b1-layout: b1-route
 	$(MAKE) --no-print-directory b1-finish
+
+# Slow-corner timing of the patch's paths on the edited netlist, before the route
+B1_EDITED := $(B1_WORK)/edited.odb
+b1-timing: b1-patch
+	mkdir -p $(B1_WORK)/start
+	cp $(B0_START) $(B1_WORK)/start/b1_start.odb
+	cp $(B0_RESULTS)/6_final.sdc $(B1_WORK)/start/b1_start.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b1_route.tcl RUN_LOG_NAME_STEM=5_9_b1_edit RESULTS_DIR=$(CURDIR)/$(B1_WORK)/start \
+	  B1_EDITS=$(CURDIR)/$(B1_WORK)/edits.tcl B1_THREADS=2 B1_EDIT_ONLY=$(CURDIR)/$(B1_EDITED)
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b1_timing.tcl RUN_LOG_NAME_STEM=5_9_b1_timing_$$mode CORNERS=slow \
+	    B1_TIMING_DB=$(CURDIR)/$(B1_EDITED) B1_TIMING_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    B1_EDITS=$(CURDIR)/$(B1_WORK)/edits.tcl | grep -v "^\[INFO\|^read_liberty" > $(B1_WORK)/timing_$$mode.rpt || exit 1; \
+	  grep "b1 timing:" $(B1_WORK)/timing_$$mode.rpt; \
+	done

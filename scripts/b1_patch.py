@@ -390,7 +390,16 @@ def main():
     rdata_0 = d_net("bridge_core.bridge_rdata[0]")
     gates.append(("status_done", "ao21", {"A1": hit, "A2": hit, "B": status_0}, "b1_status_0"))
     gates.append(("status_bad", "ao21", {"A1": status_2, "A2": hit_n, "B": "tie"}, "b1_status_2"))
-    gates.append(("read_freeze", "ao21", {"A1": hit, "A2": freeze, "B": rdata_0}, "b1_rdata_0"))
+    # The read data's D logic is on B0's critical path: where it ends in an inverter, a NAND2 takes that
+    # inverter's place rather than adding a gate behind it.
+    rdata_driver = netlist.driver.get(rdata_0)
+    rdata_cell = instance_cell(rdata_driver[0]) if rdata_driver else ""
+    if cell_type(rdata_cell).startswith("INV"):
+        inverted = netlist.instances[rdata_driver[0]][1]["A"][0]
+        gates.append(("read_term", "nand2", {"A": hit, "B": freeze}, "b1_read_term_n"))
+        gates.append(("read_freeze", "nand2", {"A": inverted, "B": "b1_read_term_n"}, "b1_rdata_0"))
+    else:
+        gates.append(("read_freeze", "ao21", {"A1": hit, "A2": freeze, "B": rdata_0}, "b1_rdata_0"))
     moves.append((register_instance(netlist, "bridge_core.bridge_status[0]"), "D", "b1_status_0"))
     moves.append((register_instance(netlist, "bridge_core.bridge_status[2]"), "D", "b1_status_2"))
     moves.append((register_instance(netlist, "bridge_core.bridge_rdata[0]"), "D", "b1_rdata_0"))
@@ -411,7 +420,14 @@ def main():
                 found.append(place(used[gate]))
         return found
 
-    pending = list(gates)
+    # Gates that feed a register's D directly choose first, the response registers' before the counters'
+    def priority(gate):
+        feeds = [load for load, pin, net in moves if net == gate[3]]
+        if any(pin == "D" for load, pin, net in moves if net == gate[3]):
+            return 0
+        return 1 if feeds else 2
+
+    pending = sorted(gates, key=lambda gate: (priority(gate), gates.index(gate)))
     for _ in range(len(gates) + 1):
         progress = False
         for gate in list(pending):
