@@ -1,7 +1,7 @@
 # Jayapura-EQ
 
 SHELL := /bin/bash
-CONFIG := signoff/jayapura_eq_b0.toml
+CONFIG := signoff/jayapura_eq_b1.toml
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python3

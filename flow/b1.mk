@@ -29,6 +29,13 @@ b1-patch: $(B0_START)
 	  diff $(B1_BINDING) $(B1_WORK)/binding.csv || true; \
 	  echo "b1-patch: FAIL: the generated binding differs from $(B1_BINDING)"; exit 1; \
 	fi
+	@named=$$(grep -vc '^#' $(B1_WORK)/nets.txt); \
+	goal=$$(sed -n '/figure = "nets_rerouted"/{n;s/^max = //p}' $(SIGNOFF_CONFIG)); \
+	if [ "$$goal" = "$$((5 * named))" ]; then \
+	  echo "b1-patch: $$named nets named, nets_rerouted goal $$goal"; \
+	else \
+	  echo "b1-patch: FAIL: $$named nets named, so the nets_rerouted goal must be $$((5 * named)), not '$$goal'"; exit 1; \
+	fi
 
 # Incremental route of the changed nets on a copy of B0's final database
 # Every other wire stays an ordinary wire, so that the router applies every rule against it. On a
@@ -37,24 +44,50 @@ B1_THREADS := 8
 B1_RETRIES ?= 4
 B1_ROUTE_ITERATIONS ?= 64
 b1-route: b1-patch
-	mkdir -p $(B1_RESULTS) $(FLOW_WORK)/logs/asap7/jayapura_eq/b1 $(FLOW_WORK)/reports/asap7/jayapura_eq/b1
-	rm -f $(B1_RESULTS)/6_*
-	cp $(B0_START) $(B1_RESULTS)/b1_start.odb
-	cp $(B0_RESULTS)/6_final.sdc $(B1_RESULTS)/b1_start.sdc
-	cp $(B0_RESULTS)/scan_chains.txt $(B1_RESULTS)/scan_chains.txt
+	$(MAKE) --no-print-directory b1-route-edits
+
+# Route an edit list on a copy of B0's final database into the variant's results:
+# make b1-route-edits FLOW_VARIANT=<variant> B1_EDIT_FILE=<edits> B1_REROUTED_FILE=<list to write>
+B1_EDIT_FILE ?= $(B1_WORK)/edits.tcl
+B1_REROUTED_FILE ?= $(B1_WORK)/rerouted.txt
+b1-route-edits:
+	test -f $(B1_EDIT_FILE) && test -f $(B0_START)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_WORK)/reports/asap7/jayapura_eq/$(FLOW_VARIANT)
+	rm -f $(FLOW_RESULTS)/6_*
+	cp $(B0_START) $(FLOW_RESULTS)/b1_start.odb
+	cp $(B0_RESULTS)/6_final.sdc $(FLOW_RESULTS)/b1_start.sdc
+	cp $(B0_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/scan_chains.txt
 	/usr/bin/time -f "b1 route: %e s, peak memory %M kB" \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b1_route.tcl RUN_LOG_NAME_STEM=5_9_b1_route \
-	  B1_EDITS=$(CURDIR)/$(B1_WORK)/edits.tcl B1_THREADS=$(B1_THREADS) B1_RETRIES=$(B1_RETRIES) \
-	  B1_ROUTE_ITERATIONS=$(B1_ROUTE_ITERATIONS) B1_REROUTED=$(CURDIR)/$(B1_WORK)/rerouted.txt \
-	  B1_LOG=$(FLOW_WORK)/logs/asap7/jayapura_eq/b1/5_9_b1_route.log
+	  B1_EDITS=$(abspath $(B1_EDIT_FILE)) B1_THREADS=$(B1_THREADS) B1_RETRIES=$(B1_RETRIES) \
+	  B1_ROUTE_ITERATIONS=$(B1_ROUTE_ITERATIONS) B1_REROUTED=$(abspath $(B1_REROUTED_FILE)) \
+	  B1_LOG=$(FLOW_LOGS)/5_9_b1_route.log
 
 # Final database, parasitics, reports and layout stream of B1
 b1-finish:
 	$(ORFS) do-6_report
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
 	$(ORFS) do-gds
 
-b1-layout: b1-route
-	$(MAKE) --no-print-directory b1-finish
+# Patch, route and finish, unless the layout stream exists from the same inputs
+B1_INPUTS = $(B0_START) $(B0_RESULTS)/6_final.v $(B1_BINDING) scripts/b1_patch.py scripts/eco_netlist_patch.py \
+	flow/b1_route.tcl flow/b1.mk flow/config.mk
+b1-layout: $(B0_START)
+	@digest=$$(cat $(B1_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(B1_RESULTS)/6_final.gds ] && [ "$$(cat $(B1_RESULTS)/inputs.sha256 2>/dev/null)" = "$$digest" ]; then \
+	  echo "b1-layout: $(B1_RESULTS)/6_final.gds is up to date"; \
+	else \
+	  rm -f $(B1_RESULTS)/inputs.sha256 && \
+	  $(MAKE) --no-print-directory b1-route FLOW_VARIANT=b1 && \
+	  $(MAKE) --no-print-directory b1-finish FLOW_VARIANT=b1 && \
+	  echo $$digest > $(B1_RESULTS)/inputs.sha256; \
+	fi
+
+# Own checks read the binding list
+ifeq ($(FLOW_VARIANT),b1)
+SPARE_BINDING := $(B1_BINDING)
+PLACED_DB := $(B0_RESULTS)/3_place.odb
+endif
 
 # Slow-corner timing of the patch's paths on the edited netlist, before the route
 B1_EDITED := $(B1_WORK)/edited.odb

@@ -4,7 +4,7 @@ ifeq ($(strip $(FLOW_HOME)),)
 $(error FLOW_HOME must name the flow folder of OpenROAD-flow-scripts)
 endif
 
-FLOW_VARIANT ?= b0
+FLOW_VARIANT ?= b1
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/jayapura_eq/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/jayapura_eq/$(FLOW_VARIANT)
@@ -109,29 +109,15 @@ CLOCK_DB := $(OWN_RESULTS)/6_final.odb
 CLOCK_SPEF := $(OWN_RESULTS)/6_final.spef
 FIGURES_DB := $(OWN_RESULTS)/6_final.odb
 
-# A0's pins and outline, built from the release 1.0 commit in a worktree of its own
-# B0's sign-off keeps its ports, pins, pin order and outline against this database. The flow places
-# the pins again after the first global placement, within the floorplan's pin constraints, since
-# ORFS drops FOOTPRINT_TCL after the floorplan stage; so the start is A0's globally placed database.
-A0_COMMIT := ccfc6bc
-A0_TREE := build/a0/src
-A0_START := $(A0_TREE)/build/flow/results/asap7/jayapura_eq/final4/3_3_place_gp.odb
-.PHONY: a0-start
-a0-start: $(A0_START)
-$(A0_START):
-	rm -rf $(A0_TREE)
-	git worktree prune
-	git worktree add --detach $(A0_TREE) $(A0_COMMIT)
-	$(MAKE) --no-print-directory -C $(A0_TREE) global-place
-
-# Rebuild every stage to the layout stream and the hand-off views, run the whole sign-off, then the
-# project's own checks
+# Rebuild B0 from its release commit, apply and route the B1 change, write the hand-off views, run the
+# whole sign-off, then the project's own checks
 # Both always run, and the target fails if either failed.
-SIGNOFF_CONFIG ?= signoff/jayapura_eq_b0.toml
+SIGNOFF_CONFIG ?= signoff/jayapura_eq_b1.toml
 SIGNOFF_OUT ?= build/signoff_full
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-signoff: a0-start handoff
+signoff: b0-start synth b1-layout
+	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory signoff-layout
 
 # The whole sign-off run and the own checks on the variant's existing layout

@@ -38,7 +38,7 @@ HANDOFF_PORTS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ports/nomina
 
 .PHONY: handoff handoff-views handoff-sessions handoff-checks views
 
-handoff: gds
+handoff: b1-layout
 	$(MAKE) --no-print-directory handoff-views
 
 # Views, checks and clock reports from the variant's existing layout
@@ -46,7 +46,8 @@ handoff-views:
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-sessions
 	cp $(OWN_RESULTS)/6_final.gds $(HANDOFF_DIR)/jayapura_eq.gds
-	openroad -python -exit -no_splash scripts/spare_cells.py --db $(OWN_RESULTS)/6_final.odb --out $(HANDOFF_DIR)/spare_cells.csv
+	openroad -python -exit -no_splash scripts/spare_cells.py --db $(OWN_RESULTS)/6_final.odb --out $(HANDOFF_DIR)/spare_cells.csv \
+	  $(if $(SPARE_BINDING),--binding $(SPARE_BINDING))
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(OWN_RESULTS)/6_final.spef $(HANDOFF_DIR)/jayapura_eq_$$corner.spef; \
 	done
@@ -152,6 +153,6 @@ handoff-checks:
 
 
 views:
-	mkdir -p views/b0
+	mkdir -p views/$(FLOW_VARIANT)
 	cp $(HANDOFF_DIR)/jayapura_eq.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/jayapura_eq_$(corner).lib) \
-	  $(HANDOFF_DIR)/spare_cells.csv views/b0/
+	  $(HANDOFF_DIR)/spare_cells.csv views/$(FLOW_VARIANT)/

@@ -83,11 +83,11 @@ start = "build/b0/src/build/flow/results/asap7/jayapura_eq/b0/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 
-# Size of the change: at most five times the nets that the patch names (flow/b1_binding.csv,
-# 57 nets), nets rerouted for DRT-1231 included. make b1-patch checks this bound against the patch.
+# Size of the change: at most five times the 59 nets that the patch names in flow/b1_binding.csv,
+# nets rerouted for DRT-1231 included. make b1-patch checks the bound against the patch.
 [[goal]]
 figure = "nets_rerouted"
-max = 285
+max = 295
 
 # Hand-off views and the spare list with the patch's binding, rebuilt by make handoff from the judged layout
 [[rebuilt]]
