@@ -8,7 +8,8 @@ concrete cases through it and reported only faults they could show, each with
 its failing case (R1 to R14). A second review of the bridge across a core
 reset added C1 and C2, and the plan of ECO E1 (the revision in ``ID`` and
 the ``EVENTS`` register, made on the released layout) added E1 to E5. A review
-of the stepping B0 plan added S1 to S9. The
+of the stepping B0 plan added S1 to S9, and a review of the stepping B1 plan
+added B1-1 to B1-7. The
 table gives each fault, the fix now in the specification and the run that
 covers it. Bench runs are named by their plusargs, and the ECO's runs are
 those of its own patched bench and sign-off configuration.
@@ -313,3 +314,65 @@ those of its own patched bench and sign-off configuration.
      - low
      - The limits of each metal change are locked when that change is filed.
      - ``lock`` (B0's configuration includes its own locked limits)
+   * - B1-1
+     - A patch rebuilt cone by cone gives each of the 96 counter D pins a new
+       select, about four a group, so it needs about 24 spare groups reaching
+       40 µm from the counters.
+     - high
+     - The patch is written at the cause: each counter's event is gated once
+       where it enters that counter (17 entry pins), and ``EVENTS`` keeps the
+       raw event. 29 spare gates in 6 groups.
+     - ``equiv`` of B1's layout with B1's synthesis, the binding list
+       (``flow/b1_binding.csv``), runs/b1 (patch)
+   * - B1-2
+     - New reset loads on the reset tree's root slow B0's worst setup path,
+       which starts at the core reset synchronizer.
+     - high
+     - The freeze flip-flop's synchronous reset comes from the leaf of the
+       reset buffer tree nearest the counters, through an AO21. The new
+       paths are timed at the slow corner before the route.
+     - ``make b1-timing``, ``slack`` of B1 (functional mode, slow corner)
+   * - B1-3
+     - With the RTL at 0x11, the revision check refuses bit 8 and the spare
+       check refuses every used spare, and the patch finder would copy a new
+       tie cell, which ``base_layers`` refuses.
+     - high
+     - Bit 8 moves by the edit list to the tie-high cell beside it, and both
+       checks read the binding list. Each is run on a wrong binding too,
+       where it must fail.
+     - ``make revision-check``, ``make spare-check`` (with their failing
+       runs), ``frozen`` (``base_layers``)
+   * - B1-4
+     - Every earlier route of a subset of nets on A0's layout stopped on
+       DRT-1231 at pins far from the change, and the ways past it rerouted
+       3,334 or 37,681 nets.
+     - high
+     - On DRT-1231 the route destroys the wires of the net at that pin and
+       runs again, within the ``nets_rerouted`` goal, and records the pins.
+       A pin found by an earlier run is listed in
+       ``flow/b1_access_nets.txt`` and its net is rerouted from the start.
+     - runs/b1 (route), ``goals`` (``nets_rerouted``)
+   * - B1-5
+     - Clock nets held as special wiring bring back the corner-spacing and
+       end-of-line escape of B0's held-wire step.
+     - high
+     - No net is held as special wiring. Clock nets are ordinary wires that
+       the router may move, and the clock report and both modes' hold are
+       read again after the route.
+     - ``drc`` of B1, ``make clock-report``, ``slack``
+   * - B1-6
+     - The clock-move budget was counted to the 350 ps limit, not to B0's own
+       targets (340 ps, and 3.9 ps above the +5 ps hold target in shift mode
+       at the fast corner).
+     - low
+     - The plan budgets against 340 ps and 3.9 ps, and both modes are timed
+       again after the route.
+     - ``make clock-report``, ``slack`` of B1 (both modes, every corner)
+   * - B1-7
+     - A freeze bit in ``WSET_ENABLE`` shares the set enables' write, so a
+       freeze would disable every weight set, and a B0 driver writing all
+       ones would stop every counter.
+     - low
+     - The freeze is a register of its own at 0x18, which every earlier
+       revision refused.
+     - ``+test=freeze`` (under traffic with the weight sets enabled)

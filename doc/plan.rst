@@ -1085,6 +1085,96 @@ netlist, the clock report on the clock-tree database of a trial build, and
 equivalence and LVS on the first routed B0. The release build runs them all
 again on its own layout.
 
+Stepping B1
+===========
+
+B1 is the first metal-only change on B0. It adds the counter freeze, a core
+register ``FREEZE`` at 0x18, which release 1.3 asks for after the RTL freeze,
+and ``ID`` bits 15:8 read 0x11 (base B, revision 1). The change goes into the
+RTL, model, testbench and interface document as any change does, so that the
+bench, coverage, mutants and equivalence judge it, and into the layout as a
+patch on B0's spare cells and wires. 0x18 was unmapped in every earlier
+revision, so no earlier driver writes it.
+
+``make signoff`` builds B0's final database from the release 1.2 commit
+(37fdfdf) in a worktree of its own under ``build/b0`` (``make b0-start``),
+applies and routes the patch there, and signs off variant b1. Its
+configuration keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree`` against B0's final database. Signal routing
+ends at M7, so the change leaves M8, M9, V7 and V8 as they are, and the
+configuration holds those four layers.
+
+Patch
+-----
+
+The patch is written at the cause. Each counter's count event is gated once
+where it enters that counter, and ``EVENTS`` and ``LAST_REFUSED`` keep the raw
+event. ``scripts/b1_patch.py`` finds the entry points in B0's netlist: from
+each event's source net it follows buffers and inverters to the first pins
+whose fan-out reaches only that counter's flip-flops, and it stops if a gate
+serves the counter and other registers alike. Five counters take their event
+from a flip-flop's QN, and the refused-write event comes from the one net that
+reaches exactly that counter, ``EVENTS`` bit 4 and ``LAST_REFUSED``. That gives
+17 entry pins. A patch finder that rebuilt each changed register's cone would
+have given all 96 counter D pins a new select, about four selects a group and
+24 groups.
+
+The register itself takes its decode of 0x18 from the address flip-flops' QN
+and two existing terms (decode and not stale, address bits 1:0 zero), one
+spare flip-flop, and the write and keep terms in front of its D. Read-back,
+status and write accept are patched at the response registers: a register
+access to 0x18 now answers 0x01 in place of 0x04 (status bits 0 and 2) and
+returns the freeze bit in read data bit 0. The read data's D logic is on B0's
+critical path, and it ends in an inverter, so a NAND2 of the inverter's input
+and the new term takes the inverter's place rather than adding a gate behind
+it.
+
+Every gate is mapped onto the spare masters and bound to the nearest free
+spare of its master to its loads, gates that feed a register first. The
+freeze flip-flop is a spare ``SDFHx1`` near the counters. Its SI, SE and clock
+stay, and its QN keeps its scan link and takes the new loads. Its synchronous
+reset comes from the leaf of the core reset buffer tree nearest the counters,
+through an AO21, never from the tree's root after the reset synchronizer,
+where B0's worst setup path starts. The binding list ``flow/b1_binding.csv``
+is generated from B0's layout by the same script and committed, and
+``make b1-patch`` fails if a new run of the script gives another list.
+
+Revision bit 8 moves by the same edit list from its tie-low cell to the
+tie-high cell beside it (``revision_opposite_0``). The patch finder is not
+used for it, since it would copy a new tie cell.
+
+Route
+-----
+
+The route runs in one OpenROAD session on a copy of B0's final database:
+``global_route -start_incremental``, the edits, the changed nets' wires
+destroyed, ``global_route -end_incremental`` and ``detailed_route``. Every
+other wire stays an ordinary wire, so the router applies its corner-spacing
+and end-of-line rules against it and may move neighbours to clear the changed
+nets. Clock nets are ordinary wires too, so they may move, and the clock
+report and both modes' hold are read again after the route. On DRT-1231 (a
+pin without access) the route destroys the wires of the nets at that pin's
+cell too and runs again, up to four times, and records the pins.
+
+The size of the change is bounded by a goal on ``nets_rerouted`` of five
+times the 59 nets that the patch names, 295, set in the configuration from
+the patch before the route. ``make b1-patch`` fails if the goal and the patch
+disagree.
+
+B0's held-wire route step (``flow/metal*.tcl``) stays in the repository as
+a tried method with its record. No target of the B1 flow uses it.
+
+Timing
+------
+
+A metal-only change cannot swap a cell, so setup and hold are closed with
+spare buffers and inverter pairs as delay and with the route. B0's own
+headroom targets stay B1's targets, so that B2 is still possible: insertion at
+most 340 ps at the slow corner (35.5 ps above B0's 304.5) and hold at least
++5 ps in both modes at every corner (3.9 ps above B0's shift hold of +8.9 ps at
+the fast corner). ``make b1-timing`` times the patch's paths at the slow
+corner on the edited netlist before the route, with placement estimates.
+
 Main sizes and margins
 ======================
 

@@ -50,6 +50,8 @@ b1-route: b1-patch
 # make b1-route-edits FLOW_VARIANT=<variant> B1_EDIT_FILE=<edits> B1_REROUTED_FILE=<list to write>
 B1_EDIT_FILE ?= $(B1_WORK)/edits.tcl
 B1_REROUTED_FILE ?= $(B1_WORK)/rerouted.txt
+# Nets at pins where an earlier route stopped on DRT-1231 (runs/b1)
+B1_ACCESS_FILE ?= flow/b1_access_nets.txt
 b1-route-edits:
 	test -f $(B1_EDIT_FILE) && test -f $(B0_START)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_WORK)/reports/asap7/jayapura_eq/$(FLOW_VARIANT)
@@ -61,7 +63,7 @@ b1-route-edits:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b1_route.tcl RUN_LOG_NAME_STEM=5_9_b1_route \
 	  B1_EDITS=$(abspath $(B1_EDIT_FILE)) B1_THREADS=$(B1_THREADS) B1_RETRIES=$(B1_RETRIES) \
 	  B1_ROUTE_ITERATIONS=$(B1_ROUTE_ITERATIONS) B1_REROUTED=$(abspath $(B1_REROUTED_FILE)) \
-	  B1_LOG=$(FLOW_LOGS)/5_9_b1_route.log
+	  B1_ACCESS_NETS=$(abspath $(B1_ACCESS_FILE))
 
 # Final database, parasitics, reports and layout stream of B1
 b1-finish:
@@ -103,3 +105,17 @@ b1-timing: b1-patch
 	    B1_EDITS=$(CURDIR)/$(B1_WORK)/edits.tcl | grep -v "^\[INFO\|^read_liberty" > $(B1_WORK)/timing_$$mode.rpt || exit 1; \
 	  grep "b1 timing:" $(B1_WORK)/timing_$$mode.rpt; \
 	done
+
+# Spare trial of the incremental route on a scratch copy of B0
+# Every spare type of five groups, the densest and group 068 among them, is wired from nearby nets of the
+# core clock into the spare flip-flops and routed as variant b1_spare. A ring-clock source would make a
+# capture-hold path between the clocks into the core-clock spare flip-flop, so the edit list takes none.
+B1_SPARE_WORK ?= build/b1_spare
+.PHONY: b1-spare-trial
+b1-spare-trial: $(B0_START)
+	mkdir -p $(B1_SPARE_WORK)
+	B1_SPARE_DB=$(B0_START) B1_SPARE_EDITS=$(B1_SPARE_WORK)/edits.tcl B1_SPARE_NETS=$(B1_SPARE_WORK)/nets.txt \
+	  openroad -exit -no_init -no_splash flow/b1_spare_trial.tcl
+	$(MAKE) --no-print-directory b1-route-edits FLOW_VARIANT=b1_spare B1_EDIT_FILE=$(B1_SPARE_WORK)/edits.tcl \
+	  B1_REROUTED_FILE=$(B1_SPARE_WORK)/rerouted.txt
+	$(MAKE) --no-print-directory b1-finish FLOW_VARIANT=b1_spare

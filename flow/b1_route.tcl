@@ -108,6 +108,17 @@ proc b1_destroy {names} {
   }
   return $count
 }
+# Nets at pins that stopped an earlier run on DRT-1231 lose their wires from the start
+set handle [open $::env(B1_ACCESS_NETS) r]
+foreach line [split [read $handle] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match #* $line]} {
+    b1_net $line
+    dict set changed $line 1
+    puts "b1 route: $line rerouted for an earlier DRT-1231"
+  }
+}
+close $handle
 set rerouted [dict keys $changed]
 puts "b1 route: wires of [b1_destroy $rerouted] nets destroyed"
 global_route -end_incremental
@@ -119,35 +130,50 @@ if {[env_var_exists_and_non_empty dbProcessNode]} {
   lappend drt_args -db_process_node $::env(dbProcessNode)
 }
 set retries 0
+set b1_access_pins {}
 while {1} {
   set start [clock seconds]
+  set drt_log $::env(REPORTS_DIR)/b1_route_$retries.log
+  log_begin $drt_log
   set failed [catch {detailed_route {*}$drt_args} message]
+  log_end
   puts "b1 route: detailed route [expr {[clock seconds] - $start}] s, [expr {$failed ? "stopped" : "finished"}]"
   if {!$failed} {
     break
   }
-  if {![regexp {DRT-1231} $message] && ![regexp {DRT-1231} [read [open $::env(B1_LOG) r]]]} {
+  # The error names its pin only in the log
+  set handle [open $drt_log r]
+  set log [read $handle]
+  close $handle
+  set pins {}
+  foreach {- pin_path} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    lappend pins $pin_path
+  }
+  set pins [lsort -unique $pins]
+  if {![regexp {DRT-1231} $message] || [llength $pins] == 0} {
     error "b1 route: detailed route stopped: $message"
   }
   incr retries
   if {$retries > $::env(B1_RETRIES)} {
     error "b1 route: still stopped on DRT-1231 after $retries retries"
   }
+
   # Nets at the pins without access
   set extra {}
-  foreach {- inst_name pin_name} [regexp -all -inline {pin\s+(\S+)/(\S+)} $message] {
-    set inst [$block findInst $inst_name]
+  foreach pin_path $pins {
+    set split [string last / $pin_path]
+    set inst [$block findInst [string range $pin_path 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} {
-      continue
+      error "b1 route: DRT-1231 names $pin_path, which is not in the design"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $changed [$net getName]]} {
-        lappend extra [$net getName]
-        dict set changed [$net getName] 1
-      }
+    set iterm [$inst findITerm [string range $pin_path [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![dict exists $changed [$net getName]]} {
+      lappend extra [$net getName]
+      dict set changed [$net getName] 1
+      lappend ::b1_access_pins $pin_path
+      puts "b1 route: DRT-1231 at $pin_path, net [$net getName]"
     }
-    puts "b1 route: DRT-1231 at $inst_name/$pin_name"
   }
   if {[llength $extra] == 0} {
     error "b1 route: DRT-1231 without a pin that names new nets: $message"
@@ -164,7 +190,7 @@ foreach name [lsort [dict keys $changed]] {
   puts $out $name
 }
 close $out
-puts "b1 route: [dict size $changed] nets rerouted, $retries retries"
+puts "b1 route: [dict size $changed] nets rerouted, $retries retries, pins without access: $b1_access_pins"
 check_antennas -report_file $::env(REPORTS_DIR)/b1_antennas.log
 if {![design_is_routed]} {
   error "b1 route: design has unrouted nets"

@@ -80,29 +80,61 @@ layout-figures:
 	UTILIZATION_LOW=$(START_UTILIZATION_LOW) UTILIZATION_HIGH=$(START_UTILIZATION_HIGH) \
 	openroad -exit -no_init scripts/layout_figures.tcl
 
+# Binding list of a metal-only change, read by the revision and spare checks (empty: no change)
+SPARE_BINDING ?=
+BINDING_OPTION = $(if $(SPARE_BINDING),--binding $(SPARE_BINDING))
+
 # Revision cells: all eight pairs side by side with the RTL's bits, and the check itself seen to fail on
-# a copy of the same layout without the opposite cell of bit 3
+# a copy of the same layout without the opposite cell of bit 3, and on a binding list that moves the
+# wrong bit
 REVISION_DB ?= $(OWN_RESULTS)/6_final.odb
 revision-check:
 	mkdir -p $(OWN_OUT)/revision
-	openroad -python -exit -no_splash scripts/revision_check.py --db $(REVISION_DB)
+	openroad -python -exit -no_splash scripts/revision_check.py --db $(REVISION_DB) $(BINDING_OPTION)
 	FAULT_IN=$(REVISION_DB) FAULT_OUT=$(OWN_OUT)/revision/without_opposite.odb \
 	  openroad -exit -no_init -no_splash tests/own/drop_opposite.tcl
 	@openroad -python -exit -no_splash scripts/revision_check.py --db $(OWN_OUT)/revision/without_opposite.odb \
-	  > $(OWN_OUT)/revision/without_opposite.log 2>&1; status=$$?; \
+	  $(BINDING_OPTION) > $(OWN_OUT)/revision/without_opposite.log 2>&1; status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "revision-check: FAIL: bit 3: no opposite cell" $(OWN_OUT)/revision/without_opposite.log; then \
 	  echo "revision-check: fails on the layout without the opposite cell of bit 3, as it must"; \
 	else \
 	  cat $(OWN_OUT)/revision/without_opposite.log; \
 	  echo "revision-check: FAIL: exit $$status on the layout without the opposite cell of bit 3"; exit 1; \
 	fi
+	@if [ -z "$(SPARE_BINDING)" ]; then \
+	  echo "revision-check: no binding list (SPARE_BINDING), so no run on a wrong binding"; exit 0; \
+	fi; \
+	wrong=$(OWN_OUT)/revision/wrong_binding.csv; \
+	python3 tests/own/wrong_binding.py --kind revision $(SPARE_BINDING) $$wrong || exit 1; \
+	openroad -python -exit -no_splash scripts/revision_check.py --db $(REVISION_DB) --binding $$wrong \
+	  > $(OWN_OUT)/revision/wrong_binding.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -qF -f $$wrong.expect $(OWN_OUT)/revision/wrong_binding.log; then \
+	  echo "revision-check: fails on the binding list that moves the wrong bit, as it must"; \
+	else \
+	  cat $(OWN_OUT)/revision/wrong_binding.log; \
+	  echo "revision-check: FAIL: exit $$status on the binding list that moves the wrong bit"; exit 1; \
+	fi
 
 # Spare cells: every group complete, tied and dont_touch as planned, flip-flops on the tree and the
-# chains, and the list that the hand-off carries
+# chains, used spares as bound, and the list that the hand-off carries. The check is also seen to
+# fail on a binding list that names the wrong spare.
 SPARE_DB ?= $(OWN_RESULTS)/6_final.odb
 spare-check:
-	mkdir -p $(OWN_OUT)
-	openroad -python -exit -no_splash scripts/spare_cells.py --db $(SPARE_DB) --out $(OWN_OUT)/spare_cells.csv
+	mkdir -p $(OWN_OUT)/spare
+	openroad -python -exit -no_splash scripts/spare_cells.py --db $(SPARE_DB) --out $(OWN_OUT)/spare_cells.csv $(BINDING_OPTION)
+	@if [ -z "$(SPARE_BINDING)" ]; then \
+	  echo "spare-check: no binding list (SPARE_BINDING), so no run on a wrong binding"; exit 0; \
+	fi; \
+	wrong=$(OWN_OUT)/spare/wrong_binding.csv; \
+	python3 tests/own/wrong_binding.py --kind spare $(SPARE_BINDING) $$wrong || exit 1; \
+	openroad -python -exit -no_splash scripts/spare_cells.py --db $(SPARE_DB) --binding $$wrong \
+	  --out $(OWN_OUT)/spare/wrong_binding_cells.csv > $(OWN_OUT)/spare/wrong_binding.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -qF -f $$wrong.expect $(OWN_OUT)/spare/wrong_binding.log; then \
+	  echo "spare-check: fails on the binding list that names the wrong spare, as it must"; \
+	else \
+	  cat $(OWN_OUT)/spare/wrong_binding.log; \
+	  echo "spare-check: FAIL: exit $$status on the binding list that names the wrong spare"; exit 1; \
+	fi
 
 # Routed layout with the spare cells marked, from the GDS and the spare list
 SPARE_PICTURE ?= $(OWN_OUT)/spare_cells.png

@@ -1,16 +1,67 @@
 # Revision cell check
 
 import argparse
+import csv
 import re
 import sys
 
 import odb
+
+BINDING_FIELDS = ["kind", "gate", "master", "instance", "group", "connections"]
+
+
+def read_moves(path):
+    # Raise ValueError with the line at fault, so that a list that cannot be read fails the check
+    with open(path) as handle:
+        lines = [(number, line) for number, line in enumerate(handle, 1)
+                 if line.strip() and not line.startswith("#")]
+    if not lines:
+        raise ValueError("no header")
+    header = next(csv.reader([lines[0][1]]))
+    if header != BINDING_FIELDS:
+        raise ValueError(f"line {lines[0][0]}: header {','.join(header)}, not {','.join(BINDING_FIELDS)}")
+    moves = {}
+    for number, line in lines[1:]:
+        fields = next(csv.reader([line]))
+        if len(fields) != len(BINDING_FIELDS):
+            raise ValueError(f"line {number}: {len(fields)} fields, not {len(BINDING_FIELDS)}")
+        row = dict(zip(BINDING_FIELDS, (field.strip() for field in fields)))
+        if row["kind"] not in ("spare", "move", "revision"):
+            raise ValueError(f"line {number}: kind {row['kind']!r}")
+        pairs = row["connections"].split()
+        if not pairs or any("=" not in pair or pair.startswith("=") or pair.endswith("=") for pair in pairs):
+            raise ValueError(f"line {number}: connections {row['connections']!r} are not PIN=NET")
+        if row["kind"] != "revision":
+            continue
+        # Gates are named by the ID bit, 8 to 15
+        gate = re.match(r"^revision_bit_(\d+)$", row["gate"])
+        if not gate or not 8 <= int(gate.group(1)) <= 15:
+            raise ValueError(f"line {number}: gate {row['gate']!r} is not revision_bit_8 to revision_bit_15")
+        if len(pairs) != 1:
+            raise ValueError(f"line {number}: connections {row['connections']!r} are not one PIN=NET")
+        bit = int(gate.group(1)) - 8
+        if bit in moves:
+            raise ValueError(f"line {number}: bit {bit} is moved twice")
+        row["pin"], row["net"] = pairs[0].split("=", 1)
+        row["line"] = number
+        moves[bit] = row
+    return moves
+
+
+def output(inst):
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    return outputs[0] if outputs else None
+
+
+def loads(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True)
     parser.add_argument("--package", default="rtl/jeq_pkg.sv")
+    parser.add_argument("--binding", help="binding list of a metal-only change")
     args = parser.parse_args()
     failures = []
 
@@ -22,6 +73,17 @@ def main():
         sys.exit(1)
     revision = int(match.group(1), 16)
     print(f"revision-check: RTL revision 0x{revision:02X}, layout {args.db}")
+
+    # Read the moved bits from the binding list
+    moves = {}
+    if args.binding:
+        try:
+            moves = read_moves(args.binding)
+        except (OSError, ValueError, csv.Error) as error:
+            print(f"revision-check: FAIL: binding list {args.binding} cannot be read: {error}")
+            sys.exit(1)
+        print(f"revision-check: binding list {args.binding} moves "
+              f"{', '.join(f'bit {bit}' for bit in sorted(moves)) if moves else 'no bit'}")
 
     db = odb.dbDatabase.create()
     odb.read_db(db, args.db)
@@ -45,32 +107,67 @@ def main():
         value = (revision >> bit) & 1
         cell = cells.get(bit)
         opposite = block.findInst(f"revision_opposite_{bit}")
+        move = moves.get(bit)
         if cell is None:
             continue
-        want = "TIEHI" if value else "TIELO"
-        other = "TIELO" if value else "TIEHI"
         master = cell.getMaster().getName()
-        if not master.startswith(want):
-            failures.append(f"bit {bit}: revision cell is {master}, the RTL gives {value}")
         if not cell.isDoNotTouch():
             failures.append(f"bit {bit}: revision cell is not dont_touch")
-
-        # Check that the bit's net leaves the cell for the read logic
-        outputs = [iterm for iterm in cell.getITerms() if iterm.isOutputSignal()]
-        net = outputs[0].getNet() if outputs else None
-        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
-        if not loads:
-            failures.append(f"bit {bit}: revision cell drives nothing")
-
         if opposite is None:
             failures.append(f"bit {bit}: no opposite cell revision_opposite_{bit}")
             continue
         opposite_master = opposite.getMaster().getName()
-        if not opposite_master.startswith(other):
-            failures.append(f"bit {bit}: opposite cell is {opposite_master}, not a {other} cell")
-        for iterm in opposite.getITerms():
-            if iterm.isOutputSignal() and iterm.getNet() is not None and len(iterm.getNet().getITerms()) > 1:
-                failures.append(f"bit {bit}: opposite cell drives {iterm.getNet().getName()}")
+        if master[:5] not in ("TIEHI", "TIELO") or opposite_master[:5] != {"TIEHI": "TIELO", "TIELO": "TIEHI"}.get(master[:5]):
+            failures.append(f"bit {bit}: revision cell {master} and opposite cell {opposite_master} are no tie pair")
+        cell_net = output(cell).getNet() if output(cell) else None
+
+        if move is None:
+            # Check the bit as placed: the revision cell drives the read logic
+            want = "TIEHI" if value else "TIELO"
+            if not master.startswith(want):
+                failures.append(f"bit {bit}: revision cell is {master}, the RTL gives {value}")
+            if not loads(cell_net):
+                failures.append(f"bit {bit}: revision cell drives nothing")
+            for iterm in opposite.getITerms():
+                if iterm.isOutputSignal() and iterm.getNet() is not None and len(iterm.getNet().getITerms()) > 1:
+                    failures.append(f"bit {bit}: opposite cell drives {iterm.getNet().getName()}")
+            driver, net = cell, cell_net
+        else:
+            # Check the moved bit: the opposite cell takes the net and its loads
+            where = f"binding line {move['line']}"
+            if move["instance"] != opposite.getName():
+                failures.append(f"bit {bit}: {where} names {move['instance']}, not {opposite.getName()}")
+            if move["master"] != opposite_master:
+                failures.append(f"bit {bit}: {opposite.getName()} is a {opposite_master}, "
+                                f"the binding gives {move['master']}")
+            iterm = opposite.findITerm(move["pin"])
+            net = iterm.getNet() if iterm else None
+            if iterm is None or not iterm.isOutputSignal():
+                failures.append(f"bit {bit}: {opposite.getName()} has no output {move['pin']}")
+            elif net is None or net.getName() != move["net"]:
+                failures.append(f"bit {bit}: {opposite.getName()}/{move['pin']} is on "
+                                f"{net.getName() if net else 'no net'}, the binding gives {move['net']}")
+            if loads(cell_net):
+                failures.append(f"bit {bit}: revision cell still drives {cell_net.getName()} "
+                                f"({len(loads(cell_net))} loads) after the move")
+
+            # Read the bit's value where the layout drives the listed net
+            bit_net = block.findNet(move["net"])
+            drivers = [other for other in bit_net.getITerms() if other.isOutputSignal()] if bit_net else []
+            if bit_net is None:
+                failures.append(f"bit {bit}: no net {move['net']}")
+            elif not loads(bit_net):
+                failures.append(f"bit {bit}: {bit_net.getName()} has no load")
+            elif len(drivers) != 1:
+                failures.append(f"bit {bit}: {bit_net.getName()} has {len(drivers)} drivers")
+            else:
+                source = drivers[0].getInst().getMaster().getName()
+                layout = {"TIEHI": 1, "TIELO": 0}.get(source[:5])
+                if layout != value:
+                    failures.append(f"bit {bit}: the layout gives {layout if layout is not None else source} "
+                                    f"({drivers[0].getInst().getName()} drives {bit_net.getName()}), "
+                                    f"the RTL gives {value}")
+            driver = opposite
 
         # Check that the pair stands side by side in one row
         box = cell.getBBox()
@@ -83,8 +180,9 @@ def main():
             failures.append(f"bit {bit}: cells at ({box.xMin() / micron:.3f}, {box.yMin() / micron:.3f}) and "
                             f"({other_box.xMin() / micron:.3f}, {other_box.yMin() / micron:.3f}) are not side by side")
         print(f"revision-check: bit {bit} = {value}, {master} with {opposite_master} at "
-              f"({box.xMin() / micron:.3f}, {box.yMin() / micron:.3f}) um, net {net.getName() if net else '-'}, "
-              f"{len(loads)} loads")
+              f"({box.xMin() / micron:.3f}, {box.yMin() / micron:.3f}) um, "
+              f"{'moved, ' if move else ''}{driver.getName()} drives {net.getName() if net else '-'} with "
+              f"{len(loads(net))} loads")
 
     for failure in failures:
         print(f"revision-check: FAIL: {failure}")

@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import csv
 import re
 import sys
 
@@ -21,6 +22,150 @@ GROUP = {
     "buf": ("BUFx4_ASAP7_75t_L", 1),
     "tielo": ("TIELOx1_ASAP7_75t_L", 1),
 }
+
+BINDING_FIELDS = ["kind", "gate", "master", "instance", "group", "connections"]
+
+
+def read_binding(path):
+    # Raise ValueError with the line at fault, so that a list that cannot be read fails the check
+    rows = []
+    with open(path) as handle:
+        lines = [(number, line) for number, line in enumerate(handle, 1)
+                 if line.strip() and not line.startswith("#")]
+    if not lines:
+        raise ValueError("no header")
+    header = next(csv.reader([lines[0][1]]))
+    if header != BINDING_FIELDS:
+        raise ValueError(f"line {lines[0][0]}: header {','.join(header)}, not {','.join(BINDING_FIELDS)}")
+    for number, line in lines[1:]:
+        fields = next(csv.reader([line]))
+        if len(fields) != len(BINDING_FIELDS):
+            raise ValueError(f"line {number}: {len(fields)} fields, not {len(BINDING_FIELDS)}")
+        row = dict(zip(BINDING_FIELDS, (field.strip() for field in fields)))
+        if row["kind"] not in ("spare", "move", "revision"):
+            raise ValueError(f"line {number}: kind {row['kind']!r}")
+        if not row["instance"] or not row["master"]:
+            raise ValueError(f"line {number}: no instance or master")
+        if row["kind"] == "spare" and not row["group"].isdigit():
+            raise ValueError(f"line {number}: group {row['group']!r} of a spare row")
+        pairs = row["connections"].split()
+        if not pairs or any("=" not in pair or pair.startswith("=") or pair.endswith("=") for pair in pairs):
+            raise ValueError(f"line {number}: connections {row['connections']!r} are not PIN=NET")
+        row["pins"] = dict(pair.split("=", 1) for pair in pairs)
+        if len(row["pins"]) != len(pairs):
+            raise ValueError(f"line {number}: a pin is listed twice")
+        row["line"] = number
+        rows.append(row)
+    return rows
+
+
+def wire_shapes(wire):
+    # Yield (layer, box) for every segment, via layer and patch of a routed wire
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    points = {}
+    layer = None
+    width = 0
+    last = None
+    last_extension = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return
+        index = decoder.getJunctionId()
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE,
+                      odb.dbWireDecoder.JUNCTION):
+            layer = decoder.getLayer()
+            width = layer.getWidth()
+            last = points.get(decoder.getJunctionValue()) if opcode == odb.dbWireDecoder.JUNCTION else None
+            last_extension = None
+        elif opcode == odb.dbWireDecoder.RULE:
+            width = decoder.getRule().getWidth()
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            if opcode == odb.dbWireDecoder.POINT:
+                x, y = decoder.getPoint()
+                extension = None
+            else:
+                x, y, extension = decoder.getPoint_ext()
+            points[index] = (x, y)
+            if last is not None:
+                half = width // 2
+                start = (last, half if last_extension is None else last_extension)
+                end = ((x, y), half if extension is None else extension)
+                if (end[0][0], end[0][1]) < (start[0][0], start[0][1]):
+                    start, end = end, start
+                (x0, y0), e0 = start
+                (x1, y1), e1 = end
+                if y0 == y1:
+                    yield layer, (x0 - e0, y0 - half, x1 + e1, y0 + half)
+                else:
+                    yield layer, (x0 - half, y0 - e0, x0 + half, y1 + e1)
+            last = (x, y)
+            last_extension = extension
+        elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            x, y = last
+            points[index] = last
+            for box in via.getBoxes():
+                yield box.getTechLayer(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+            bottom = via.getBottomLayer()
+            layer = via.getTopLayer() if layer.getName() == bottom.getName() else bottom
+            width = layer.getWidth()
+            last_extension = None
+        elif opcode == odb.dbWireDecoder.RECT:
+            # The Python binding cannot return a patch's offsets, so read them from the wire's data
+            x, y = last
+            dx1, dy1, dx2, dy2 = (wire.getData(index + k) for k in range(4))
+            yield layer, (x + dx1, y + dy1, x + dx2, y + dy2)
+
+
+def covered_pins(block, cells):
+    # Map (cell, pin) to the other nets routed over the pin on its own layer and on the layer above
+    tech = block.getDb().getTech()
+    grid = 2 * block.getDbUnitsPerMicron()
+    buckets = collections.defaultdict(list)
+    found = {}
+    for inst in cells:
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            key = (inst.getName(), iterm.getMTerm().getName())
+            found[key] = {"covered": set(), "overlaid": set()}
+            own = iterm.getNet().getName() if iterm.getNet() else None
+            for layer, rect in iterm.getGeometries():
+                if layer.getType() != "ROUTING":
+                    continue
+                box = (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                above = tech.findRoutingLayer(layer.getRoutingLevel() + 1)
+                targets = [(layer.getName(), "covered")]
+                if above is not None:
+                    targets.append((above.getName(), "overlaid"))
+                for target, relation in targets:
+                    for gx in range(box[0] // grid, box[2] // grid + 1):
+                        for gy in range(box[1] // grid, box[3] // grid + 1):
+                            buckets[(target, gx, gy)].append((box, key, own, relation))
+    layers = {target for target, _, _ in buckets}
+
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        name = net.getName()
+        for layer, box in wire_shapes(wire):
+            layer_name = layer.getName()
+            if layer_name not in layers:
+                continue
+            for gx in range(box[0] // grid, box[2] // grid + 1):
+                for gy in range(box[1] // grid, box[3] // grid + 1):
+                    for pin_box, key, own, relation in buckets.get((layer_name, gx, gy), ()):
+                        if name == own:
+                            continue
+                        if min(box[2], pin_box[2]) > max(box[0], pin_box[0]) and \
+                                min(box[3], pin_box[3]) > max(box[1], pin_box[1]):
+                            found[key][relation].add(name)
+    return found
 
 
 def driver(net):
@@ -44,21 +189,23 @@ def free_clock(net):
     return False
 
 
-def reaches_scan_input(net):
-    # True where the net reaches an SI pin or a port through buffers, as hold repair leaves a chain link
-    for _ in range(32):
-        if net is None:
-            return False
-        if net.getBTerms():
-            return True
-        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-        if any(load.getMTerm().getName() == "SI" for load in loads):
-            return True
-        buffers = [load for load in loads if load.getInst().getMaster().getName().startswith(("BUF", "HB"))]
-        if len(buffers) != 1 or len(loads) != 1:
-            return False
-        outputs = [iterm for iterm in buffers[0].getInst().getITerms() if iterm.isOutputSignal()]
-        net = outputs[0].getNet() if outputs else None
+def reaches_scan_input(net, shared=False, depth=32):
+    # True where the net reaches an SI pin or a port through buffers, as hold repair leaves a chain link.
+    # A used flip-flop's output also carries the patch's loads (shared), so every buffer is followed there.
+    if net is None or depth == 0:
+        return False
+    if net.getBTerms():
+        return True
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if any(load.getMTerm().getName() == "SI" for load in loads):
+        return True
+    if not shared and len(loads) != 1:
+        return False
+    for load in loads:
+        if load.getInst().getMaster().getName().startswith(("BUF", "HB")):
+            outputs = [iterm for iterm in load.getInst().getITerms() if iterm.isOutputSignal()]
+            if outputs and reaches_scan_input(outputs[0].getNet(), shared, depth - 1):
+                return True
     return False
 
 
@@ -66,10 +213,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--binding", help="binding list of a metal-only change")
     parser.add_argument("--groups", type=int, default=100, help="planned number of groups")
     parser.add_argument("--reach", type=float, default=15.0, help="planned reach in um, Manhattan")
     args = parser.parse_args()
     failures = []
+
+    # Read the binding list
+    binding = []
+    if args.binding:
+        try:
+            binding = read_binding(args.binding)
+        except (OSError, ValueError, csv.Error) as error:
+            print(f"spare-cells: FAIL: binding list {args.binding} cannot be read: {error}")
+            sys.exit(1)
+        kinds = collections.Counter(row["kind"] for row in binding)
+        print(f"spare-cells: binding list {args.binding}: {kinds['spare']} spare, {kinds['move']} move and "
+              f"{kinds['revision']} revision rows")
 
     db = odb.dbDatabase.create()
     odb.read_db(db, args.db)
@@ -97,6 +257,38 @@ def main():
     if abs(len(groups) - args.groups) > 0.15 * args.groups:
         failures.append(f"{len(groups)} groups, planned about {args.groups}")
 
+    # Check every row's instance and master, and the pins of move rows
+    used = {}
+    for row in binding:
+        where = f"binding line {row['line']}"
+        inst = block.findInst(row["instance"])
+        if inst is None:
+            failures.append(f"{where}: no instance {row['instance']}")
+            continue
+        master = inst.getMaster().getName()
+        if master != row["master"]:
+            failures.append(f"{where}: {row['instance']} is a {master}, the binding gives {row['master']}")
+        if row["kind"] == "spare":
+            found = re.match(r"^spare_(\d+)_", row["instance"])
+            if not found:
+                failures.append(f"{where}: {row['instance']} is no spare cell")
+                continue
+            if int(found.group(1)) != int(row["group"]):
+                failures.append(f"{where}: {row['instance']} is in group {int(found.group(1))}, "
+                                f"the binding gives {row['group']}")
+            if row["instance"] in used:
+                failures.append(f"{where}: {row['instance']} is bound twice")
+            used[row["instance"]] = row
+        elif row["kind"] == "move":
+            for pin, net_name in row["pins"].items():
+                iterm = inst.findITerm(pin)
+                net = iterm.getNet() if iterm else None
+                if iterm is None:
+                    failures.append(f"{where}: {row['instance']} has no pin {pin}")
+                elif net is None or net.getName() != net_name:
+                    failures.append(f"{row['instance']}/{pin} is on {net.getName() if net else 'no net'}, "
+                                    f"the binding gives {net_name}")
+
     # Check each group's contents and connections
     rows = []
     centers = []
@@ -115,13 +307,31 @@ def main():
         ys = []
         for kind, inst in members:
             master = inst.getMaster().getName()
+            bound = used.get(inst.getName())
+            listed = bound["pins"] if bound else {}
             if kind not in GROUP or master != GROUP[kind][0]:
                 failures.append(f"{inst.getName()} is a {master}")
-            if kind != "sdfh" and not inst.isDoNotTouch():
+            if kind != "sdfh" and not bound and not inst.isDoNotTouch():
                 failures.append(f"{inst.getName()} is not dont_touch")
+            for pin in listed:
+                if inst.findITerm(pin) is None:
+                    failures.append(f"{inst.getName()} has no pin {pin}, binding line {bound['line']}")
+                elif kind == "sdfh" and pin in ("CLK", "SE", "SI"):
+                    failures.append(f"binding line {bound['line']} moves {inst.getName()}/{pin}, "
+                                    f"but a used flip-flop keeps its CLK, SE and SI")
             for iterm in inst.getITerms():
                 pin = iterm.getMTerm().getName()
                 net = iterm.getNet()
+
+                # Bound pins carry exactly the listed nets
+                if pin in listed and not (kind == "sdfh" and pin in ("CLK", "SE", "SI")):
+                    if net is None or net.getName() != listed[pin]:
+                        failures.append(f"{inst.getName()}/{pin} is on {net.getName() if net else 'no net'}, "
+                                        f"the binding gives {listed[pin]}")
+                    if kind == "sdfh" and pin == "QN" and not reaches_scan_input(net, shared=True):
+                        failures.append(f"{inst.getName()}/QN is no scan link")
+                    continue
+
                 if iterm.isOutputSignal():
                     if kind == "tielo":
                         continue
@@ -144,7 +354,8 @@ def main():
             y = box.yMin() / micron
             xs.append((box.xMin() + box.xMax()) / 2 / micron)
             ys.append((box.yMin() + box.yMax()) / 2 / micron)
-            rows.append((group, inst.getName(), kind, master, x, y, inst.getOrient()))
+            rows.append([group, inst.getName(), kind, master, f"{x:.3f}", f"{y:.3f}", inst.getOrient(),
+                         bound["gate"] if bound else "", bound["connections"] if bound else ""])
         centers.append((sum(xs) / len(xs), sum(ys) / len(ys)))
 
     # Measure the reach over the standard-cell rows, Manhattan distance to the nearest group's center
@@ -166,12 +377,40 @@ def main():
     else:
         failures.append("no standard-cell rows")
 
+    # Find the pins under other nets' wires
+    cover = covered_pins(block, [inst for members in groups.values() for _, inst in members])
+    pins = collections.defaultdict(list)
+    for cell, pin in sorted(cover):
+        pins[cell].append(pin)
+    for row in rows:
+        row[7:7] = [" ".join(pin for pin in pins[row[1]] if cover[(row[1], pin)]["covered"]),
+                    " ".join(pin for pin in pins[row[1]] if cover[(row[1], pin)]["overlaid"])]
+    covered = sorted(key for key, found in cover.items() if found["covered"])
+    overlaid = sorted(key for key, found in cover.items() if found["overlaid"])
+    print(f"spare-cells: {len(cover)} signal pins in {len(groups)} groups: {len(covered)} under another net's "
+          f"wire on the pin's own layer, in {len({cell.split('_')[1] for cell, _ in covered})} groups; "
+          f"{len(overlaid)} under another net's wire on the layer above, in "
+          f"{len({cell.split('_')[1] for cell, _ in overlaid})} groups")
+
+    # Name the pins that a change would meet: every pin under another net's wire on its own layer, and
+    # the pins of used spares under a wire on the layer above, which the change's route may have to move
+    for cell, pin in covered:
+        print(f"spare-cells: {cell}/{pin} lies under {' '.join(sorted(cover[(cell, pin)]['covered']))} "
+              f"on its own layer")
+    for cell, pin in overlaid:
+        if cell in used:
+            print(f"spare-cells: {cell}/{pin} of {used[cell]['gate']} lies under "
+                  f"{' '.join(sorted(cover[(cell, pin)]['overlaid']))} on the layer above")
+
     # Write the list
-    with open(args.out, "w") as handle:
-        handle.write("# Spare cells of the layout, written by scripts/spare_cells.py; place in um, lower left\n")
-        handle.write("group,cell,kind,master,x_um,y_um,orient\n")
-        for group, name, kind, master, x, y, orient in rows:
-            handle.write(f"{group},{name},{kind},{master},{x:.3f},{y:.3f},{orient}\n")
+    with open(args.out, "w", newline="") as handle:
+        handle.write("# Spare cells of the layout, written by scripts/spare_cells.py; place in um, lower left; "
+                     "covered_pins and overlaid_pins carry another net's wire on the pin's layer and on the "
+                     "layer above\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["group", "cell", "kind", "master", "x_um", "y_um", "orient", "covered_pins",
+                         "overlaid_pins", "used", "binding"])
+        writer.writerows(rows)
     print(f"spare-cells: {len(rows)} cells written to {args.out}")
 
     for failure in failures[:200]:
