@@ -63,6 +63,7 @@
       "tb/jeq_tb_reset_runs.sv",
       "tb/jeq_tb_check_runs.sv",
       "tb/jeq_tb_event_runs.sv",
+      "tb/jeq_tb_freeze_runs.sv",
       "tb/jayapura_eq_tb.sv"
     ],
     "inc": [],

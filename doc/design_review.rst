@@ -375,4 +375,5 @@ those of its own patched bench and sign-off configuration.
      - low
      - The freeze is a register of its own at 0x18, which every earlier
        revision refused.
-     - ``+test=freeze`` (under traffic with the weight sets enabled)
+     - ``+test=events``, its freeze part (under traffic with the weight sets
+       enabled)

@@ -21,7 +21,7 @@ instances.
 Revisions
 =========
 
-Three revisions of the block exist. Software tells them apart by ``ID`` bits
+Four revisions of the block exist. Software tells them apart by ``ID`` bits
 15:8, whose high nibble is the base stepping and whose low nibble is the
 revision on that base.
 
@@ -45,6 +45,11 @@ revision on that base.
      - 0x4A4510LL
      - 1.2
      - a new base with A1's function, spare cells and revision cells
+   * - B1
+     - 0x4A4511LL
+     - 1.3
+     - B0 after a metal-only change: the ``FREEZE`` register at 0x18, which
+       B0 and every earlier revision refuse with 0x04
 
 B0 drops into release 1.0's place: its die, core, ports and every pin's layer,
 shape and place are those of A0, and its sign-off run checks them against A0's

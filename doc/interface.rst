@@ -353,7 +353,7 @@ The core registers are 32 bits wide and are reached with the ring target 00.
    * - 0x00
      - ``ID``
      - read only
-     - 0x4A4510LL
+     - 0x4A4511LL
      - [31:16] 0x4A45, [15:8] revision, [7:0] ``LANES`` (06, 07 or 08)
    * - 0x01
      - ``WSET_ENABLE``
@@ -402,19 +402,45 @@ The core registers are 32 bits wide and are reached with the ring target 00.
      - 0
      - [0] framing error, [1] overrun drop, [2] pilot overflow, [3] disabled
        set, [4] refused write, other bits read 0
+   * - 0x18
+     - ``FREEZE``
+     - read and write
+     - 0
+     - [0] 1 stops the counters at 0x10 to 0x15, other bits read 0
 
 Counters saturate at 0xFFFF and their bits 31:16 read 0. A write of any value
-to a counter clears it and is answered 0x01. A write to ``ID`` or
-``LAST_REFUSED``, and any access to another address, is refused with 0x04.
+to a counter clears it and is answered 0x01. A write to ``FREEZE`` is
+answered 0x01. A write to ``ID`` or ``LAST_REFUSED``, and any access to
+another address, is refused with 0x04.
 
 Each bit of ``EVENTS`` is set in every cycle in which the counter of its
 class (0x11 to 0x15 for bits 0 to 4) counts an event, and also in every cycle
-in which that counter would count but is saturated. A bit stays set until you
-clear it. A write to ``EVENTS`` clears the bits written as 1, leaves the other
-bits and the counters unchanged, and is answered 0x01. Bits 31:5 of the write
-are ignored. Clearing a counter does not change ``EVENTS``.
+in which that counter would count but is saturated or frozen. A bit stays set
+until you clear it. A write to ``EVENTS`` clears the bits written as 1, leaves
+the other bits and the counters unchanged, and is answered 0x01. Bits 31:5 of
+the write are ignored. Clearing a counter does not change ``EVENTS``.
 
-The revision in ``ID`` bits 15:8 is 0x10. Its high nibble is the base
+Counter freeze
+--------------
+
+While ``FREEZE`` bit 0 is 1, none of the six counters at 0x10 to 0x15 counts.
+An event that comes while the bit is set is not counted, neither then nor
+after the bit is cleared. ``EVENTS`` and ``LAST_REFUSED`` still follow every
+event, and a write to a counter still clears it to 0, so a clear in the same
+cycle as an event leaves 0 while the counters are frozen. The freeze changes
+no output word, no refusal and no status code. Bits 31:1 of a write are
+ignored, and a core reset clears the bit.
+
+To read the counters as one snapshot, you write 1 to ``FREEZE``, read the
+counters that you need and write 0 to ``FREEZE``. Every read then returns the
+count as it stood when the freeze took effect, even while minislots arrive.
+The events in between are lost to the counters, so keep the freeze short and
+read ``EVENTS`` to see which classes occurred during it.
+
+Revisions
+---------
+
+The revision in ``ID`` bits 15:8 is 0x11. Its high nibble is the base
 stepping (A 0, B 1) and its low nibble the revision on that base, which from
 stepping B0 on is a metal-only change:
 
@@ -429,19 +455,26 @@ stepping B0 on is a metal-only change:
    * - A0
      - 0x00
      - 1.0
-     - as this document, without ``EVENTS``: 0x17 is not mapped, so a read or
-       write of it is refused with 0x04
+     - as this document, without ``EVENTS`` and ``FREEZE``: 0x17 and 0x18 are
+       not mapped, so a read or write of either is refused with 0x04
    * - A1
      - 0x01
      - 1.1 (ECO E1)
-     - as this document
+     - as this document, without ``FREEZE``: 0x18 is not mapped
    * - B0
      - 0x10
      - 1.2
      - as A1, on a new base with spare cells; only the revision differs
+   * - B1
+     - 0x11
+     - 1.3
+     - as this document, which is B0 with ``FREEZE`` at 0x18 added by a
+       metal-only change
 
-You can tell A0 from the later revisions by either register, and A1 from B0
-only by the revision.
+You can tell A0 from the later revisions by ``EVENTS`` or the revision, B1
+from the earlier ones by ``FREEZE`` or the revision, and A1 from B0 only by
+the revision. No driver of an earlier revision writes 0x18, so such a driver
+never freezes the counters of a B1.
 
 Register ring
 =============
@@ -602,9 +635,17 @@ Datapath and ring on one resource
      - The minislot keeps the set's taps. The set stays in use, and weight
        writes to it are refused with 0x02 until that minislot's estimation
        has ended.
-   * - A counter
+   * - A counter, ``FREEZE`` 0
      - A ring write that clears it and an event in one cycle
      - The counter reads 0 or 1 afterwards, and the order is free.
+   * - A counter, ``FREEZE`` 1
+     - A ring write that clears it and an event in one cycle
+     - The counter reads 0 afterwards, and ``EVENTS`` follows the event as
+       usual.
+   * - ``FREEZE``
+     - A ring write that sets or clears bit 0 and an event in one cycle
+     - The event is counted or not, and the order is free. ``EVENTS`` follows
+       the event either way.
    * - A counter
      - A ring read and an event
      - The read returns the count before or after the event, and the order is

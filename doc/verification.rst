@@ -17,9 +17,14 @@ section on surviving mutants run with ``make assertions``.
 Results
 =======
 
-The figures below are of stepping B0's RTL and bench as of commit f8360c1,
-which is the RTL of release 1.1 with ID bits 15:8 taken from the revision
-cells.
+The figures below are of stepping B1's RTL as of commit 3b5ba14, which is
+B0's RTL with the counter freeze (``FREEZE`` at 0x18) and revision 0x11, and
+of the bench that checks it. The sign-off runs used the B0 configuration,
+because only the bench, coverage and mutant checks were run, and they read
+the sources alone. The bench figures come from ``signoff run
+signoff/jayapura_eq_b0.toml --only lock,design,bench --out build/h1/bench -j
+4``, and the coverage and mutant figures from the same command with ``--only
+lock,design,bench,coverage,mutants --out build/h1/mutants``.
 
 .. list-table::
    :header-rows: 1
@@ -31,16 +36,16 @@ cells.
      - no warning
      - ``make lint``
    * - Reference model checks
-     - 24 of 24 pass
+     - 28 of 28 pass
      - ``make model``
    * - Bench, 12 runs
-     - all pass, about 3.7 s of simulation in all
-     - ``make mutants``
+     - all pass, 2.5 s of simulation in all
+     - ``make bench``
    * - Line coverage
-     - 100% (976 of 976)
+     - 100% (984 of 984)
      - ``make mutants``
    * - Branch coverage
-     - 98.9% (277 of 280)
+     - 98.9% (283 of 286)
      - ``make mutants``
    * - Mutants, whole design
      - 29 of 30 caught
@@ -61,6 +66,11 @@ cells.
      - no unknown output after either reset, alone or together
      - ``bash scripts/reset_xsim.sh``
 
+The LANES check, the estimator assertions (``bash scripts/assertion_sim.sh
+--out build/h1/assertions --jobs 4``), their three mutations (``--mutants
+--out build/h1/assertions_mutants``) and the reset X simulation (``--out
+build/h1/reset_xsim``) were run again on B1 and give the results above.
+
 The revision cells are instances of the kit's TIEHIx1_ASAP7_75t_L and
 TIELOx1_ASAP7_75t_L. The sign-off checks take their function from the kit.
 Lint, the LANES check and the assertion simulation read the behavioural
@@ -70,10 +80,11 @@ models.
 Surviving mutants
 =================
 
-Three mutants of the default draw survive. The port traces of each were
-compared cycle by cycle with and without the mutant in the workload,
-ring_traffic, wset_rewrite, core_reset and ring_spacing runs, and were the
-same, so no test at the ports can catch them. Each one breaks a rule that
+Three mutants of the default draw survive, the same three on B0 and B1. No
+mutant of B1's default draw falls in the freeze logic. The port traces of
+each survivor were compared cycle by cycle with and without the mutant in the
+workload, ring_traffic, wset_rewrite, core_reset and ring_spacing runs, and
+were the same, so no test at the ports can catch them. Each one breaks a rule that
 holds only inside the estimator.
 
 .. list-table::
@@ -156,13 +167,15 @@ the release of ``rst_n``, and the run requires at least one refusal as busy.
 Event register
 ==============
 
-The ``events`` run checks revision 0x10 of stepping B0 in ``ID`` and the
+The ``events`` run checks revision 0x11 of stepping B1 in ``ID`` and the
 ``EVENTS`` register, which came with ECO E1 (interface document, section Core
 registers). It sets each bit with one event of its class, clears single bits
-while the others stay set, writes the counters, ``WSET_ENABLE`` and bits 31:5
-to show that they clear nothing, and checks that 0x18 is still refused with
-0x04. The scoreboard keeps ``EVENTS`` beside the counters, so every run
-compares it in its status register reads.
+while the others stay set, writes the counters, ``WSET_ENABLE``, ``FREEZE``
+(0x1E, which leaves bit 0 at 0) and bits 31:5 to show that they clear
+nothing, and checks that 0x19 is refused with 0x04. The scoreboard keeps
+``EVENTS`` beside the counters, so every run compares it in its status
+register reads. The second part of the run checks the counter freeze, as the
+section Counter freeze describes.
 
 The cycle in which a register write acts cannot be seen at the ports, so the
 clear in the same cycle as an event is found by a sweep. For each of bits 0 to
@@ -211,13 +224,16 @@ Revision cells
 --------------
 
 ``ID`` bits 15:8 come from eight tie cells in ``jeq_revision``, one for each
-bit, and read 0x10. The scoreboard expects 0x10 in every read of ``ID``, which
-the ``ring_traffic``, ``protocol_errors``, ``ring_spacing`` and ``events``
-runs make. The mutant check can place no mutant in ``jeq_revision``,
-because the module holds no operator, constant or register, only kit cells,
-which the check keeps as instances with the kit's function. A copy of the RTL
-in which a plusarg inverts any revision bit at its cell's output was
-therefore built once and run with each of the eight bits inverted in turn.
+bit, and read 0x11 from stepping B1 on. The scoreboard expects 0x11 in every
+read of ``ID``, which the ``ring_traffic``, ``protocol_errors``,
+``ring_spacing`` and ``events`` runs make. A copy of B1's RTL with the
+revision set back to 0x10 fails these four runs and passes the other eight.
+The mutant check can place no mutant in ``jeq_revision``, because the module
+holds no operator, constant or register, only kit cells, which the check
+keeps as instances with the kit's function. A copy of the RTL in which a
+plusarg inverts any revision bit at its cell's output was therefore built
+once on B0, with revision 0x10, and run with each of the eight bits inverted
+in turn.
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +255,15 @@ Each failing run reports a mismatch at its first ``ID`` read and ends in
 Review draws
 ------------
 
-Two review draws on stepping B0, ``signoff run signoff/jayapura_eq_b0.toml
---only mutants --seed 2`` and the same with ``--seed 3``, leave survivors in
-release 1.0 logic that the bench does not catch. They are the survivors that
-the same draws left on the ECO E1 sources, and none is in logic that ECO E1
-or the revision cells added. These are open weaknesses of the bench.
+Two review draws, ``signoff run signoff/jayapura_eq_b0.toml --only mutants
+--seed 2`` and the same with ``--seed 3``, leave survivors in release 1.0
+logic that the bench does not catch. They are the survivors that the same
+draws left on the ECO E1 sources and on B0, and none is in logic that ECO E1,
+the revision cells or the counter freeze added. On B1 the figures are the
+same as on B0 (``--out build/h1/mutants_seed2`` and
+``build/h1/mutants_seed3``). The seed 3 draw places one mutant in the freeze
+gate (``count_event[3]`` stuck at 1 where ``FREEZE`` gates it), which
+``ring_spacing`` catches. These survivors are open weaknesses of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +302,103 @@ or the revision cells added. These are open weaknesses of the bench.
    * - seed 3
      - Ring node command check, the case match of the core-register target
        stuck at 1
+
+Counter freeze
+==============
+
+The counter freeze of stepping B1 (interface document, section Counter
+freeze) is checked in the second part of the ``events`` run. It is not a run
+of its own, because the sign-off design check allows twelve runs at most and
+refused a thirteenth (``fail bench/runs: 13 runs (at most 12)``).
+
+The scoreboard holds ``FREEZE`` beside the counters. An event while bit 0 is
+1 sets its ``EVENTS`` bit and updates ``LAST_REFUSED`` as usual, but no
+counter. The cycle in which a ``FREEZE`` write acts cannot be seen at the
+ports, so a counted event between the start and the end of the access that
+changes bit 0 is a fault of the stimulus. While the counters are frozen the
+scoreboard lets you read and clear them under traffic, since the result no
+longer depends on when events come.
+
+The checks run with weight sets 0 and 1 enabled and set 3 disabled. The
+traffic repeats six slots at the legal spacing of 288 cycles: a 40-element
+minislot on set 0, a stray element, a 40-element minislot on set 1, an
+overrun, a minislot with 13 pilots and a one-element minislot on set 3. Every
+event class then comes at least once in six slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - Check
+   * - Register
+     - Before traffic, ``FREEZE`` reads 0 after reset, writes of 0xFFFFFFFE,
+       0xFFFFFFFF and 0x2 are answered 0x01 and read back 0, 1 and 0, and a
+       read and a write of 0x19 are refused with 0x04.
+   * - Counting
+     - Six slots are counted and ``EVENTS`` is cleared.
+   * - Frozen under traffic
+     - ``FREEZE`` is set 20 cycles after a first element. While eleven more
+       slots arrive (156 elements), every counter reads its value from
+       before the freeze. A weight write to the enabled set 0 is refused
+       with 0x02, ``LAST_REFUSED`` reads it and ``REFUSED_WRITES`` does not
+       change. ``MINISLOTS`` is cleared and reads 0 then and twice more over
+       the next 1152 cycles. Afterwards ``EVENTS`` reads 0x1F.
+   * - Freeze cleared under traffic
+     - ``FREEZE`` is cleared 20 cycles after a first element, and every
+       counter counts the events of the next five slots and a refused write.
+   * - Clear meeting an event
+     - For each of the counters 0x11 to 0x14, the clear trial of the
+       ``events`` run finds the first event offset that the counter keeps
+       unfrozen, which is the cycle of the clear. With ``FREEZE`` set, the
+       trial is repeated at that offset and two on either side. The counter
+       must read 0 each time, and ``EVENTS`` must show the event.
+   * - Core reset
+     - A core reset of the minimum length hits while frozen, with 22 outputs
+       in flight. ``FREEZE``, every counter and ``WSET_ENABLE`` then read 0,
+       and six more slots are counted.
+
+At six lanes every counter keeps an event from offset 11 unfrozen, and reads
+0 frozen at offsets 9 to 13. The run passes at LANES 6, 7 and 8.
+
+Broken by hand
+--------------
+
+No mutant of the default draw falls in the freeze logic. Each rule was
+therefore broken by hand in a copy of B1's RTL, which was built with the
+bench and run with all 12 runs. Every copy failed, and every failing run
+ended in ``BENCH FAIL`` at a mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Runs that fail
+   * - A clear loads the raw event, as on B0
+     - ``events`` (counter 0x11 reads 1 at offset 11)
+   * - A counter counts the raw event
+     - ``events``
+   * - ``FREEZE`` resets to 1
+     - every run but ``ring_spacing``
+   * - A core reset leaves ``FREEZE`` as it was
+     - ``events``
+   * - ``FREEZE`` reads back 0
+     - ``events``
+   * - 0x18 not decoded (refused with 0x04)
+     - ``events``
+   * - ``FREEZE`` takes data bit 1
+     - ``events``
+   * - ``FREEZE`` written by every register write
+     - every run but ``ring_spacing``
+   * - ``EVENTS`` set by the gated event
+     - ``events``
+   * - ``LAST_REFUSED`` not updated while frozen
+     - ``events``
+   * - Revision 0x10
+     - ``ring_traffic``, ``protocol_errors``, ``ring_spacing``, ``events``
+
+The check on the stimulus was seen to fail once as well. With the write
+moved from 20 to 260 cycles after a first element, the run reports ``bench
+stimulus is ambiguous: event of counter 1 while FREEZE is being written`` and
+ends in ``BENCH FAIL``.

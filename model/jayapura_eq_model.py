@@ -15,7 +15,7 @@ SET_STRIDE = 64
 COUNTER_MAX = 0xFFFF
 
 ID_BASE = 0x4A450000
-REVISION = 0x10
+REVISION = 0x11
 
 STATUS_DONE = 0x01
 STATUS_SET_BUSY = 0x02
@@ -33,6 +33,7 @@ COUNTERS = {
 
 EVENTS_ADDRESS = 0x17
 LAST_REFUSED_ADDRESS = 0x16
+FREEZE_ADDRESS = 0x18
 
 # EVENTS bit of each counted event class
 EVENT_BITS = {
@@ -281,6 +282,7 @@ class JayapuraEqModel:
         self.last_refused = 0
         self.events = 0
         self.event_cycle = [None] * len(EVENT_BITS)
+        self.freeze = 0
         self.timing = EstimatorTiming(lanes)
         self.open = None
         self.ignoring = False
@@ -289,11 +291,13 @@ class JayapuraEqModel:
 
     # Status counters and their event bits
     #
-    # An event sets its EVENTS bit even when its counter is saturated. The cycle
-    # of the latest event of each bit is kept for a clear in that same cycle.
+    # An event sets its EVENTS bit even when its counter is saturated or frozen,
+    # and an event while FREEZE is set is never counted later. The cycle of the
+    # latest event of each bit is kept for a clear in that same cycle.
 
     def count(self, name, cycle=None):
-        self.counters[name] = min(COUNTER_MAX, self.counters[name] + 1)
+        if not self.freeze:
+            self.counters[name] = min(COUNTER_MAX, self.counters[name] + 1)
         if name in EVENT_BITS:
             self.events |= 1 << EVENT_BITS[name]
             self.event_cycle[EVENT_BITS[name]] = cycle
@@ -315,6 +319,8 @@ class JayapuraEqModel:
             return STATUS_DONE, self.last_refused
         if address == EVENTS_ADDRESS:
             return STATUS_DONE, self.events
+        if address == FREEZE_ADDRESS:
+            return STATUS_DONE, self.freeze
         return STATUS_BAD_COMMAND, 0
 
     def register_write(self, address, value, cycle=None):
@@ -331,6 +337,9 @@ class JayapuraEqModel:
                 if (value >> bit) & 1 and not same_cycle:
                     self.events &= ~(1 << bit)
             return STATUS_DONE
+        if address == FREEZE_ADDRESS:
+            self.freeze = value & 1
+            return STATUS_DONE
         return STATUS_BAD_COMMAND
 
     # Core reset
@@ -345,6 +354,7 @@ class JayapuraEqModel:
         self.last_refused = 0
         self.events = 0
         self.event_cycle = [None] * len(EVENT_BITS)
+        self.freeze = 0
         self.timing = EstimatorTiming(self.lanes)
         self.open = None
         self.ignoring = False

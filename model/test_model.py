@@ -349,7 +349,7 @@ def test_overrun_boundary():
 
 def test_registers_and_refusal():
     run = model.JayapuraEqModel(7)
-    assert run.register_read(0x00) == (model.STATUS_DONE, 0x4A451007)
+    assert run.register_read(0x00) == (model.STATUS_DONE, 0x4A451107)
     assert run.register_write(0x00, 1) == model.STATUS_BAD_COMMAND
     assert run.register_write(0x16, 1) == model.STATUS_BAD_COMMAND
     assert run.register_read(0x02) == (model.STATUS_BAD_COMMAND, 0)
@@ -372,9 +372,9 @@ def test_registers_and_refusal():
 def test_id_revision():
     for lanes in (6, 7, 8):
         run = model.JayapuraEqModel(lanes)
-        assert run.register_read(0x00) == (model.STATUS_DONE, 0x4A451000 | lanes)
-    # stepping B0: base B (high nibble 1), revision 0 on that base
-    assert model.REVISION == 0x10
+        assert run.register_read(0x00) == (model.STATUS_DONE, 0x4A451100 | lanes)
+    # stepping B1: base B (high nibble 1), revision 1 on that base
+    assert model.REVISION == 0x11
 
 
 def event_stream(cycle):
@@ -420,9 +420,9 @@ def test_events_register():
     assert run.register_write(0x11, 0) == model.STATUS_DONE
     assert run.register_read(0x17) == (model.STATUS_DONE, 0x0F)
 
-    # 0x18 stays unmapped
-    assert run.register_read(0x18) == (model.STATUS_BAD_COMMAND, 0)
-    assert run.register_write(0x18, 1) == model.STATUS_BAD_COMMAND
+    # 0x19 stays unmapped
+    assert run.register_read(0x19) == (model.STATUS_BAD_COMMAND, 0)
+    assert run.register_write(0x19, 1) == model.STATUS_BAD_COMMAND
 
 
 def test_events_same_cycle():
@@ -458,6 +458,107 @@ def test_events_while_saturated():
     run.run([(70001, False, False, False, 0, 0, 0, 1, 1)])
     assert run.register_read(0x11) == (model.STATUS_DONE, model.COUNTER_MAX)
     assert run.register_read(0x17) == (model.STATUS_DONE, 0x01)
+
+
+# Counter freeze
+
+def counter_values(run):
+    return [run.register_read(address)[1] for address in sorted(model.COUNTERS)]
+
+
+def test_freeze_register():
+    run = model.JayapuraEqModel(6)
+    assert run.register_read(0x18) == (model.STATUS_DONE, 0)
+    assert run.register_write(0x18, 0xFFFFFFFE) == model.STATUS_DONE
+    assert run.register_read(0x18) == (model.STATUS_DONE, 0)
+    assert run.register_write(0x18, 0xFFFFFFFF) == model.STATUS_DONE
+    assert run.register_read(0x18) == (model.STATUS_DONE, 1)
+    assert run.register_write(0x18, 0x2) == model.STATUS_DONE
+    assert run.register_read(0x18) == (model.STATUS_DONE, 0)
+
+    # the next address stays unmapped
+    assert run.register_read(0x19) == (model.STATUS_BAD_COMMAND, 0)
+    assert run.register_write(0x19, 1) == model.STATUS_BAD_COMMAND
+
+    # a core reset clears it
+    run.register_write(0x18, 1)
+    run.core_reset(0)
+    assert run.register_read(0x18) == (model.STATUS_DONE, 0)
+
+
+def test_freeze_snapshot():
+    # Counters hold while frozen, EVENTS and LAST_REFUSED follow, and counting resumes after
+    run = model.JayapuraEqModel(6, one_tap_table(256, 0), None, 0x1)
+    run.run(event_stream(0))
+    run.weight_write(2, 0x07, 1, 900)
+    snapshot = counter_values(run)
+    assert snapshot == [3, 1, 1, 1, 1, 1]
+    run.register_write(0x17, 0x1F, 950)
+    assert run.register_write(0x18, 1, 960) == model.STATUS_DONE
+
+    run.run(event_stream(1000))
+    assert run.weight_write(3, 0x09, 1, 1900) == model.STATUS_SET_BUSY
+    assert counter_values(run) == snapshot
+    assert run.register_read(0x17) == (model.STATUS_DONE, 0x1F)
+    assert run.register_read(0x16) == (model.STATUS_DONE, (0b01 << 11) | (3 << 8) | 0x09)
+
+    # the events of the freeze are not counted once it ends
+    assert run.register_write(0x18, 0, 2000) == model.STATUS_DONE
+    assert counter_values(run) == snapshot
+    run.run(event_stream(3000))
+    run.weight_write(2, 0x07, 1, 3900)
+    assert counter_values(run) == [count + add for count, add in zip(snapshot, [3, 1, 1, 1, 1, 1])]
+
+
+def test_freeze_clear():
+    # A clear while frozen leaves 0 whether the event of its cycle comes first or second
+    for clear_first in (True, False):
+        run = model.JayapuraEqModel(6)
+        for cycle in range(10):
+            run.count("FRAMING_ERRORS", cycle)
+        run.register_write(0x17, 0x01, 20)
+        run.register_write(0x18, 1, 30)
+        if clear_first:
+            run.register_write(0x11, 0, 40)
+        run.run([(40, False, False, False, 0, 0, 0, 1, 1)])
+        if not clear_first:
+            run.register_write(0x11, 0, 40)
+        assert run.register_read(0x11) == (model.STATUS_DONE, 0)
+        assert run.register_read(0x17) == (model.STATUS_DONE, 0x01)
+
+        # it stays 0 through more events and after the freeze ends
+        run.run([(cycle, False, False, False, 0, 0, 0, 1, 1) for cycle in range(50, 60)])
+        run.register_write(0x18, 0, 70)
+        assert run.register_read(0x11) == (model.STATUS_DONE, 0)
+        run.run([(80, False, False, False, 0, 0, 0, 1, 1)])
+        assert run.register_read(0x11) == (model.STATUS_DONE, 1)
+
+
+def test_freeze_saturated_and_outputs():
+    # A saturated counter stays saturated, and the freeze changes no output word
+    run = model.JayapuraEqModel(6)
+    for cycle in range(70000):
+        run.count("MINISLOTS", cycle)
+    run.register_write(0x18, 1)
+    run.count("MINISLOTS", 70001)
+    assert run.register_read(0x10) == (model.STATUS_DONE, model.COUNTER_MAX)
+
+    rng = random.Random(13)
+    taps = [[(rng.randrange(-512, 512), rng.randrange(-512, 512)) for _ in range(model.TAPS_PER_SET)]
+            for _ in range(model.SETS)]
+    noise = [[rng.randrange(1 << 32) for _ in range(256)] for _ in range(4)]
+    values = [(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)) for _ in range(60)]
+    words = []
+    for freeze in (0, 1):
+        run = model.JayapuraEqModel(6, taps, noise, 0x3)
+        run.register_write(0x18, freeze)
+        stream = minislot_elements(0, 1, 17, 1, values, set(range(0, 60, 5)))
+        stream += minislot_elements(300, 2, 18, 2, values[:8], {0})
+        words.append([w["word"] for w in run.run(stream)])
+        assert run.counters["MINISLOTS"] == 2 * (1 - freeze)
+        assert run.counters["DISABLED_SET"] == 1 - freeze
+        assert run.events == 0x08
+    assert words[0] == words[1] and len(words[0]) == 48 + 7
 
 
 def test_core_reset():

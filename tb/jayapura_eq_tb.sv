@@ -107,6 +107,7 @@ module jayapura_eq_tb;
   jeq_tb_reset_runs resets ();
   jeq_tb_check_runs others ();
   jeq_tb_event_runs event_runs ();
+  jeq_tb_freeze_runs freeze_runs ();
 
   // Stop a run that hangs
   initial begin
@@ -145,7 +146,10 @@ module jayapura_eq_tb;
       "arith_extremes": others.arith_extremes();
       "wset_rewrite": others.wset_rewrite();
       "ring_spacing": others.ring_spacing();
-      "events": event_runs.events_register();
+      "events": begin
+        event_runs.events_register();
+        freeze_runs.freeze_register();
+      end
       default: fail($sformatf("unknown run '%s'", control.test_name));
     endcase
     finish_run();

@@ -378,12 +378,12 @@ module jeq_tb_event_runs;
       steps.noise_write(c, NOISE_INDEX, steps.random_noise_entry());
     steps.set_enables(4'b0001);
 
-    // identity, the register's reset value and the next address
-    $display("events: ID, reset value, unmapped 0x18");
+    // identity, the register's reset value and an unmapped address
+    $display("events: ID, reset value, unmapped 0x19");
     steps.check_register(REG_ID);
     steps.check_register(REG_EVENTS);
-    steps.write_register(8'h18, 32'h1f);
-    steps.check_register(8'h18);
+    steps.write_register(8'h19, 32'h1f);
+    steps.check_register(8'h19);
     steps.write_register(REG_ID, 32'h0);
 
     // one event of every class sets its own bit
@@ -401,7 +401,8 @@ module jeq_tb_event_runs;
     $display("events: clearing single bits");
     steps.write_register(REG_FRAMING_ERRORS, 32'h1f);
     steps.write_register(REG_WSET_ENABLE, 32'hffff_fff1);
-    steps.write_register(8'h18, 32'h1f);
+    steps.write_register(REG_FREEZE, 32'h1e);
+    steps.write_register(8'h19, 32'h1f);
     steps.write_register(REG_EVENTS, 32'hffff_ffe0);
     steps.check_status_registers();
 

@@ -25,6 +25,7 @@ package jeq_tb_model_pkg;
   int counters [COUNTERS];
   logic [15:0] last_refused = '0;
   logic [EVENT_BITS-1:0] events = '0;
+  bit freeze = 0;
 
   // Windows in which a pending ring write makes a first element ambiguous
   typedef struct {
@@ -40,8 +41,14 @@ package jeq_tb_model_pkg;
     int      index;
   } noise_window_t;
 
+  typedef struct {
+    realtime t_from;
+    realtime t_to;
+  } freeze_window_t;
+
   enable_window_t enable_windows[$];
   noise_window_t noise_windows[$];
+  freeze_window_t freeze_windows[$];
 
   // Weight sets held by minislots in flight
   typedef struct {
@@ -97,9 +104,12 @@ package jeq_tb_model_pkg;
   int minislots_finished = 0;
 
   // Counters and layout helpers
-  // An event sets its EVENTS bit also when its counter is saturated.
+  // An event sets its EVENTS bit also when its counter is saturated or frozen.
   function automatic void count(int index);
-    if (counters[index] < 65535)
+    foreach (freeze_windows[n])
+      if ($realtime >= freeze_windows[n].t_from && $realtime <= freeze_windows[n].t_to)
+        stimulus_fault($sformatf("event of counter %0d while FREEZE is being written", index));
+    if (counters[index] < 65535 && !freeze)
       counters[index]++;
     if (index >= COUNT_FRAMING)
       events[index - COUNT_FRAMING] = 1'b1;
@@ -156,6 +166,7 @@ package jeq_tb_model_pkg;
     wset_enable = '0;
     last_refused = '0;
     events = '0;
+    freeze = 0;
     foreach (counters[n])
       counters[n] = 0;
     foreach (uses[n]) begin
@@ -242,6 +253,7 @@ package jeq_tb_model_pkg;
       REG_WSET_ENABLE: value = {28'h0, wset_enable};
       REG_LAST_REFUSED: value = {16'h0, last_refused};
       REG_EVENTS: value = 32'(events);
+      REG_FREEZE: value = 32'(freeze);
       default: begin
         if (address >= REG_MINISLOTS && address <= REG_REFUSED_WRITES)
           value = counters[address - REG_MINISLOTS];
@@ -253,7 +265,8 @@ package jeq_tb_model_pkg;
   endfunction
 
   function automatic logic [7:0] register_write_status(logic [7:0] address);
-    if (address == REG_WSET_ENABLE || address == REG_EVENTS || (address >= REG_MINISLOTS && address <= REG_REFUSED_WRITES))
+    if (address == REG_WSET_ENABLE || address == REG_EVENTS || address == REG_FREEZE
+        || (address >= REG_MINISLOTS && address <= REG_REFUSED_WRITES))
       return STATUS_DONE;
     return STATUS_BAD_COMMAND;
   endfunction
@@ -265,6 +278,8 @@ package jeq_tb_model_pkg;
       counters[address - REG_MINISLOTS] = 0;
     else if (address == REG_EVENTS)
       events &= ~value[EVENT_BITS-1:0];
+    else if (address == REG_FREEZE)
+      freeze = value[0];
   endfunction
 
   // Discard the open minislot

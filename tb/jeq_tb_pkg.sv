@@ -26,10 +26,11 @@ package jeq_tb_pkg;
   localparam logic [7:0] REG_REFUSED_WRITES = 8'h15;
   localparam logic [7:0] REG_LAST_REFUSED = 8'h16;
   localparam logic [7:0] REG_EVENTS = 8'h17;
+  localparam logic [7:0] REG_FREEZE = 8'h18;
 
   // ID register
   localparam logic [15:0] ID_CODE = 16'h4A45;
-  localparam logic [7:0] REVISION = 8'h10;  // stepping B0: base B, revision 0
+  localparam logic [7:0] REVISION = 8'h11;  // stepping B1: base B, revision 1
 
   // status counter indices, address 0x10 + index
   localparam int COUNT_MINISLOTS = 0;

@@ -35,12 +35,20 @@ module jeq_tb_steps (
                                  output access_t result);
     int id;
     int window;
+    int freeze_window;
+    bit frozen;
     realtime started;
     started = $realtime;
     window = -1;
+    freeze_window = -1;
+    frozen = freeze;
     if (write && address == REG_WSET_ENABLE) begin
       enable_windows.push_back('{t_from: started, t_to: NEVER, bits: wset_enable ^ value[3:0]});
       window = enable_windows.size() - 1;
+    end
+    if (write && address == REG_FREEZE && value[0] != freeze) begin
+      freeze_windows.push_back('{t_from: started, t_to: NEVER});
+      freeze_window = freeze_windows.size() - 1;
     end
     ring.start_access(write, TARGET_REGISTER, 3'd0, address, {96'h0, value}, 8'h00, id);
     ring.finish_access(id, result);
@@ -48,7 +56,11 @@ module jeq_tb_steps (
       register_write_done(address, value);
     if (window >= 0)
       enable_windows[window].t_to = $realtime;
-    if (address >= REG_MINISLOTS && address <= REG_REFUSED_WRITES)
+    if (freeze_window >= 0)
+      freeze_windows[freeze_window].t_to = $realtime;
+
+    // A frozen counter reads and clears the same whenever events come.
+    if (address >= REG_MINISLOTS && address <= REG_REFUSED_WRITES && !(frozen && freeze))
       require_quiet(write ? "counter clear" : "counter read", started);
     if (address == REG_EVENTS)
       require_quiet(write ? "EVENTS clear" : "EVENTS read", started);
