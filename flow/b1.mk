@@ -52,6 +52,8 @@ B1_EDIT_FILE ?= $(B1_WORK)/edits.tcl
 B1_REROUTED_FILE ?= $(B1_WORK)/rerouted.txt
 # Nets at pins where an earlier route stopped on DRT-1231 (runs/b1)
 B1_ACCESS_FILE ?= flow/b1_access_nets.txt
+# Pins where this build's route stopped on DRT-1231, written by the attempts
+B1_ACCESS_PINS ?= $(B1_WORK)/access_pins.txt
 b1-route-edits:
 	test -f $(B1_EDIT_FILE) && test -f $(B0_START)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_WORK)/reports/asap7/jayapura_eq/$(FLOW_VARIANT)
@@ -59,11 +61,22 @@ b1-route-edits:
 	cp $(B0_START) $(FLOW_RESULTS)/b1_start.odb
 	cp $(B0_RESULTS)/6_final.sdc $(FLOW_RESULTS)/b1_start.sdc
 	cp $(B0_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/scan_chains.txt
-	/usr/bin/time -f "b1 route: %e s, peak memory %M kB" \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b1_route.tcl RUN_LOG_NAME_STEM=5_9_b1_route \
-	  B1_EDITS=$(abspath $(B1_EDIT_FILE)) B1_THREADS=$(B1_THREADS) B1_RETRIES=$(B1_RETRIES) \
-	  B1_ROUTE_ITERATIONS=$(B1_ROUTE_ITERATIONS) B1_REROUTED=$(abspath $(B1_REROUTED_FILE)) \
-	  B1_ACCESS_NETS=$(abspath $(B1_ACCESS_FILE))
+	rm -f $(B1_ACCESS_PINS)
+	@for attempt in $$(seq 0 $(B1_RETRIES)); do \
+	  log=$(FLOW_LOGS)/5_9_b1_route_$$attempt.log; \
+	  /usr/bin/time -o $$log.time -f "b1 route: attempt $$attempt, %e s, peak memory %M kB" \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b1_route.tcl RUN_LOG_NAME_STEM=5_9_b1_route_$$attempt \
+	    B1_EDITS=$(abspath $(B1_EDIT_FILE)) B1_THREADS=$(B1_THREADS) \
+	    B1_ROUTE_ITERATIONS=$(B1_ROUTE_ITERATIONS) B1_REROUTED=$(abspath $(B1_REROUTED_FILE)) \
+	    B1_ACCESS_NETS=$(abspath $(B1_ACCESS_FILE)) B1_ACCESS_PINS=$(abspath $(B1_ACCESS_PINS)) > /dev/null 2>&1 \
+	    && { cat $$log.time; grep "^b1 route:" $$log; exit 0; }; \
+	  cat $$log.time; grep "^b1 route:\|ERROR" $$log | tail -5; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(\S*\) does not have access point.*/\1/p' $$log); \
+	  if [ -z "$$pins" ]; then echo "b1 route: FAIL: attempt $$attempt stopped, not on DRT-1231"; exit 1; fi; \
+	  echo "$$pins" >> $(B1_ACCESS_PINS); \
+	  echo "b1 route: attempt $$attempt stopped on DRT-1231 at $$pins"; \
+	done; \
+	echo "b1 route: FAIL: still stopped on DRT-1231 after $(B1_RETRIES) retries"; exit 1
 
 # Final database, parasitics, reports and layout stream of B1
 b1-finish:
@@ -110,6 +123,7 @@ b1-timing: b1-patch
 # Every spare type of five groups, the densest and group 068 among them, is wired from nearby nets of the
 # core clock into the spare flip-flops and routed as variant b1_spare. A ring-clock source would make a
 # capture-hold path between the clocks into the core-clock spare flip-flop, so the edit list takes none.
+# The trial starts without B1's list of pins without access, so that it finds and counts its own.
 B1_SPARE_WORK ?= build/b1_spare
 .PHONY: b1-spare-trial
 b1-spare-trial: $(B0_START)
@@ -117,5 +131,6 @@ b1-spare-trial: $(B0_START)
 	B1_SPARE_DB=$(B0_START) B1_SPARE_EDITS=$(B1_SPARE_WORK)/edits.tcl B1_SPARE_NETS=$(B1_SPARE_WORK)/nets.txt \
 	  openroad -exit -no_init -no_splash flow/b1_spare_trial.tcl
 	$(MAKE) --no-print-directory b1-route-edits FLOW_VARIANT=b1_spare B1_EDIT_FILE=$(B1_SPARE_WORK)/edits.tcl \
-	  B1_REROUTED_FILE=$(B1_SPARE_WORK)/rerouted.txt
+	  B1_REROUTED_FILE=$(B1_SPARE_WORK)/rerouted.txt B1_ACCESS_FILE=$(B1_SPARE_WORK)/access_nets.txt \
+	  B1_ACCESS_PINS=$(B1_SPARE_WORK)/access_pins.txt
 	$(MAKE) --no-print-directory b1-finish FLOW_VARIANT=b1_spare

@@ -15,6 +15,16 @@ proc b1_net {name} {
   return $net
 }
 
+proc b1_fill_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match FILLER_* [$inst getName]]} {
+      lappend cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return [lsort $cells]
+}
+
 proc b1_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -22,6 +32,14 @@ proc b1_inst {name} {
   }
   return $inst
 }
+
+# Take the fill out while routing and put it back after
+# B0's route never saw its fill, which the flow places after detailed routing. With the fill in, the
+# router reads the decap cells' M1 shapes as spacing violations across the whole block (496 after its
+# first pass) and rips up nets far from the change to clear them. The filler placement is
+# deterministic, so the same fill comes back in the same places and under the same names.
+set fill_before [b1_fill_cells $block]
+remove_fillers
 
 # Start the incremental route with the routing settings of the floorplan
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
@@ -109,79 +127,53 @@ proc b1_destroy {names} {
   return $count
 }
 # Nets at pins that stopped an earlier run on DRT-1231 lose their wires from the start
-set handle [open $::env(B1_ACCESS_NETS) r]
-foreach line [split [read $handle] "\n"] {
-  set line [string trim $line]
-  if {$line ne "" && ![string match #* $line]} {
-    b1_net $line
-    dict set changed $line 1
-    puts "b1 route: $line rerouted for an earlier DRT-1231"
+proc b1_read_lines {file} {
+  set lines {}
+  if {[file exists $file]} {
+    set handle [open $file r]
+    foreach line [split [read $handle] "\n"] {
+      set line [string trim $line]
+      if {$line ne "" && ![string match #* $line]} {
+        lappend lines $line
+      }
+    }
+    close $handle
   }
+  return $lines
 }
-close $handle
+foreach name [b1_read_lines $::env(B1_ACCESS_NETS)] {
+  b1_net $name
+  dict set changed $name 1
+  puts "b1 route: $name rerouted for a DRT-1231 of an earlier build"
+}
+foreach pin_path [b1_read_lines $::env(B1_ACCESS_PINS)] {
+  set split [string last / $pin_path]
+  set iterm [[b1_inst [string range $pin_path 0 [expr {$split - 1}]]] findITerm [string range $pin_path [expr {$split + 1}] end]]
+  set net [$iterm getNet]
+  dict set changed [$net getName] 1
+  puts "b1 route: [$net getName] rerouted for DRT-1231 at $pin_path"
+}
 set rerouted [dict keys $changed]
 puts "b1 route: wires of [b1_destroy $rerouted] nets destroyed"
 global_route -end_incremental
 
-# Route, and on a pin without access the nets at that pin's instance lose their wires too
+# Route
+# On a pin without access (DRT-1231) the router stops; make runs the route again with the net at that
+# pin among the destroyed ones (B1_ACCESS_PINS).
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 \
   -droute_end_iter $::env(B1_ROUTE_ITERATIONS)]
-if {[env_var_exists_and_non_empty dbProcessNode]} {
-  lappend drt_args -db_process_node $::env(dbProcessNode)
-}
-set retries 0
-set b1_access_pins {}
-while {1} {
-  set start [clock seconds]
-  set drt_log $::env(REPORTS_DIR)/b1_route_$retries.log
-  log_begin $drt_log
-  set failed [catch {detailed_route {*}$drt_args} message]
-  log_end
-  puts "b1 route: detailed route [expr {[clock seconds] - $start}] s, [expr {$failed ? "stopped" : "finished"}]"
-  if {!$failed} {
-    break
-  }
-  # The error names its pin only in the log
-  set handle [open $drt_log r]
-  set log [read $handle]
-  close $handle
-  set pins {}
-  foreach {- pin_path} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-    lappend pins $pin_path
-  }
-  set pins [lsort -unique $pins]
-  if {![regexp {DRT-1231} $message] || [llength $pins] == 0} {
-    error "b1 route: detailed route stopped: $message"
-  }
-  incr retries
-  if {$retries > $::env(B1_RETRIES)} {
-    error "b1 route: still stopped on DRT-1231 after $retries retries"
-  }
+set start [clock seconds]
+detailed_route {*}$drt_args
+puts "b1 route: detailed route [expr {[clock seconds] - $start}] s"
 
-  # Nets at the pins without access
-  set extra {}
-  foreach pin_path $pins {
-    set split [string last / $pin_path]
-    set inst [$block findInst [string range $pin_path 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "b1 route: DRT-1231 names $pin_path, which is not in the design"
-    }
-    set iterm [$inst findITerm [string range $pin_path [expr {$split + 1}] end]]
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![dict exists $changed [$net getName]]} {
-      lappend extra [$net getName]
-      dict set changed [$net getName] 1
-      lappend ::b1_access_pins $pin_path
-      puts "b1 route: DRT-1231 at $pin_path, net [$net getName]"
-    }
-  }
-  if {[llength $extra] == 0} {
-    error "b1 route: DRT-1231 without a pin that names new nets: $message"
-  }
-  global_route -start_incremental
-  puts "b1 route: retry $retries, wires of [b1_destroy $extra] more nets destroyed: $extra"
-  global_route -end_incremental
+# Put the fill back, as B0 has it
+filler_placement $::env(FILL_CELLS)
+set fill_after [b1_fill_cells $block]
+if {$fill_after ne $fill_before} {
+  error "b1 route: the fill placed again differs from B0's ([llength $fill_after] cells, B0 [llength $fill_before])"
 }
+puts "b1 route: [llength $fill_after] fill cells placed again as in B0"
+global_connect
 
 # Record the rerouted nets and write the database of the variant
 set out [open $::env(B1_REROUTED) w]
@@ -190,7 +182,7 @@ foreach name [lsort [dict keys $changed]] {
   puts $out $name
 }
 close $out
-puts "b1 route: [dict size $changed] nets rerouted, $retries retries, pins without access: $b1_access_pins"
+puts "b1 route: [dict size $changed] nets rerouted"
 check_antennas -report_file $::env(REPORTS_DIR)/b1_antennas.log
 if {![design_is_routed]} {
   error "b1 route: design has unrouted nets"
