@@ -134,3 +134,9 @@ b1-spare-trial: $(B0_START)
 	  B1_REROUTED_FILE=$(B1_SPARE_WORK)/rerouted.txt B1_ACCESS_FILE=$(B1_SPARE_WORK)/access_nets.txt \
 	  B1_ACCESS_PINS=$(B1_SPARE_WORK)/access_pins.txt
 	$(MAKE) --no-print-directory b1-finish FLOW_VARIANT=b1_spare
+
+# Layers of B1's stream that differ from B0's
+b1-masks:
+	mkdir -p $(B1_WORK)/masks
+	$(PYTHON_EXE) scripts/mask_compare.py $(B0_RESULTS)/6_final.gds $(B1_RESULTS)/6_final.gds \
+	  --out $(B1_WORK)/masks/b1.csv --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp

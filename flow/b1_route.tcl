@@ -34,10 +34,9 @@ proc b1_inst {name} {
 }
 
 # Take the fill out while routing and put it back after
-# B0's route never saw its fill, which the flow places after detailed routing. With the fill in, the
-# router reads the decap cells' M1 shapes as spacing violations across the whole block (496 after its
-# first pass) and rips up nets far from the change to clear them. The filler placement is
-# deterministic, so the same fill comes back in the same places and under the same names.
+# B0's own route ran before its fill was placed, so the change is routed the same way. The filler
+# placement is deterministic, so the same fill comes back in the same places under the same names. The
+# router's first pass finds 496 violations with the fill in or out, so the fill is not their cause.
 set fill_before [b1_fill_cells $block]
 remove_fillers
 
