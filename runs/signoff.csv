@@ -37,6 +37,25 @@ jayapura_eq_b0,setup_slack_ns,0.023236
 jayapura_eq_b0,synth_cells,52568
 jayapura_eq_b0,timed_endpoints,31232
 jayapura_eq_b0,wire_length_um,353236
+jayapura_eq_b1,bench_elements_per_kcycle,500
+jayapura_eq_b1,bench_lanes,6
+jayapura_eq_b1,bench_latency_cycles,305
+jayapura_eq_b1,bench_traffic_end_ns,91583.5
+jayapura_eq_b1,bench_traffic_start_ns,86919.3
+jayapura_eq_b1,cell_area_um2,8504.35
+jayapura_eq_b1,core_area_um2,36013.8
+jayapura_eq_b1,die_area_um2,37772.7
+jayapura_eq_b1,excepted_endpoints,626
+jayapura_eq_b1,exceptions,16
+jayapura_eq_b1,hold_slack_ns,0.008758
+jayapura_eq_b1,latency_over_limit_cycles,-5
+jayapura_eq_b1,max_delays_ns,10.9766
+jayapura_eq_b1,period_ns,0.976562
+jayapura_eq_b1,power_mw,69.2026
+jayapura_eq_b1,setup_slack_ns,0.023333
+jayapura_eq_b1,synth_cells,52483
+jayapura_eq_b1,timed_endpoints,31234
+jayapura_eq_b1,wire_length_um,354143
 jayapura_eq_eco1,bench_elements_per_kcycle,500
 jayapura_eq_eco1,bench_lanes,6
 jayapura_eq_eco1,bench_latency_cycles,305
