@@ -10,19 +10,14 @@ the demapper. It is one flat ASAP7 block at 1.024 GHz with about 50,000
 standard cells and 14 SRAM macros. A 100 MHz register ring writes the Wiener
 weights and the noise tables.
 
-![Routed layout of B0, spare cells in red](runs/images/b0_spares.png)
+![Routed layout of B1, free spare cells in red, used ones in cyan](runs/images/b1_spares.png)
 
-Main holds stepping B0, release 1.2: a new base with release 1.1's function
-(the `EVENTS` register), release 1.0's outline, pins and limits, 95 groups of
-spare cells and eight revision cells, so that later changes (B1 and on) can be
-metal-only. `ID` bits 15:8 read 0x10. Release 1.2 is **signed off**: one clean
-`make signoff SIGNOFF_ARGS=--release` of commit 37fdfdf built A0's start
-database and B0 from the committed files and ended B0's sign-off run in
-SIGNOFF PASS (31 checks, `lock`, `frozen`, `equiv`, `lvs`, `rebuilt` and
-`record` among them), and every own check passed, the revision cell check and
-the spare check included (runs/b0.rst, section Clean run). B0's own headroom
-targets are met: insertion delay 304.5 ps against 340 ps, and hold at least
-+8.9 ps in both modes at every corner.
+Main holds stepping B1, release 1.3: B0 after its first metal-only change,
+which adds the counter freeze register `FREEZE` at 0x18. `ID` bits 15:8 read
+0x11. The change is 29 of B0's spare cells and 17 moved pins, routed by the
+router's incremental mode on B0's final database, and sign-off's `frozen`
+check keeps B0's cells, fill, ports, pins, outline, clock tree and the layers
+M8, M9, V7 and V8. CLEAN_RUN_STATUS
 
 Every timing figure that touches the memories rests on their typical-only
 views and on an estimate of their internal clock delay, so those figures are
@@ -31,13 +26,53 @@ estimates.
 ## Releases
 
 Each release rebuilds from its own commit, in a clean checkout with an empty
-`build/`, with the command given here. Main no longer builds stepping A.
+`build/`, with the command given here. Main builds only B1, and it builds B0,
+its start, from release 1.2's commit in a worktree under `build/b0`.
 
 | Release | Stepping | `ID` [15:8] | Commit | Command | Record |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | A0, layout final4 | 0x00 | ccfc6bc | `make signoff SIGNOFF_ARGS=--release` | runs/route-final4.rst |
 | 1.1 | A1, final4 after ECO E1 | 0x01 | fdc25db | `make signoff SIGNOFF_ARGS=--release` (builds A0, then A1) | runs/eco1.rst |
 | 1.2 | B0, layout b0 | 0x10 | 37fdfdf | `make signoff SIGNOFF_ARGS=--release` (builds A0's start, then B0) | runs/b0.rst |
+| 1.3 | B1, layout b1 (metal-only change on B0) | 0x11 | RELEASE_COMMIT | `make signoff SIGNOFF_ARGS=--release` (builds B0 from 37fdfdf, then B1) | runs/b1.rst |
+
+## Release 1.3 (stepping B1)
+
+B1 is B0 with the counter freeze, a change requested after the RTL freeze and
+made in the RTL, model, testbench and interface document like any change.
+While `FREEZE` bit 0 is 1 none of the six counters at 0x10 to 0x15 counts, a
+write to a counter still clears it, and `EVENTS` and `LAST_REFUSED` still
+follow their events. Software sets it, reads the counters as one snapshot and
+clears it (doc/interface.rst). 0x18 was refused in every earlier revision.
+
+- **Patch at the cause** (`scripts/b1_patch.py`, `make b1-patch`). Each
+  counter's event is gated once where it enters that counter (17 entry pins
+  found in B0's netlist), and the register adds its decode, write and keep
+  terms, one spare flip-flop and the read-back, status and write-accept terms
+  at the response registers. That is 29 gates in 6 groups, bound to the
+  nearest free spare of their master by a generated and committed binding
+  list, `flow/b1_binding.csv`; `make b1-patch` fails if a new run gives
+  another. The freeze flip-flop's reset comes from a leaf of the core reset
+  tree, not its root. Revision bit 8 moves to the tie-high cell beside its
+  tie-low cell by the same edit list.
+- **Route** (`flow/b1_route.tcl`, `make b1-route`): `global_route
+  -start_incremental`, the edits, the changed nets' wires destroyed,
+  `global_route -end_incremental` and `detailed_route` on a copy of B0's
+  final database, with the fill taken out and placed again exactly as in B0.
+  Every other wire is an ordinary wire, so the router applies every rule
+  against it and may move it. On DRT-1231 make runs the route again with the
+  net at the stopping pin destroyed too; the one such net found so far is
+  rerouted from the start (`flow/b1_access_nets.txt`). B0's held-wire step
+  (`flow/metal*.tcl`) stays as a tried method that no B1 target uses.
+- **Size of the change.** Sign-off's goal on `nets_rerouted` is five times the
+  59 nets that the patch names, 295; B1 reroutes 195. B1 changes M1 to M7 and
+  V1 to V6 (`make b1-masks`).
+- **Checks.** `make revision-check` and `make spare-check` read the binding
+  list, so they expect the moved bit and the used spares, and each runs on a
+  wrong binding too, where it must fail. The spare list
+  (`views/b1/spare_cells.csv`) gains each spare's use and binding and the
+  pins over which B0 routed another net (0 in plane, 2,456 on the layer
+  above, in all 95 groups).
 
 ## Release 1.2 (stepping B0)
 
@@ -73,63 +108,64 @@ core of 268.92 x 133.92 um in a die of 273.24 x 138.24 um, as on A0.
   changed, and the router's rules around every changed net (`flow/metal.mk`).
   `make metal-null` (a null change of about 350 nets) and `make
   metal-spare-trial` (every spare type wired in five groups) are its trials.
-  **It cannot release a metal change yet** (open items below).
+  Its layouts failed sign-off DRC on corner-spacing markers, because the
+  router applies neither that rule nor end-of-line against special wiring;
+  release 1.3 routes with the router's incremental mode instead
+  (runs/b0.rst, section Metal-only trials).
 
-## Targets of B0
+## Targets of B1
 
-Figures come from run b0, the clean release run of commit 37fdfdf, whose
-databases are bit for bit those of the trial build (runs/b0.rst). The worst
-path of each mode is in `runs/worst-paths-b0.txt` and the slow-corner clock
-report in `runs/clock-report-b0.txt`.
+B1's figures come from the trial layout's sign-off run (runs/b1.rst, section
+Sign-off of the trial layout) and its own checks. B0's come from release
+1.2's clean run of commit 37fdfdf (runs/b0.rst). The worst path of each mode
+is in `runs/worst-paths-b1.txt` and the slow-corner clock report in
+`runs/clock-report-b1.txt`.
 
-| Target (specification) | Limit | B0 | A0 (release 1.0) | Met |
+| Target (specification) | Limit | B1 | B0 (release 1.2) | Met |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at the slow corner | 976.5625 ps period | WNS +23.2 ps | +44.7 ps | yes |
-| Hold, functional mode | met; B0's own target +5 ps at every corner | +9.8 ps (fast), +37.3 ps (slow), +23.1 ps (typical) | +8.6 ps (fast) | yes |
-| Hold, shift mode | met; B0's own target +5 ps at every corner | +8.9 ps (fast), +37.3 ps (slow), +22.7 ps (typical) | +3.0 ps (slow), +3.6 ps (fast) | yes |
-| Clock-pin slew, typical corner | at most 60 ps | 48.8 ps | 45.3 ps | yes |
-| Core skew, SRAM clock pins included with their internal delay | at most 80 ps | 57.2 ps | 57.4 ps | yes |
-| Insertion delay, same sinks, slow corner | at most 350 ps; B0's own target 340 ps | 304.5 ps | 347.6 ps | yes |
+| Core clock, setup at the slow corner | 976.5625 ps period | WNS +23.3 ps | +23.2 ps | yes |
+| Hold, functional mode | met; own target +5 ps at every corner | +9.8 ps (fast), +37.1 ps (slow), +23.1 ps (typical) | +9.8, +37.3, +23.1 ps | yes |
+| Hold, shift mode | met; own target +5 ps at every corner | +8.8 ps (fast), +37.1 ps (slow), +21.6 ps (typical) | +8.9, +37.3, +22.7 ps | yes |
+| Clock-pin slew, typical corner | at most 60 ps | 48.8 ps | 48.8 ps | yes |
+| Core skew, SRAM clock pins included with their internal delay | at most 80 ps | 57.0 ps | 57.2 ps | yes |
+| Insertion delay, same sinks, slow corner | at most 350 ps; own target 340 ps | 305.3 ps | 304.5 ps | yes |
 | Throughput | at least 500 elements per 1000 cycles | 500.000 | 500.000 | yes |
 | Latency | at most 310 cycles at six lanes | 305 | 305 | yes |
-| SLVT share of cells | at most 25% | 10.83% | 11.45% | yes |
-| Hold-fix buffers | under 10% of cell area | 5.11% (5,967) | 5.21% (5,925) | yes |
-| Static IR drop | at most 3% per rail | 1.56% | 1.51% | yes |
-| Scan chains | 16, balanced within 10% | 16 of 454 or 455, 0.22% apart | 442 or 443, 0.23% | yes |
-| Cells | about 50,000 (ceiling 100,000) | 48,778 logic cells, 60,151 placed | 48,638, 58,438 | yes |
-| Utilization of the placed design | 52% start | 52.84% without the spares (53.36% with them) | 52.81% | yes |
+| SLVT share of cells | at most 25% | 10.83% | 10.83% | yes |
+| Hold-fix buffers | under 10% of cell area | 5.11% (5,967) | 5.11% (5,967) | yes |
+| Static IR drop | at most 3% per rail | 1.56% | 1.56% | yes |
+| Scan chains | 16, balanced within 10% | 16 of 454 or 455 | 16 of 454 or 455 | yes |
+| Cells | about 50,000 (ceiling 100,000) | 60,151 placed, as B0 | 48,778 logic cells, 60,151 placed | yes |
+| Utilization of the placed design | 52% start | 52.84% without the spares (B0's placement) | 52.84% | yes |
 | DRC and LVS | no error beyond a stock block's | pass | pass | yes |
+| Size of the change | `nets_rerouted` at most 295 (5 x 59 named nets) | 195 | | yes |
 
 Skew, insertion, SLVT share, hold-buffer area, chain balance, placed
 utilization, the revision cells and the spare cells come from the project's
 own checks; the rest from `signoff`. The insertion delay and skew count the
 memories' internal clock delay (64.3 ps for a 256x128 and 52.7 ps for a
 256x32 at the slow corner), which is an estimate from their size, pin load and
-the kit's buffer and wire delays (the plan, section Clock tree).
+the kit's buffer and wire delays (the plan, section Clock tree). A metal-only
+change places no cell, so the placed utilization is B0's.
 
 Open items:
 
-- **Metal-only route step not proven** (runs/b0.rst, section Metal-only
-  trials). On B0 both trials routed to 0 router violations and left every
-  other net's wires unchanged, but the router does not apply its corner and
-  end-of-line rules against held nets, which it sees as special wires. The
-  rule check after the splice therefore stopped the null change on 56 markers
-  and the spare trial on 10, and the spare trial's finished evidence layout
-  fails sign-off DRC on 5 corner-spacing markers (LVS passes). A second round
-  with the marked areas blocked did not converge on either. Holding the other
-  nets as obstructions made the router apply the rules, but it did not
-  converge either. The null change on B0 has no finished layout.
-- **A spare output lies under a held wire** in group 068: B0's route ran a
-  scan link on M2 over the open output pin of `spare_068_buf_0`, so a metal
-  change cannot reach it. The base should keep the spare pins' tracks free;
-  the other 94 groups were not looked at.
-- The spare trial's new path into `spare_081_sdfh_1/D` misses hold in the shift
-  mode at the fast corner by 15.7 ps, on a scratch layout that is not
-  releasable. Its cause was not looked at.
-- The cause of DRT-1231 on A1's changed-net route is likely a kept scan-enable
-  wire that joins an SE pin in plane, but this was not proven by rerunning
-  A1's route. The metal-only step never joins a kept wire, and no run of it
-  stopped on DRT-1231 (runs/metal-null-a0.rst).
+- Sign-off's `frozen` figures give B1 1 cell added and 1 removed, although
+  its `base_layers` item finds 0 changes and the instance lists of B0 and B1
+  are equal name for name. The cause was not traced.
+- The route's first pass finds about 500 spacing violations along the
+  rerouted nets and tears up 131 neighbours to clear them, and one neighbour
+  in the equalizer stopped two attempts on DRT-1231. Its net is now rerouted
+  from the start; whether that alone is enough with the fill left in was not
+  measured (runs/b1.rst, section Route).
+- `overlaid_pins` in the spare list counts any wire over a pin. It does not
+  say whether every access point of the pin is taken, which was the case of
+  group 068 on the held-wire step.
+- The constraints have no capture mode, and the functional mode turns off
+  hold between the two clocks, so a change that wires a ring-clock register
+  into a core-clock spare flip-flop is caught only by the shift mode's
+  unconditioned D hold check (runs/b1.rst).
+- The cause of DRT-1231 on A1's changed-net route was not proven.
 - Three mutants still survive the sign-off mutant check, which stays within
   its bar. Review draws with other seeds leave more (doc/verification.rst).
 
@@ -138,7 +174,7 @@ Open items:
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `jeq_pkg.sv` holds `LANES` |
-| `tb/` | the self-checking top-level testbench (12 runs) |
+| `tb/` | the self-checking top-level testbench (12 runs, the freeze checks in `+test=events`) |
 | `model/` | the bit-exact reference model and its checks |
 | `tests/cases/` | bench vectors written by `scripts/make_cases.py` from the model |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and `common.sdc` |
@@ -146,7 +182,7 @@ Open items:
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `scripts/` | CI sequence, LANES check, floorplan check, own sign-off scripts |
 | `doc/` | specification (`plan.rst`), interface, integration, design review, verification results |
-| `views/b0/` | B0's LEF abstract, Liberty models and spare list, as `make views` copies them |
+| `views/b1/` | B1's LEF abstract, Liberty models and spare list with the binding, as `make views` copies them |
 | `runs/` | the run table and a record of each decisive run |
 
 ## Tools
@@ -171,8 +207,9 @@ estimator assertions, the flow through global placement with its checks, and
 
 Other targets: `make lint`, `make bench`, `make lanes`, `make place` (through
 detailed placement), `make early`, `make cases` (regenerates the bench vectors
-from the model), `make signoff` (A0's start database, every stage of B0 to GDS,
-the hand-off views, then the whole sign-off run and the project's own checks:
+from the model), `make signoff` (B0's final database from commit 37fdfdf, B1's
+synthesis, patch, route, final database and GDS, the hand-off views, then the
+whole sign-off run and the project's own checks:
 reset X simulation, scan shift through every chain, clock report with the
 memory clock pins, SLVT share, hold-buffer area, chain balance, utilization,
 revision cells and spare cells), `make signoff-layout` (the same run and
@@ -181,7 +218,10 @@ checks on an existing layout; `SIGNOFF_ARGS=--record` renews
 netlists with and without fill, SPEF, stand-alone SDC per mode, the spare
 list and the clock reports under `build/handoff/`, with their checks),
 `make views` (copies the abstract, the models and the spare list into
-`views/b0/`), `make spare-picture` (the routed layout with the spare cells
+`views/b1/`), `make b0-start`, `make b1-patch`, `make b1-timing` (the patch's
+paths at the slow corner before the route), `make b1-route`, `make b1-finish`,
+`make b1-layout` (all three, skipped when their inputs' content is unchanged),
+`make b1-masks` (the layers that differ from B0), `make spare-picture` (the routed layout with the spare cells
 marked), `make metal-route`, `make metal-reroute`, `make metal-finish`,
 `make metal-compare`, `make metal-null` and `make metal-spare-trial` (the
 metal-only route step, its second round, its finish and wire comparison, and
@@ -189,12 +229,12 @@ its two trials), `make assertions` (the estimator assertions beside the
 bench) and `make memory-clock-delay` (the memories' internal clock delay
 estimates).
 
-`make signoff` (variant b0) runs from the committed files, with 8 threads,
-in about 80 minutes, of which B0's detailed routing takes about 30 minutes
-and 24 GB. `make compare-builds BUILD_A=... BUILD_B=...`
-compares two builds' netlists and DEFs stage by stage.
-`signoff run signoff/jayapura_eq_b0.toml` alone judges
-`build/flow/results/asap7/jayapura_eq/b0`.
+`make signoff` (variant b1) runs from the committed files, with 8 threads,
+in about CLEAN_RUN_MINUTES minutes: B0's build takes about 50 minutes and its
+detailed routing 24 GB, and B1's route about 22 minutes and 24 GB.
+`make compare-builds BUILD_A=... BUILD_B=...` compares two builds' netlists
+and DEFs stage by stage. `signoff run signoff/jayapura_eq_b1.toml` alone
+judges `build/flow/results/asap7/jayapura_eq/b1`.
 
 The project's own checks cover only what `signoff` does not measure. Where a
 figure is an estimate (the memories' typical-only views and their estimated
