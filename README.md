@@ -17,7 +17,11 @@ which adds the counter freeze register `FREEZE` at 0x18. `ID` bits 15:8 read
 0x11. The change is 29 of B0's spare cells and 17 moved pins, routed by the
 router's incremental mode on B0's final database, and sign-off's `frozen`
 check keeps B0's cells, fill, ports, pins, outline, clock tree and the layers
-M8, M9, V7 and V8. CLEAN_RUN_STATUS
+M8, M9, V7 and V8. The trial layout's sign-off run ends in SIGNOFF PASS (30 checks, `frozen`
+with `base_layers`, `equiv`, `lvs`, `drc` and `goals` among them) and every own
+check passes (runs/b1.rst). **Release 1.3 is not yet declared**: the clean
+`make signoff SIGNOFF_ARGS=--release` of one commit from a fresh clone has not
+ended.
 
 Every timing figure that touches the memories rests on their typical-only
 views and on an estimate of their internal clock delay, so those figures are
@@ -34,7 +38,7 @@ its start, from release 1.2's commit in a worktree under `build/b0`.
 | 1.0 | A0, layout final4 | 0x00 | ccfc6bc | `make signoff SIGNOFF_ARGS=--release` | runs/route-final4.rst |
 | 1.1 | A1, final4 after ECO E1 | 0x01 | fdc25db | `make signoff SIGNOFF_ARGS=--release` (builds A0, then A1) | runs/eco1.rst |
 | 1.2 | B0, layout b0 | 0x10 | 37fdfdf | `make signoff SIGNOFF_ARGS=--release` (builds A0's start, then B0) | runs/b0.rst |
-| 1.3 | B1, layout b1 (metal-only change on B0) | 0x11 | RELEASE_COMMIT | `make signoff SIGNOFF_ARGS=--release` (builds B0 from 37fdfdf, then B1) | runs/b1.rst |
+| 1.3 | B1, layout b1 (metal-only change on B0) | 0x11 | not yet declared | `make signoff SIGNOFF_ARGS=--release` (builds B0 from 37fdfdf, then B1) | runs/b1.rst |
 
 ## Release 1.3 (stepping B1)
 
@@ -230,7 +234,7 @@ bench) and `make memory-clock-delay` (the memories' internal clock delay
 estimates).
 
 `make signoff` (variant b1) runs from the committed files, with 8 threads,
-in about CLEAN_RUN_MINUTES minutes: B0's build takes about 50 minutes and its
+in about two hours (an estimate from the trial's steps): B0's build takes about 50 minutes and its
 detailed routing 24 GB, and B1's route about 22 minutes and 24 GB.
 `make compare-builds BUILD_A=... BUILD_B=...` compares two builds' netlists
 and DEFs stage by stage. `signoff run signoff/jayapura_eq_b1.toml` alone
