@@ -55,10 +55,18 @@ B0 drops into release 1.0's place: its die, core, ports and every pin's layer,
 shape and place are those of A0, and its sign-off run checks them against A0's
 globally placed database. Its abstract has the same outline and pins as A0's.
 The clock tree, the placement and the port timing are new, so take B0's timing
-models and clock reports, not A0's. Each release's views rebuild from its
-commit with the command that the README gives; the repository at B0 keeps B0's
-abstract, timing models and spare list in ``views/b0/``, and the rest of this
-document describes B0.
+models and clock reports, not A0's.
+
+B1 drops into B0's place. It is a metal-only change: the same cells in the
+same places, the same fill, ports, pins, outline and clock tree, and the same
+M8, M9, V7 and V8, all checked by its sign-off run against B0's final
+database. Its routing on M1 to M7 differs along 195 nets, so its timing
+models, parasitics and clock reports are its own. For software, B1 adds
+``FREEZE`` at 0x18 (the interface document) and reads 0x11 in ``ID`` bits
+15:8. Each release's views rebuild from its commit with the command that the
+README gives; the repository at B1 keeps B1's abstract, timing models and
+spare list in ``views/b1/``, and the rest of this document describes B1,
+which differs from B0 only where it says so.
 
 Spare cells and metal-only revisions
 ------------------------------------
@@ -69,12 +77,15 @@ standard-cell rows, and 97.6% of the rows lie within 15 µm of a group. Each
 group holds two scan flip-flops (``SDFHx1``), two ``INVx2``, two ``NAND2x1``,
 two ``NOR2x1``, one each of ``AOI21x1``, ``AOI22x1``, ``AO21x1``, ``OA211x2``,
 ``XOR2x1`` and ``BUFx4`` (all LVT) and one ``TIELOx1`` that holds every spare
-input low. ``views/b0/spare_cells.csv`` lists every spare cell with its group,
-kind, cell and place.
+input low. ``views/b1/spare_cells.csv`` lists every spare cell with its group,
+kind, cell and place, the pins over which B0 routed another net, and, for the
+29 spares that B1 uses, the patch gate and its connections.
 
 To use a spare gate, you cut its input from the group's tie net, connect the
-inputs and the output to the nets of the change, and route only those nets
-with the metal-only route step. The spare gates are dont_touch, so the flow's
+inputs and the output to the nets of the change, and route those nets with
+the router's incremental mode on the routed database, as B1 does
+(``flow/b1_route.tcl``). The router may move neighbouring wires, so time the
+result again. The spare gates are dont_touch, so the flow's
 repairs leave them. A spare flip-flop is already clocked from a leaf of the
 ungated register tree and sits in a scan chain, with D tied low. A change that
 uses one rewires D and takes QN, which is inverted and already drives the next
@@ -92,7 +103,7 @@ Views
 ``make handoff`` builds the views from the final layout into
 ``build/handoff/``. The folder's ``README.txt`` names the layout they come
 from, and the repository keeps copies of the abstract, the three timing
-models and the spare list in ``views/b0/``.
+models and the spare list in ``views/b1/``.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +214,7 @@ the pins are packed at 0.096 µm, every second track, and each pin is a
 
 Within each group the bits of a bus follow the bus order, bit 0 at the south
 or west end. The spans are those of the final3 layout's abstract
-(``views/b0/jayapura_eq.lef``), which gives the exact coordinates.
+(``views/b1/jayapura_eq.lef``), which gives the exact coordinates.
 
 Supplies
 --------
@@ -250,10 +261,10 @@ Connect VDD and VSS from above, through V9 from the Pad layer onto the M9
 straps. The abstract obstructs M1 to M9 over the whole outline and no supply
 pin reaches the edge, so the straps cannot be reached from the side.
 
-The sign-off power analysis of the workload run gives 69.2 mW (B0, run b0) for one
+The sign-off power analysis of the workload run gives 69.2 mW (B1, trial run b1, as B0) for one
 instance at the typical corner, most of it the memories' figures from their
 typical-only views. The block's static IR drop, from its M9 pins to the cells,
-is 1.56% (B0, run b0) of the supply against the specification's 3% per rail. Your
+is 1.56% (B1, trial run b1, as B0) of the supply against the specification's 3% per rail. Your
 grid's drop to the M9 pins adds to it, so the sum of the two must stay within
 the chip's limit.
 

@@ -173,6 +173,15 @@ an estimate. Before the clock tree, clocks are ideal.
      - 0
      - 8,504.4
      - :doc:`b0`
+   * - b1-trial, stepping B1 (counter freeze, metal-only change on B0)
+     - GDS, sign-off run (SIGNOFF PASS, 30 checks, frozen base_layers)
+     - +23.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 8,504.4
+     - :doc:`b1`
 
 Cell areas exclude taps and macros. Routed figures are the sign-off
 command's, from extracted parasitics at the slow corner (setup) and the worst
