@@ -1102,7 +1102,9 @@ applies and routes the patch there, and signs off variant b1. Its
 configuration keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``,
 ``outline`` and ``clock_tree`` against B0's final database. Signal routing
 ends at M7, so the change leaves M8, M9, V7 and V8 as they are, and the
-configuration holds those four layers.
+configuration holds those four layers. The trial layout differs from B0 on
+M1 to M7 and V1 to V6 (``make b1-masks``), so a B1 mask set renews those 13
+masks; the M1 difference is 0.048 µm² of pin-access shapes.
 
 Patch
 -----
