@@ -182,6 +182,15 @@ an estimate. Before the clock tree, clocks are ideal.
      - 0
      - 8,504.4
      - :doc:`b1`
+   * - b1_spare, release 1.2's spare trial with the B1 route (scratch copy of B0)
+     - GDS, sign-off DRC, LVS, routing and frozen (pass; timing not run)
+     - not run
+     - 
+     - not run
+     - 0
+     - 0
+     - 8,504.4
+     - :doc:`b1-spare-trial`
 
 Cell areas exclude taps and macros. Routed figures are the sign-off
 command's, from extracted parasitics at the slow corner (setup) and the worst
