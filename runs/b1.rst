@@ -126,7 +126,13 @@ session's log.
 The route destroyed and rerouted 64 nets (``build/b1/rerouted.txt``): 35
 with wires and 28 new ones, and the refined-tree net. Sign-off's
 ``nets_rerouted`` figure counts every net whose wires differ from B0's: 195,
-so the router moved 131 neighbours. The bound is 295.
+so the router moved 131 neighbours. The bound is 295. ``flow/metal_compare.tcl``
+finds 133 nets outside the list whose encoded wires differ (a few differ only
+in the order of their encoding), and 91 of them are clock nets: as in the spare
+trial (:doc:`b1-spare-trial`), the router wrote the clock nets that carry a
+non-default rule again all over the die, far from the change. Why it takes
+them up was not established. The clock report and both modes' hold were
+therefore read again on B1 (section Sign-off of the trial layout).
 
 Masks
 -----

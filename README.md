@@ -157,8 +157,10 @@ Open items:
 - Sign-off's `frozen` figures give B1 1 cell added and 1 removed, although
   its `base_layers` item finds 0 changes and the instance lists of B0 and B1
   are equal name for name. The cause was not traced.
-- The route's first pass finds about 500 spacing violations along the
-  rerouted nets and tears up 131 neighbours to clear them, and one neighbour
+- The route's first pass finds about 500 spacing violations and the router
+  moves 131 neighbours, 91 of them clock nets with a non-default rule all over
+  the die; why it takes those up was not established. Insertion, skew and hold
+  were measured again on B1 and meet the own targets. One neighbour
   in the equalizer stopped two attempts on DRT-1231. Its net is now rerouted
   from the start; whether that alone is enough with the fill left in was not
   measured (runs/b1.rst, section Route).
