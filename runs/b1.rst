@@ -191,7 +191,8 @@ changes. Its figures give 1 cell added and 1 removed, although
 ``base_layers`` found 0 changes and the start's and final's instance lists
 are equal name for name; the cause of those two figures was not traced.
 ``equiv`` proved 7,198 of 7,198 registers, ``lvs`` and ``drc`` passed (0 rule
-violations of 258 rules), and ``goals`` passed with ``nets_rerouted`` 195 of at
+violations of 258 rules; the deck runs on 79 of the die's 392 windows, and two
+more draws, ``--only drc --seed 2`` and ``--seed 3``, passed as well), and ``goals`` passed with ``nets_rerouted`` 195 of at
 most 295. Every own check passed, the revision check and the spare check with
 the binding list and their failing runs on a wrong binding included.
 
