@@ -182,6 +182,15 @@ an estimate. Before the clock tree, clocks are ideal.
      - 0
      - 8,504.4
      - :doc:`b1`
+   * - b1, clean run of 17619fa (release 1.3)
+     - GDS, release sign-off run (SIGNOFF PASS, 31 checks)
+     - +23.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 8,504.4
+     - :doc:`b1`
    * - b1_spare, release 1.2's spare trial with the B1 route (scratch copy of B0)
      - GDS, sign-off DRC, LVS, routing and frozen (pass; timing not run)
      - not run

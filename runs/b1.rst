@@ -13,8 +13,33 @@ build in the working checkout, step by step, and a clean
 Clean run
 =========
 
-The clean run is recorded in the README's release table and in this section
-once it has ended.
+A fresh clone of commit 17619fa with an empty build folder ran
+``make signoff SIGNOFF_ARGS=--release`` at 8 threads. It took 104 minutes and
+exited 0:
+
+- ``make b0-start`` added a worktree of commit 37fdfdf under ``build/b0/src``
+  and built B0 to its final database in 48 minutes. That database is bit for
+  bit release 1.2's.
+- B1's synthesis, ``make b1-patch`` (the binding equal to
+  ``flow/b1_binding.csv``, the goal equal to five times the 59 named nets) and
+  the route followed. The route finished in its first attempt, 0 violations
+  after 1,249 s of detailed routing (1,277 s and 24.2 GB for the session), 63
+  nets rerouted. The final database and DEF are bit for bit the trial
+  build's, so every figure of the trial below holds for the release.
+- ``make handoff-views`` passed its checks, and the abstract, the three timing
+  models and the spare list equal those in ``views/b1``.
+- The release sign-off run ended in **SIGNOFF PASS** for ``jayapura_eq_b1``
+  with 31 checks passing, among them ``lock``, ``frozen`` (10 of 10 items
+  against B0's final database), ``equiv``, ``lvs``, ``drc``, ``rebuilt``,
+  ``goals`` and ``record`` (21 of 21 figures within their bounds). Antenna
+  (the kit has no rules), levels and faults were not applicable.
+- ``make own-checks`` passed: reset X simulation on the RTL and the netlist,
+  scan shift through all 16 chains, the clock report in both modes at every
+  corner, the layout figures, the revision check with the binding list and
+  its two failing runs, and the spare check with the binding list and its
+  failing run.
+
+Release 1.3 is declared on commit 17619fa.
 
 Trial build
 ===========

@@ -17,11 +17,15 @@ which adds the counter freeze register `FREEZE` at 0x18. `ID` bits 15:8 read
 0x11. The change is 29 of B0's spare cells and 17 moved pins, routed by the
 router's incremental mode on B0's final database, and sign-off's `frozen`
 check keeps B0's cells, fill, ports, pins, outline, clock tree and the layers
-M8, M9, V7 and V8. The trial layout's sign-off run ends in SIGNOFF PASS (30 checks, `frozen`
-with `base_layers`, `equiv`, `lvs`, `drc` and `goals` among them) and every own
-check passes (runs/b1.rst). **Release 1.3 is not yet declared**: the clean
-`make signoff SIGNOFF_ARGS=--release` of one commit from a fresh clone has not
-ended.
+M8, M9, V7 and V8. Release 1.3 is **signed off**: one clean `make signoff SIGNOFF_ARGS=--release`
+of commit 17619fa in a fresh clone with an empty build folder built B0 from
+release 1.2's commit, patched and routed B1, and ended B1's sign-off run in
+SIGNOFF PASS (31 checks, `lock`, `frozen` with `base_layers`, `equiv`, `lvs`,
+`drc`, `rebuilt`, `goals` and `record` among them), and every own check passed,
+the revision check and the spare check with the binding list included
+(runs/b1.rst, section Clean run). B0's own headroom targets still hold on B1:
+insertion delay 305.3 ps against 340 ps, and hold at least +8.8 ps in both
+modes at every corner.
 
 Every timing figure that touches the memories rests on their typical-only
 views and on an estimate of their internal clock delay, so those figures are
@@ -38,7 +42,7 @@ its start, from release 1.2's commit in a worktree under `build/b0`.
 | 1.0 | A0, layout final4 | 0x00 | ccfc6bc | `make signoff SIGNOFF_ARGS=--release` | runs/route-final4.rst |
 | 1.1 | A1, final4 after ECO E1 | 0x01 | fdc25db | `make signoff SIGNOFF_ARGS=--release` (builds A0, then A1) | runs/eco1.rst |
 | 1.2 | B0, layout b0 | 0x10 | 37fdfdf | `make signoff SIGNOFF_ARGS=--release` (builds A0's start, then B0) | runs/b0.rst |
-| 1.3 | B1, layout b1 (metal-only change on B0) | 0x11 | not yet declared | `make signoff SIGNOFF_ARGS=--release` (builds B0 from 37fdfdf, then B1) | runs/b1.rst |
+| 1.3 | B1, layout b1 (metal-only change on B0) | 0x11 | 17619fa | `make signoff SIGNOFF_ARGS=--release` (builds B0 from 37fdfdf, then B1) | runs/b1.rst |
 
 ## Release 1.3 (stepping B1)
 
@@ -119,8 +123,10 @@ core of 268.92 x 133.92 um in a die of 273.24 x 138.24 um, as on A0.
 
 ## Targets of B1
 
-B1's figures come from the trial layout's sign-off run (runs/b1.rst, section
-Sign-off of the trial layout) and its own checks. B0's come from release
+B1's figures come from the trial layout's sign-off run and its own checks
+(runs/b1.rst, section Sign-off of the trial layout). The clean run of commit
+17619fa rebuilt B0's and B1's databases bit for bit, so they hold for the
+release. B0's come from release
 1.2's clean run of commit 37fdfdf (runs/b0.rst). The worst path of each mode
 is in `runs/worst-paths-b1.txt` and the slow-corner clock report in
 `runs/clock-report-b1.txt`.
@@ -236,8 +242,8 @@ bench) and `make memory-clock-delay` (the memories' internal clock delay
 estimates).
 
 `make signoff` (variant b1) runs from the committed files, with 8 threads,
-in about two hours (an estimate from the trial's steps): B0's build takes about 50 minutes and its
-detailed routing 24 GB, and B1's route about 22 minutes and 24 GB.
+in about 105 minutes: B0's build takes 48 minutes and its detailed routing
+24 GB, and B1's route 21 minutes and 24 GB.
 `make compare-builds BUILD_A=... BUILD_B=...` compares two builds' netlists
 and DEFs stage by stage. `signoff run signoff/jayapura_eq_b1.toml` alone
 judges `build/flow/results/asap7/jayapura_eq/b1`.
