@@ -226,6 +226,11 @@ of 454 and 455 flip-flops.
 Metal-only trials
 =================
 
+This held-wire step stays in the repository (``flow/metal*.tcl``, the
+``metal-*`` targets of ``flow/metal.mk``) as a tried method. No target of the
+B1 flow uses it: release 1.3 routes its change with the router's incremental
+mode (the b1 run record).
+
 The metal-only route step (the plan, section Stepping B0, Metal-only route)
 was tried on scratch copies of B0's routed layout, whose databases equal the
 release's. Since the null change on A0, the step runs the router's checker
