@@ -353,7 +353,7 @@ The core registers are 32 bits wide and are reached with the ring target 00.
    * - 0x00
      - ``ID``
      - read only
-     - 0x4A4511LL
+     - 0x4A4520LL
      - [31:16] 0x4A45, [15:8] revision, [7:0] ``LANES`` (06, 07 or 08)
    * - 0x01
      - ``WSET_ENABLE``
@@ -440,9 +440,9 @@ read ``EVENTS`` to see which classes occurred during it.
 Revisions
 ---------
 
-The revision in ``ID`` bits 15:8 is 0x11. Its high nibble is the base
-stepping (A 0, B 1) and its low nibble the revision on that base, which from
-stepping B0 on is a metal-only change:
+The revision in ``ID`` bits 15:8 is 0x20. Its high nibble is the base
+stepping (A 0, B 1, C 2) and its low nibble the revision on that base, which
+from stepping B0 on is a metal-only change:
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -470,10 +470,15 @@ stepping B0 on is a metal-only change:
      - 1.3
      - as this document, which is B0 with ``FREEZE`` at 0x18 added by a
        metal-only change
+   * - C0
+     - 0x20
+     - 1.4
+     - as B1, on a new base with lower power at full load; only the revision
+       differs
 
 You can tell A0 from the later revisions by ``EVENTS`` or the revision, B1
-from the earlier ones by ``FREEZE`` or the revision, and A1 from B0 only by
-the revision. No driver of an earlier revision writes 0x18, so such a driver
+from the earlier ones by ``FREEZE`` or the revision, and A1 from B0 and B1
+from C0 only by the revision. No driver of an earlier revision writes 0x18, so such a driver
 never freezes the counters of a B1.
 
 Register ring

@@ -349,7 +349,7 @@ def test_overrun_boundary():
 
 def test_registers_and_refusal():
     run = model.JayapuraEqModel(7)
-    assert run.register_read(0x00) == (model.STATUS_DONE, 0x4A451107)
+    assert run.register_read(0x00) == (model.STATUS_DONE, 0x4A452007)
     assert run.register_write(0x00, 1) == model.STATUS_BAD_COMMAND
     assert run.register_write(0x16, 1) == model.STATUS_BAD_COMMAND
     assert run.register_read(0x02) == (model.STATUS_BAD_COMMAND, 0)
@@ -372,9 +372,9 @@ def test_registers_and_refusal():
 def test_id_revision():
     for lanes in (6, 7, 8):
         run = model.JayapuraEqModel(lanes)
-        assert run.register_read(0x00) == (model.STATUS_DONE, 0x4A451100 | lanes)
-    # stepping B1: base B (high nibble 1), revision 1 on that base
-    assert model.REVISION == 0x11
+        assert run.register_read(0x00) == (model.STATUS_DONE, 0x4A452000 | lanes)
+    # stepping C0: base C (high nibble 2), revision 0 on that base
+    assert model.REVISION == 0x20
 
 
 def event_stream(cycle):

@@ -31,6 +31,6 @@ package jeq_pkg;
   // (release 1.0) read 0x00, A1 (release 1.1, ECO E1) 0x01, B0 (release 1.2) 0x10, and B1 (release 1.3) 0x11. From B0 on, a revision
   // is a metal-only change, which moves a bit's net from its revision cell to the opposite tie cell
   // beside it; this constant then states the revision that the layout carries.
-  localparam logic [7:0] REVISION = 8'h11;
+  localparam logic [7:0] REVISION = 8'h20;
 
 endpackage

@@ -30,7 +30,7 @@ package jeq_tb_pkg;
 
   // ID register
   localparam logic [15:0] ID_CODE = 16'h4A45;
-  localparam logic [7:0] REVISION = 8'h11;  // stepping B1: base B, revision 1
+  localparam logic [7:0] REVISION = 8'h20;  // stepping C0: base C, revision 0
 
   // status counter indices, address 0x10 + index
   localparam int COUNT_MINISLOTS = 0;
