@@ -1,7 +1,7 @@
 # Jayapura-EQ
 
 SHELL := /bin/bash
-CONFIG := signoff/jayapura_eq_b1.toml
+CONFIG := signoff/jayapura_eq_c0.toml
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python3
@@ -59,7 +59,7 @@ memory-clock-delay:
 -include flow/handoff.mk
 
 -include flow/metal.mk
--include flow/b1.mk
+-include flow/c0.mk
 
 # constraints and taps on the globally placed design
 early: check-global-place

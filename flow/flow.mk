@@ -4,7 +4,7 @@ ifeq ($(strip $(FLOW_HOME)),)
 $(error FLOW_HOME must name the flow folder of OpenROAD-flow-scripts)
 endif
 
-FLOW_VARIANT ?= b1
+FLOW_VARIANT ?= c0
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/jayapura_eq/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/jayapura_eq/$(FLOW_VARIANT)
@@ -109,15 +109,14 @@ CLOCK_DB := $(OWN_RESULTS)/6_final.odb
 CLOCK_SPEF := $(OWN_RESULTS)/6_final.spef
 FIGURES_DB := $(OWN_RESULTS)/6_final.odb
 
-# Rebuild B0 from its release commit, apply and route the B1 change, write the hand-off views, run the
-# whole sign-off, then the project's own checks
+# Build B0 from its release commit (the start that [frozen] compares with), then every stage of C0 to
+# the layout stream and the hand-off views, run the whole sign-off, then the project's own checks
 # Both always run, and the target fails if either failed.
-SIGNOFF_CONFIG ?= signoff/jayapura_eq_b1.toml
+SIGNOFF_CONFIG ?= signoff/jayapura_eq_c0.toml
 SIGNOFF_OUT ?= build/signoff_full
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-signoff: b0-start synth b1-layout
-	$(MAKE) --no-print-directory handoff-views
+signoff: b0-start handoff
 	$(MAKE) --no-print-directory signoff-layout
 
 # The whole sign-off run and the own checks on the variant's existing layout
@@ -126,3 +125,13 @@ signoff-layout:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(FLOW_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Enable slack of every clock gate at the slow corner with placement parasitics: make gate-timing
+# GATE_STAGE=3_place (ideal clocks) or GATE_STAGE=4_cts (the built tree)
+GATE_STAGE ?= 4_cts
+gate-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gate_timing.tcl RUN_LOG_NAME_STEM=$(GATE_STAGE)_gate_timing \
+		REPORT_ODB=$(GATE_STAGE).odb REPORT_SDC=$(GATE_STAGE).sdc \
+		REPORT_PARASITICS=placement \
+		REPORT_CLOCKS=$(if $(filter 3_place,$(GATE_STAGE)),ideal,propagated) \
+		| grep "^Gate timing:\\|slack\\|Startpoint\\|Endpoint"

@@ -38,7 +38,7 @@ HANDOFF_PORTS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ports/nomina
 
 .PHONY: handoff handoff-views handoff-sessions handoff-checks views
 
-handoff: b1-layout
+handoff: gds
 	$(MAKE) --no-print-directory handoff-views
 
 # Views, checks and clock reports from the variant's existing layout

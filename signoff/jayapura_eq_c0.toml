@@ -1,11 +1,11 @@
-# Jayapura-EQ stepping B1 sign-off configuration
-include = "signoff/jayapura_eq_b1.limits.toml"
+# Jayapura-EQ stepping C0 sign-off configuration
+include = "signoff/jayapura_eq_c0.limits.toml"
 design = "design.json"
 
 # the flow variant whose layout is judged: signoff run ... -D variant=NAME
-# b1 is the flow's default variant, the layout that make signoff builds and judges.
+# c0 is the flow's default variant, the layout that make signoff builds and judges.
 [vars]
-variant = "b1"
+variant = "c0"
 
 [files]
 synth = "build/flow/results/asap7/jayapura_eq/$variant/1_2_yosys.v"
@@ -75,29 +75,29 @@ from = ["bridge_core.bridge_status*", "bridge_core.bridge_rdata*"]
 reason = "the core side holds status and read data while the acknowledge is high, and the ring node captures them after its synchronized acknowledge"
 
 
-# B1 is a metal-only change on B0: the same cells in the same places, fill included, the same ports,
-# pins, outline and clock tree. make b0-start builds B0 from the release 1.2 commit in a worktree of its
-# own. Signal routing ends at M7, so the change leaves M8, M9 and the vias V7 and V8 as they are.
+# C0 is a new base on every layer, which drops into B1's place: the same ports, pins, pin order and
+# outline as B0's final database (release 1.2), which make b0-start builds from its commit.
 [frozen]
 start = "build/b0/src/build/flow/results/asap7/jayapura_eq/b0/6_final.odb"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
-# Size of the change: at most five times the 59 nets that the patch names in flow/b1_binding.csv,
-# nets rerouted for DRT-1231 included. make b1-patch checks the bound against the patch.
+# Standard-cell power on the traffic window at least 10% below B1's on the same window, corner and
+# period: B1 measured 37.400 mW there (93.306 mW less 55.906 mW of macros, runs/power-b1), so at most
+# 0.9 x 37.400 mW.
 [[goal]]
-figure = "nets_rerouted"
-max = 295
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 33.660
 
-# Hand-off views and the spare list with the patch's binding, rebuilt by make handoff from the judged layout
+# Hand-off views and the spare list, rebuilt by make handoff from the judged layout
 [[rebuilt]]
-committed = "views/b1/jayapura_eq.lef"
+committed = "views/c0/jayapura_eq.lef"
 built = "build/handoff/jayapura_eq.lef"
 
 [[rebuilt]]
-committed = "views/b1/jayapura_eq_*.lib"
+committed = "views/c0/jayapura_eq_*.lib"
 built = "build/handoff/jayapura_eq_*.lib"
 
 [[rebuilt]]
-committed = "views/b1/spare_cells.csv"
+committed = "views/c0/spare_cells.csv"
 built = "build/handoff/spare_cells.csv"
