@@ -1177,6 +1177,126 @@ most 340 ps at the slow corner (35.5 ps above B0's 304.5) and hold at least
 the fast corner). ``make b1-timing`` times the patch's paths at the slow
 corner on the edited netlist before the route, with placement estimates.
 
+Stepping C0
+===========
+
+C0 is a new base, on every layer, with B1's function and ``ID`` bits 15:8
+reading 0x20 (base C, revision 0). It recovers power at full load. Every
+earlier release took its power and static IR drop as the average of the whole
+workload run, whose first 87 of 93 µs are power-on and ring programming with
+the core idle. C0's limits take both on the traffic window, from the workload
+run's FIGURE ``traffic_start_ns`` to its FIGURE ``traffic_end_ns`` (16 full
+minislots at the 288-cycle spacing). Its configuration keeps ``ports``,
+``pins``, ``pin_order`` and ``outline`` against B0's final database, so C0
+drops into B1's place, and spare cells and revision cells are as on B0.
+
+Power at full load
+------------------
+
+B1 takes 93.3 mW on the traffic window at the typical corner, 55.9 mW of it in
+the memories. Each memory's view charges 2.75 mW of clock-pin energy at
+1.024 GHz whether or not it is enabled, and the analysis adds the
+specification's 1.5 mW or 0.8 mW for each memory on top. The target is
+therefore set on the standard cells (``power_mw`` less ``macro_power_mw``),
+which take 37.40 mW on the window. C0's configuration holds them to at most
+33.66 mW, 10% below B1, as the goal ``standard_cell_power_mw``. The static IR
+drop of B1 at full load is 1.58% on VDD and 1.52% on VSS, within the 3%.
+
+.. list-table:: Standard cells of B1 on the traffic window
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - mW
+     - Cause
+   * - combinational logic
+     - 15.5
+     - MAC lanes, equalizer, reciprocal and lane sum at work
+   * - registers
+     - 10.8
+     - 3.3 mW in the weight fetch's 2,448 flip-flops, which take every edge
+       of the ungated clock and load rarely
+   * - clock tree
+     - 10.3
+     - 3.2 mW of the leaf buffers drive those flip-flops and the 190 spare
+       flip-flops
+   * - hold buffers
+     - 0.50
+     - 5,967 BUFx2, mostly idle
+   * - spare cells
+     - 0.25
+     - clock pins of the 190 spare flip-flops
+
+Fixes and their expected savings
+--------------------------------
+
+A register that loads rarely is a multiplexer in front of a plain flip-flop,
+since the kit has no enable flip-flop, so it takes every clock edge. The fixes
+put such registers behind a clock gate whose enable is their own load enable,
+so a gate stuck open or closed changes the outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Registers
+     - Gate enable
+     - Flip-flops
+     - Expected saving
+   * - ``first_word[set].value`` of each lane
+     - ``first_load[set]``, the write of the set's word 0 decoded a cycle
+       ahead into a flip-flop (one gate per set and lane)
+     - 960
+     - 1.2 mW registers, 1.1 mW tree
+   * - ``read_word`` of each lane
+     - ``read_pending``
+     - 768
+     - 0.9 mW registers, 0.7 mW tree
+   * - ``tap_word`` of each lane
+     - ``datapath_ready``
+     - 720
+     - 0.8 mW registers, 0.7 mW tree
+   * - spare flip-flops
+     - a tie-low cell of the region's own, and ``scan_en``
+     - 190
+     - 0.25 mW registers, 0.4 mW tree
+
+The read and tap words load once every six cycles at full load, so their
+gates remove about five sixths of their clock power. The tree's part is the
+leaf buffers' power shared out over their sinks on B1. The expected saving is
+about 6 mW, 16% of B1's standard cells, against the 10% target.
+
+Each gate feeds from ``clk``, so every register sits behind one gate level.
+The three weight-fetch words have no reset, so their gates leave the reset
+out of their enables, which keeps the new enables off the core reset net that
+sets B1's worst setup path. Each new enable comes from a flip-flop, whose
+clock arrives 100 to 160 ps after the gate's.
+
+The spare flip-flops sit behind eight gates, one for each region of 4 by 4
+spare-grid points (about 67 by 67 µm). Each gate's enable is a tie-low cell
+of its own and its test enable is ``scan_en``, so the spares shift in scan
+mode and take no clock edge in function. A metal-only change that uses a
+spare flip-flop opens its region's gate by moving the enable from its tie to
+the output of a free spare inverter, whose input is tied low. Each region's
+flip-flops hang on a local tree below their gate, so a used spare sees local
+skew. ``make spare-check`` holds every spare flip-flop behind its region's
+gate, the gate's enable on its tie unless a binding list moves it, and its
+test enable on ``scan_en``.
+
+Left as they are:
+
+- The lane pilot registers (288 flip-flops, 0.33 mW) already run on the lane
+  gate, and their load enable is the scheduler's combinational take of a
+  minislot. A gate of their own would need an enable a cycle ahead.
+- The bridge's words (384 flip-flops, 0.50 mW) load on enables combined from
+  the request synchronizer, so no flip-flop gives them a cycle ahead.
+- Operand isolation in the MAC lanes and the equalizer: they compute on every
+  valid element at full load, so few operand changes are unused.
+- Hold buffers take 0.50 mW (1.3%), so they are left as they are, and the
+  kit's delay cells stay on the flow's don't-use list.
+- No gate is put on a memory's clock. The views' clock energy would show a
+  saving that comes from the view, not from the design.
+
 Main sizes and margins
 ======================
 

@@ -21,6 +21,7 @@ set spare_kinds {
   buf   BUFx4_ASAP7_75t_L
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set gate_master [$db findMaster ICGx1_ASAP7_75t_L]
 foreach {kind master} $spare_kinds {
   if {[$db findMaster $master] eq "NULL"} { error "Spare cells: no master $master" }
 }
@@ -151,3 +152,76 @@ foreach point $unique {
   incr group
 }
 puts "Spare cells: $cells cells in $group groups"
+
+# Clock the spare flip-flops through one closed gate per region of 4 by 4 grid points
+# The gate's test enable is scan_en, so the spares shift in scan mode, and its enable is a flip-flop
+# whose D sits on a tie-high cell, so the spares take no clock edge in function. A tie straight on the
+# enable would stop their clock in the timer too and leave their pins unconstrained. A metal-only change
+# that uses a spare flip-flop opens its region's gate by moving that D onto the tie-low cell beside it.
+# Each region's gate feeds a local tree, so a used spare sees local skew.
+set high_master [$db findMaster TIEHIx1_ASAP7_75t_L]
+set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set region_columns [expr {($columns + 3) / 4}]
+set region_rows [expr {($rows + 3) / 4}]
+set region_flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_*_sdfh_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set column [expr {min(int(([$box xMin] - [$core xMin]) / ($pitch_x * 4)), $region_columns - 1)}]
+  set row [expr {min(int(([$box yMin] - [$core yMin]) / ($pitch_y * 4)), $region_rows - 1)}]
+  dict lappend region_flops [expr {$row * $region_columns + $column}] $inst
+}
+set gates 0
+foreach region [lsort -integer [dict keys $region_flops]] {
+  set flops [dict get $region_flops $region]
+  set sum_x 0
+  set sum_y 0
+  foreach inst $flops {
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$sum_x / [llength $flops]}]
+  set y [expr {$sum_y / [llength $flops]}]
+  set name [format "spare_gate_%d" $region]
+
+  # Place the tie-high cell, its opposite and the enable flip-flop beside the gate
+  set tie [odb::dbInst_create $block $high_master "${name}_tiehi"]
+  set high [odb::dbNet_create $block "${name}_high"]
+  [$tie findITerm H] connect $high
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  $tie setDoNotTouch 1
+  set opposite [odb::dbInst_create $block $tie_master "${name}_tielo"]
+  $opposite setLocation [expr {$x + [$high_master getWidth]}] $y
+  $opposite setPlacementStatus PLACED
+  $opposite setDoNotTouch 1
+  set enable_flop [odb::dbInst_create $block $flop_master "${name}_enable"]
+  [$enable_flop findITerm CLK] connect $clock_net
+  [$enable_flop findITerm SE] connect $scan_enable
+  [$enable_flop findITerm D] connect $high
+  $high setDoNotTouch 1
+  set enable [odb::dbNet_create $block "${name}_enable"]
+  [$enable_flop findITerm QN] connect $enable
+  $enable_flop setLocation $x [expr {$y + $row_height}]
+  $enable_flop setPlacementStatus PLACED
+
+  # Hang the region's flip-flops on the gate
+  set gate [odb::dbInst_create $block $gate_master $name]
+  [$gate findITerm CLK] connect $clock_net
+  [$gate findITerm SE] connect $scan_enable
+  [$gate findITerm ENA] connect $enable
+  set gated [odb::dbNet_create $block "${name}_clock"]
+  $gated setSigType CLOCK
+  [$gate findITerm GCLK] connect $gated
+  foreach inst $flops {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $gated
+  }
+  $gate setLocation [expr {$x + [$high_master getWidth] + [$tie_master getWidth]}] $y
+  $gate setPlacementStatus PLACED
+  incr gates
+  puts "Spare cells: gate $name clocks [llength $flops] spare flip-flops"
+}
+puts "Spare cells: $gates spare clock gates"

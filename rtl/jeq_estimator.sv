@@ -126,6 +126,7 @@ module jeq_estimator
     ) fetch (
       .clk               (clk),
       .rst               (rst),
+      .scan_en           (scan_en),
       .read_next         (read_next),
       .read_address_next (read_address_next),
       .ring_next         (ring_next),

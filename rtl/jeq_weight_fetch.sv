@@ -7,6 +7,7 @@ module jeq_weight_fetch
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // memory access of the next cycle
   input  logic         read_next,
@@ -38,7 +39,11 @@ module jeq_weight_fetch
   logic [7:0] memory_address;
   logic [127:0] memory_rdata;
 
+  logic [7:0] address_next;
+  logic [3:0] first_load;
+
   assign ring_mine = ring_next & (wmem_lane == 3'(LANE));
+  assign address_next = read_next ? read_address_next : wmem_addr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -53,7 +58,18 @@ module jeq_weight_fetch
   end
 
   always_ff @(posedge clk) begin
-    memory_address <= read_next ? read_address_next : wmem_addr;
+    memory_address <= address_next;
+  end
+
+  // Decode the write of each set's word 0 a cycle ahead, as the gate enable of its first taps
+  for (genvar set = 0; set < 4; set++) begin : first_decode
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        first_load[set] <= 1'b0;
+      end else begin
+        first_load[set] <= ring_mine & wmem_we & (address_next == 8'(SET_STRIDE * set));
+      end
+    end
   end
 
   // Write data comes straight from the bridge register, which holds it
@@ -93,16 +109,33 @@ module jeq_weight_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_word <= memory_rdata;
-    end
+  // Gate the read and tap words with their load enables
+  // Neither word is reset, so the gates leave the reset out of their enables.
+  logic read_clk;
+  logic tap_clk;
+
+  jeq_clock_gate read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .rst         (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  jeq_clock_gate tap_gate (
+    .clk         (clk),
+    .enable      (datapath_ready),
+    .test_enable (scan_en),
+    .rst         (1'b0),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= memory_rdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (datapath_ready) begin
-      tap_word <= read_word[TAPS_PER_WORD*SLOT_BITS-1:0];
-    end
+  always_ff @(posedge tap_clk) begin
+    tap_word <= read_word[TAPS_PER_WORD*SLOT_BITS-1:0];
   end
 
   assign ring_rdata = ring_ready ? read_word : '0;
@@ -114,11 +147,18 @@ module jeq_weight_fetch
 
   for (genvar set = 0; set < 4; set++) begin : first_word
     logic [2*SLOT_BITS-1:0] value;
+    logic first_clk;
 
-    always_ff @(posedge clk) begin
-      if (memory_ce & memory_we & (memory_address == 8'(SET_STRIDE * set))) begin
-        value <= wmem_wdata[2*SLOT_BITS-1:0];
-      end
+    jeq_clock_gate gate (
+      .clk         (clk),
+      .enable      (first_load[set]),
+      .test_enable (scan_en),
+      .rst         (1'b0),
+      .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      value <= wmem_wdata[2*SLOT_BITS-1:0];
     end
 
     assign first_taps[set] = value;

@@ -115,13 +115,24 @@ revision-check:
 	  echo "revision-check: FAIL: exit $$status on the binding list that moves the wrong bit"; exit 1; \
 	fi
 
-# Spare cells: every group complete, tied and dont_touch as planned, flip-flops on the tree and the
-# chains, used spares as bound, and the list that the hand-off carries. The check is also seen to
-# fail on a binding list that names the wrong spare.
+# Spare cells: every group complete, tied and dont_touch as planned, flip-flops behind their region's
+# closed clock gate and on the chains, used spares as bound, and the list that the hand-off carries.
+# The check is also seen to fail on a layout with one spare clock gate opened outside a binding list,
+# and on a binding list that names the wrong spare.
 SPARE_DB ?= $(OWN_RESULTS)/6_final.odb
 spare-check:
 	mkdir -p $(OWN_OUT)/spare
 	openroad -python -exit -no_splash scripts/spare_cells.py --db $(SPARE_DB) --out $(OWN_OUT)/spare_cells.csv $(BINDING_OPTION)
+	FAULT_IN=$(SPARE_DB) FAULT_OUT=$(OWN_OUT)/spare/open_gate.odb \
+	  openroad -exit -no_init -no_splash tests/own/open_spare_gate.tcl > $(OWN_OUT)/spare/open_gate_fault.log 2>&1
+	@openroad -python -exit -no_splash scripts/spare_cells.py --db $(OWN_OUT)/spare/open_gate.odb $(BINDING_OPTION) \
+	  --out $(OWN_OUT)/spare/open_gate_cells.csv > $(OWN_OUT)/spare/open_gate.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "spare-cells: FAIL: spare_gate_0_enable/D is not on its tie spare_gate_0_tiehi" $(OWN_OUT)/spare/open_gate.log; then \
+	  echo "spare-check: fails on the layout with spare_gate_0 opened outside a binding list, as it must"; \
+	else \
+	  cat $(OWN_OUT)/spare/open_gate.log; \
+	  echo "spare-check: FAIL: exit $$status on the layout with spare_gate_0 opened"; exit 1; \
+	fi
 	@if [ -z "$(SPARE_BINDING)" ]; then \
 	  echo "spare-check: no binding list (SPARE_BINDING), so no run on a wrong binding"; exit 0; \
 	fi; \

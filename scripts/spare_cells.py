@@ -189,9 +189,32 @@ def free_clock(net):
     return False
 
 
+def through_buffers(net):
+    # The net behind a chain of buffers, and the driver that ends it
+    for _ in range(64):
+        source = driver(net)
+        if source is None or not source.getInst().getMaster().getName().startswith("BUF"):
+            return net, source
+        net = source.getInst().findITerm("A").getNet()
+        if net is None:
+            return None, None
+    return None, None
+
+
+def spare_gate_of(net):
+    # The spare clock gate whose output reaches the net through buffers alone
+    net, source = through_buffers(net)
+    if source is None or not re.match(r"^spare_gate_\d+$", source.getInst().getName()):
+        return None
+    if source.getMTerm().getName() != "GCLK":
+        return None
+    return source.getInst()
+
+
 def reaches_scan_input(net, shared=False, depth=32):
-    # True where the net reaches an SI pin or a port through buffers, as hold repair leaves a chain link.
-    # A used flip-flop's output also carries the patch's loads (shared), so every buffer is followed there.
+    # True where the net reaches an SI pin or a port through buffers and lockup latches, as hold repair
+    # and the stitch leave a chain link. A used flip-flop's output also carries the patch's loads (shared),
+    # so every buffer is followed there.
     if net is None or depth == 0:
         return False
     if net.getBTerms():
@@ -202,7 +225,8 @@ def reaches_scan_input(net, shared=False, depth=32):
     if not shared and len(loads) != 1:
         return False
     for load in loads:
-        if load.getInst().getMaster().getName().startswith(("BUF", "HB")):
+        lockup = load.getInst().getName().startswith("scan_lockup_") and load.getMTerm().getName() == "D"
+        if lockup or load.getInst().getMaster().getName().startswith(("BUF", "HB")):
             outputs = [iterm for iterm in load.getInst().getITerms() if iterm.isOutputSignal()]
             if outputs and reaches_scan_input(outputs[0].getNet(), shared, depth - 1):
                 return True
@@ -216,6 +240,8 @@ def main():
     parser.add_argument("--binding", help="binding list of a metal-only change")
     parser.add_argument("--groups", type=int, default=100, help="planned number of groups")
     parser.add_argument("--reach", type=float, default=15.0, help="planned reach in um, Manhattan")
+    parser.add_argument("--region", type=float, default=70.0,
+                        help="largest span in um of the flip-flops behind one spare clock gate")
     args = parser.parse_args()
     failures = []
 
@@ -241,11 +267,21 @@ def main():
     micron = block.getDbUnitsPerMicron()
     print(f"spare-cells: reading {args.db}")
 
-    # Collect the spare cells by group
+    # Collect the spare cells by group, and the spare clock gates with their ties
     groups = collections.defaultdict(list)
+    gates = {}
+    gate_ties = {}
     for inst in block.getInsts():
         name = inst.getName()
         if not name.startswith("spare_"):
+            continue
+        found = re.match(r"^spare_gate_(\d+)(_tiehi|_tielo|_enable)?$", name)
+        if found:
+            parts = gate_ties.setdefault(int(found.group(1)), {})
+            if found.group(2):
+                parts[found.group(2)[1:]] = inst
+            else:
+                gates[int(found.group(1))] = inst
             continue
         found = re.match(r"^spare_(\d+)_([a-z0-9]+?)(?:_(\d+))?$", name)
         if not found:
@@ -292,6 +328,7 @@ def main():
     # Check each group's contents and connections
     rows = []
     centers = []
+    gate_flops = collections.defaultdict(list)
     for group in sorted(groups):
         members = groups[group]
         counts = collections.Counter(kind for kind, _ in members)
@@ -342,8 +379,11 @@ def main():
                         failures.append(f"{inst.getName()}/{pin} drives {net.getName()}")
                 elif iterm.isInputSignal():
                     if kind == "sdfh" and pin == "CLK":
-                        if net is None or not free_clock(net):
-                            failures.append(f"{inst.getName()}/CLK is not on the ungated tree of clk")
+                        gate = spare_gate_of(net) if net is not None else None
+                        if gate is None:
+                            failures.append(f"{inst.getName()}/CLK is not behind a spare clock gate")
+                        else:
+                            gate_flops[gate.getName()].append(inst)
                     elif kind == "sdfh" and pin in ("SE", "SI"):
                         if net is None:
                             failures.append(f"{inst.getName()}/{pin} is open")
@@ -357,6 +397,84 @@ def main():
             rows.append([group, inst.getName(), kind, master, f"{x:.3f}", f"{y:.3f}", inst.getOrient(),
                          bound["gate"] if bound else "", bound["connections"] if bound else ""])
         centers.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+
+    # Check the spare clock gates: clock from clk, test enable from scan_en, enable from a flip-flop whose
+    # D is on the gate's own tie-high unless a move row opens it, and only spare flip-flops of one region
+    # behind each
+    moved = {(row["instance"], pin) for row in binding if row["kind"] == "move" for pin in row["pins"]}
+    if not gates:
+        failures.append("no spare clock gates")
+    for number, gate in sorted(gates.items()):
+        name = gate.getName()
+        clock = gate.findITerm("CLK").getNet()
+        if clock is None or not free_clock(clock):
+            failures.append(f"{name}/CLK is not on the ungated tree of clk")
+        test_enable, _ = through_buffers(gate.findITerm("SE").getNet()) if gate.findITerm("SE").getNet() else (None, None)
+        if test_enable is None or not any(bterm.getName() == "scan_en" for bterm in test_enable.getBTerms()):
+            failures.append(f"{name}/SE is not on scan_en")
+        # The enable is the QN of the gate's enable flip-flop, whose D sits on the gate's tie-high cell
+        parts = gate_ties.get(number, {})
+        enable_flop, high, low = parts.get("enable"), parts.get("tiehi"), parts.get("tielo")
+        enable = gate.findITerm("ENA").getNet()
+        flop_output = enable_flop.findITerm("QN").getNet() if enable_flop is not None else None
+        if enable_flop is None or enable_flop.getMaster().getName() != GROUP["sdfh"][0]:
+            failures.append(f"{name} has no enable flip-flop {name}_enable")
+        elif enable is None or flop_output is None or enable.getName() != flop_output.getName():
+            failures.append(f"{name}/ENA is not on {name}_enable/QN")
+        else:
+            clock = enable_flop.findITerm("CLK").getNet()
+            if clock is None or not free_clock(clock):
+                failures.append(f"{name}_enable/CLK is not on the ungated tree of clk")
+        for tie, master in ((high, "TIEHIx1_ASAP7_75t_L"), (low, GROUP["tielo"][0])):
+            if tie is None or tie.getMaster().getName() != master or not tie.isDoNotTouch():
+                failures.append(f"{name} has no dont_touch {master} beside it")
+        high_net = None
+        if high is not None:
+            outputs = [iterm for iterm in high.getITerms() if iterm.isOutputSignal()]
+            high_net = outputs[0].getNet() if outputs else None
+        opened = (f"{name}_enable", "D") in moved
+        data = enable_flop.findITerm("D").getNet() if enable_flop is not None else None
+        if not opened and (data is None or high_net is None or data.getName() != high_net.getName()):
+            failures.append(f"{name}_enable/D is not on its tie {name}_tiehi")
+        sinks = gate_flops.get(name, [])
+        loads = []
+        pending = [gate.findITerm("GCLK").getNet()]
+        while pending:
+            net = pending.pop()
+            for iterm in net.getITerms() if net else []:
+                if not iterm.isInputSignal():
+                    continue
+                master = iterm.getInst().getMaster().getName()
+                if master.startswith("BUF"):
+                    pending.extend(o.getNet() for o in iterm.getInst().getITerms() if o.isOutputSignal())
+                else:
+                    loads.append(iterm.getInst())
+        # A lockup latch where a chain leaves the region's flip-flops takes the gate's clock too
+        strangers = [inst.getName() for inst in loads
+                     if not re.match(r"^(spare_\d+_sdfh_\d+|scan_lockup_\d+_\d+)$", inst.getName())]
+        if strangers:
+            failures.append(f"{name} clocks {len(strangers)} cells that are no spare flip-flops, {strangers[0]} first")
+        if not sinks:
+            failures.append(f"{name} clocks no spare flip-flop")
+            continue
+        xs = [(inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 / micron for inst in sinks]
+        ys = [(inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 / micron for inst in sinks]
+        span = max(max(xs) - min(xs), max(ys) - min(ys))
+        print(f"spare-cells: {name} clocks {len(sinks)} spare flip-flops within {span:.1f} um, "
+              f"{'opened by the binding' if opened else 'closed by its tie'}")
+        if span > args.region:
+            failures.append(f"{name} clocks spare flip-flops {span:.1f} um apart, more than one region of {args.region:g} um")
+        box = gate.getBBox()
+        rows.append(["gate", name, "gate", gate.getMaster().getName(), f"{box.xMin() / micron:.3f}",
+                     f"{box.yMin() / micron:.3f}", gate.getOrient(),
+                     "yes" if opened else "", ""])
+        for kind, part in (("gate_enable", enable_flop), ("gate_tiehi", high), ("gate_tielo", low)):
+            if part is None:
+                continue
+            box = part.getBBox()
+            rows.append(["gate", part.getName(), kind, part.getMaster().getName(), f"{box.xMin() / micron:.3f}",
+                         f"{box.yMin() / micron:.3f}", part.getOrient(), "", ""])
+    print(f"spare-cells: {len(gates)} spare clock gates for {sum(len(v) for v in gate_flops.values())} spare flip-flops")
 
     # Measure the reach over the standard-cell rows, Manhattan distance to the nearest group's center
     distances = []
