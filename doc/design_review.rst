@@ -8,8 +8,9 @@ concrete cases through it and reported only faults they could show, each with
 its failing case (R1 to R14). A second review of the bridge across a core
 reset added C1 and C2, and the plan of ECO E1 (the revision in ``ID`` and
 the ``EVENTS`` register, made on the released layout) added E1 to E5. A review
-of the stepping B0 plan added S1 to S9, and a review of the stepping B1 plan
-added B1-1 to B1-7. The
+of the stepping B0 plan added S1 to S9, a review of the stepping B1 plan
+added B1-1 to B1-7, and a review of the stepping C0 plan added C0-1 to C0-5.
+The
 table gives each fault, the fix now in the specification and the run that
 covers it. Bench runs are named by their plusargs, and the ECO's runs are
 those of its own patched bench and sign-off configuration.
@@ -377,3 +378,65 @@ those of its own patched bench and sign-off configuration.
        revision refused.
      - ``+test=events``, its freeze part (under traffic with the weight sets
        enabled)
+   * - C0-1
+     - B1's worst setup path (+23.3 ps) runs from the core reset
+       synchronizer into the equalizer gate's enable, because the gate
+       wrapper adds the reset to every enable and a gate's clock pin arrives
+       about 100 to 160 ps before the registers'. New gates would put more
+       copies on that reset net, and a load enable moved from a multiplexer
+       select to a gate enable loses that margin.
+     - serious
+     - The new gates clock registers without reset and leave the reset out
+       of their enables, each new enable comes from a flip-flop, and the
+       enables are timed against the gate's clock before the RTL lands.
+     - ``make gate-timing`` at placement and after the tree, setup at the
+       slow corner of the first C0 layout (runs/c0)
+   * - C0-2
+     - B1 has 23 ps of skew headroom (57.0 against 80 ps) and 34.7 ps of
+       insertion headroom (305.3 against the own 340 ps). A gate in series
+       with a unit gate adds 20 to 30 ps, and one gate for all 190 spare
+       flip-flops would span half the die and take them off their local
+       leaves.
+     - serious
+     - Every register sits behind one gate level, since the gated words are
+       on the ungated clock and the lane pilot registers are left on their
+       lane gate. The spare gate is split into eight regions of about 67 by
+       67 µm, each with a local tree. The SLVT clock buffers stay.
+     - ``make clock-report`` and ``slack`` (hold, both modes, every corner)
+       of the first C0 layout, ``make spare-check`` (span of each spare
+       gate's flip-flops)
+   * - C0-3
+     - A gate enable stuck open is invisible at the ports, B1's default draw
+       already keeps a gate-enable survivor, and a locked bench cannot answer
+       the mutants that new enables create.
+     - serious
+     - The gating RTL lands before the bench is locked, each gate's enable is
+       its registers' own load enable, and the mutant check runs on it at
+       the default draw and seeds 2 and 3. A survivor in the new logic gets a
+       better test first.
+     - ``make mutants`` and the draws at ``--seed 2`` and ``--seed 3``
+       (verification document, section Stepping C0), ``+test=ring_traffic``
+       and ``+test=wset_rewrite`` (reads of weight words under traffic and
+       of every set's word 0)
+   * - C0-4
+     - The hold buffers are already the smallest allowed buffer, the kit's
+       delay cells are on the don't-use list, and lowering margins spends the
+       +5 ps hold headroom. The hold-buffer figure counts only the repair's
+       own instances.
+     - serious
+     - B1's breakdown at full load puts the 5,967 hold buffers at 0.50 mW
+       (1.3% of the standard cells), so they are left as they are and no
+       delay cell is allowed.
+     - B1's power record (runs/power-b1), hold-buffer area of C0
+   * - C0-5
+     - The plan took the memories as a fixed 15.4 mW, while the base run
+       records 55.8 mW of macros, because the memory views charge clock
+       energy on every edge and the analysis adds the specification's
+       figures on top. A gate on a memory clock would show a saving that
+       comes from the view.
+     - serious
+     - The target is the standard cells' power (``power_mw`` less
+       ``macro_power_mw``), power and IR are marked as estimates, and no
+       gate is put on a memory clock.
+     - B1's power record with macro and standard-cell parts on every window,
+       the goal ``standard_cell_power_mw`` of C0's configuration

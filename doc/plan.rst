@@ -1257,7 +1257,8 @@ so a gate stuck open or closed changes the outputs.
      - 720
      - 0.8 mW registers, 0.7 mW tree
    * - spare flip-flops
-     - a tie-low cell of the region's own, and ``scan_en``
+     - a flip-flop with its D on a tie-high cell, one for each region, and
+       ``scan_en``
      - 190
      - 0.25 mW registers, 0.4 mW tree
 
@@ -1273,15 +1274,19 @@ sets B1's worst setup path. Each new enable comes from a flip-flop, whose
 clock arrives 100 to 160 ps after the gate's.
 
 The spare flip-flops sit behind eight gates, one for each region of 4 by 4
-spare-grid points (about 67 by 67 µm). Each gate's enable is a tie-low cell
-of its own and its test enable is ``scan_en``, so the spares shift in scan
-mode and take no clock edge in function. A metal-only change that uses a
-spare flip-flop opens its region's gate by moving the enable from its tie to
-the output of a free spare inverter, whose input is tied low. Each region's
-flip-flops hang on a local tree below their gate, so a used spare sees local
-skew. ``make spare-check`` holds every spare flip-flop behind its region's
-gate, the gate's enable on its tie unless a binding list moves it, and its
-test enable on ``scan_en``.
+spare-grid points (about 67 by 67 µm). Each gate's test enable is
+``scan_en``, so the spares shift in scan mode. Its enable is the output of a
+flip-flop of its own on the ungated clock, whose D sits on a tie-high cell, so
+the gate stays closed in function. A tie cell straight on the enable would
+stop the spares' clock in the timer as well, and leave their pins and the
+chain links after them unconstrained (216 endpoints on the first placement).
+A tie-low cell sits beside each tie-high cell. A metal-only change that uses a
+spare flip-flop opens its region's gate by moving the enable flip-flop's D
+from the tie-high to that tie-low cell, and the gate opens one cycle later.
+Each region's flip-flops hang on a local tree below their gate, so a used
+spare sees local skew. ``make spare-check`` holds every spare flip-flop behind
+its region's gate, the enable flip-flop's D on its tie-high cell unless a
+binding list moves it, and the gate's test enable on ``scan_en``.
 
 Left as they are:
 

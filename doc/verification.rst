@@ -17,14 +17,11 @@ section on surviving mutants run with ``make assertions``.
 Results
 =======
 
-The figures below are of stepping B1's RTL as of commit 3b5ba14, which is
-B0's RTL with the counter freeze (``FREEZE`` at 0x18) and revision 0x11, and
-of the bench that checks it. The sign-off runs used the B0 configuration,
-because only the bench, coverage and mutant checks were run, and they read
-the sources alone. The bench figures come from ``signoff run
-signoff/jayapura_eq_b0.toml --only lock,design,bench --out build/h1/bench -j
-4``, and the coverage and mutant figures from the same command with ``--only
-lock,design,bench,coverage,mutants --out build/h1/mutants``.
+The figures below are of stepping C0's RTL, which is B1's RTL with the clock
+gates of the weight fetch and revision 0x20, and of the bench that checks it,
+with the two checks added for the gates. The bench, coverage and mutant
+figures come from ``signoff run signoff/jayapura_eq_c0.toml --only
+lock,design,bench,coverage,mutants --out build/c0_draw1 -j 4``.
 
 .. list-table::
    :header-rows: 1
@@ -42,10 +39,10 @@ lock,design,bench,coverage,mutants --out build/h1/mutants``.
      - all pass, 2.5 s of simulation in all
      - ``make bench``
    * - Line coverage
-     - 100% (984 of 984)
+     - 100% (988 of 988)
      - ``make mutants``
    * - Branch coverage
-     - 98.9% (283 of 286)
+     - 98.9% (279 of 282)
      - ``make mutants``
    * - Mutants, whole design
      - 29 of 30 caught
@@ -80,8 +77,9 @@ models.
 Surviving mutants
 =================
 
-Three mutants of the default draw survive, the same three on B0 and B1. No
-mutant of B1's default draw falls in the freeze logic. The port traces of
+Three mutants of the default draw survive, the same three on B0, B1 and C0.
+No mutant of B1's default draw falls in the freeze logic, and none of C0's
+default draw survives in the new clock gates. The port traces of
 each survivor were compared cycle by cycle with and without the mutant in the
 workload, ring_traffic, wset_rewrite, core_reset and ring_spacing runs, and
 were the same, so no test at the ports can catch them. Each one breaks a rule that
@@ -167,7 +165,7 @@ the release of ``rst_n``, and the run requires at least one refusal as busy.
 Event register
 ==============
 
-The ``events`` run checks revision 0x11 of stepping B1 in ``ID`` and the
+The ``events`` run checks the revision (0x20 on C0) in ``ID`` and the
 ``EVENTS`` register, which came with ECO E1 (interface document, section Core
 registers). It sets each bit with one event of its class, clears single bits
 while the others stay set, writes the counters, ``WSET_ENABLE``, ``FREEZE``
@@ -224,8 +222,8 @@ Revision cells
 --------------
 
 ``ID`` bits 15:8 come from eight tie cells in ``jeq_revision``, one for each
-bit, and read 0x11 from stepping B1 on. The scoreboard expects 0x11 in every
-read of ``ID``, which the ``ring_traffic``, ``protocol_errors``,
+bit, and read 0x20 from stepping C0 on (0x11 on B1). The scoreboard expects
+the revision in every read of ``ID``, which the ``ring_traffic``, ``protocol_errors``,
 ``ring_spacing`` and ``events`` runs make. A copy of B1's RTL with the
 revision set back to 0x10 fails these four runs and passes the other eight.
 The mutant check can place no mutant in ``jeq_revision``, because the module
@@ -402,3 +400,75 @@ The check on the stimulus was seen to fail once as well. With the write
 moved from 20 to 260 cycles after a first element, the run reports ``bench
 stimulus is ambiguous: event of counter 1 while FREEZE is being written`` and
 ends in ``BENCH FAIL``.
+
+Clock gates of stepping C0
+==========================
+
+Each lane's read word, tap word and four first-tap words sit behind clock
+gates whose enables are their own load enables (``read_pending``,
+``datapath_ready`` and ``first_load``), so an enable stuck open or closed
+changes what the words hold. The mutant check ran on the gating RTL at the
+default draw and at seeds 2 and 3, with the bench as it stands
+(``--out build/c0_draw1``, ``build/c0_draw2`` with ``--seed 2`` and
+``build/c0_draw3`` with ``--seed 3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Whole design
+     - Control logic
+     - Mutants in the new gate logic
+     - Survivors
+   * - default
+     - 29 of 30 caught
+     - 18 of 20 caught
+     - 4, all caught
+     - the three of B1's default draw
+   * - seed 2
+     - 25 of 30 caught, under the bar of 26
+     - 19 of 20 caught
+     - 3 caught, 1 set aside (a gate's test enable stuck at 0)
+     - the six of B1's seed 2 draw, all in older logic
+   * - seed 3
+     - 28 of 30 caught
+     - 19 of 20 caught
+     - 4 caught, 1 survives
+     - lane 3's ``first_word[0]`` gate with its clock inverted (new), and
+       ``equalizer_busy`` stuck at 0 and a ring node case match stuck at 1
+       (older)
+
+The seed 2 draw misses the bar with the same six survivors that it left on
+B1, none of them in the gates, so it stays an open weakness of the bench.
+
+The new survivor inverts the clock of one first-tap gate, so the set's first
+taps load half a cycle early, from the same write data, which the bridge holds
+through the write. The early value could show only if that set's first tap
+were read in the same cycle, and the bridge refuses a weight write to a set
+that is enabled or in use, so no traffic at the ports can see it. The mutant
+check could not prove it harmless, because it cuts the gates out of its
+proof. It stays listed as a survivor.
+
+Two checks were added because faults in the gates, applied by hand to a copy
+of the RTL one lane at a time, escaped the bench in some lanes:
+
+- ``ring_traffic`` now reads weight words of every lane in turn, at random
+  words, while 24 full minislots run on set 0, and fails as a stimulus fault
+  if fewer than 12 reads fall within the traffic (21 do). A tap gate stuck
+  open lets a ring word into the tap word between its loads, and a read gate
+  with its clock inverted overwrites the read word half a cycle early. Before
+  the change these were caught only in lanes 0, 2 and 4 and in lane 4.
+- ``wset_rewrite`` writes a random word to lane 0's unused word 63 and then
+  reads word 0 of every set in every lane before the first-word traffic. A
+  first-tap word that also loads on a read then takes the bridge's word, and
+  the first output is wrong. Before the change this was caught only in
+  lanes 0 and 1.
+
+With both checks every one of those faults fails the bench in every lane.
+One hand fault still passes: the read gate's enable stuck open. Every user
+of the read word takes it in the cycle right after it loads, so a reload in
+the cycles between changes nothing at the ports. The other hand faults
+(first-word enables stuck open, per set and all four, the lane match and the
+address compare stuck, the tap gate's clock inverted, both enables stuck
+closed) were already caught. These trials were run on a copy of the RTL
+outside the repository, and are not repeated by any make target.

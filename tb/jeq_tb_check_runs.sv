@@ -388,6 +388,14 @@ module jeq_tb_check_runs;
         steps.weight_write(lane, 64 * s, planned_word(s, lane, 0, 8'($urandom)));
     end
     steps.check_weight(1, 128);
+
+    // Read word 0 of every set in every lane while the bridge holds another word. A first-tap
+    // register that also loads on a read takes that word into the traffic below.
+    steps.weight_write(0, 63, {$urandom, $urandom, $urandom, $urandom});
+    for (int s = 0; s < 4; s++)
+      for (int lane = 0; lane < LANES; lane++)
+        steps.check_weight(lane, 64 * s);
+    $display("wset_rewrite: word 0 of every set read back in every lane by cycle %0d", stream.cycle);
     steps.set_enables(4'b1111);
     first_word_traffic();
     steps.settle();

@@ -147,6 +147,8 @@ module jeq_tb_traffic_runs;
   task automatic ring_traffic();
     element_t elements[$];
     int lane;
+    bit sending;
+    int reads;
 
     steps.power_on();
     steps.plan_random_taps(0, 400);
@@ -199,6 +201,33 @@ module jeq_tb_traffic_runs;
       steps.send(elements);
     end
     $display("ring_traffic: set 1 minislots sent by cycle %0d", stream.cycle);
+    steps.settle();
+    steps.check_status_registers();
+
+    // Read weight words of every lane while set 0 runs at full rate. A read word that
+    // reaches a lane's tap register between its own loads changes the estimates.
+    $display("ring_traffic: weight reads in every lane under traffic on set 0");
+    sending = 1;
+    fork
+      begin
+        for (int m = 0; m < 24; m++) begin
+          steps.usual_minislot(elements, POSITIONS, m % 4, m % 16, 0);
+          steps.send(elements);
+        end
+        sending = 0;
+      end
+      begin
+        stream.wait_cycles(200);
+        reads = 0;
+        while (sending) begin
+          steps.check_weight(reads % LANES, $urandom_range(0, words_for_positions(POSITIONS) - 1));
+          reads++;
+        end
+        if (reads < 2 * LANES)
+          stimulus_fault($sformatf("only %0d weight reads fell within the traffic on set 0", reads));
+        $display("ring_traffic: %0d weight reads under traffic, done by cycle %0d", reads, stream.cycle);
+      end
+    join
     steps.settle();
     steps.check_status_registers();
   endtask
