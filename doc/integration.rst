@@ -21,9 +21,9 @@ instances.
 Revisions
 =========
 
-Four revisions of the block exist. Software tells them apart by ``ID`` bits
-15:8, whose high nibble is the base stepping and whose low nibble is the
-revision on that base.
+Four revisions of the block are released, and a fifth is in progress.
+Software tells them apart by ``ID`` bits 15:8, whose high nibble is the base
+stepping and whose low nibble is the revision on that base.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +50,11 @@ revision on that base.
      - 1.3
      - B0 after a metal-only change: the ``FREEZE`` register at 0x18, which
        B0 and every earlier revision refuse with 0x04
+   * - C0
+     - 0x4A4520LL
+     - not released
+     - a new base with B1's function and lower power at full load, with B0's
+       ports, pins and outline
 
 B0 drops into release 1.0's place: its die, core, ports and every pin's layer,
 shape and place are those of A0, and its sign-off run checks them against A0's
@@ -91,6 +96,14 @@ ungated register tree and sits in a scan chain, with D tied low. A change that
 uses one rewires D and takes QN, which is inverted and already drives the next
 link's SI, so allow for the inversion and for the new load on that net's shift
 hold.
+
+On C0, which main builds and which is not released yet, the spare
+flip-flops of each region of 4 by 4 grid points sit behind a clock gate
+(``spare_gate_N``) that is closed in function and open in scan shift. Its
+enable comes from the flip-flop ``spare_gate_N_enable``, whose D sits on the
+tie-high cell ``spare_gate_N_tiehi``. A change that uses a spare flip-flop
+moves that D onto the tie-low cell ``spare_gate_N_tielo`` beside it, so the
+gate opens one cycle later, and lists the move in its binding list.
 
 The eight revision cells that drive ``ID`` bits 15:8 stand in pairs with the
 opposite tie cell of each bit (``revision_opposite_N``). A revision moves a

@@ -1031,9 +1031,11 @@ not in the RTL, where no test could catch a mutant of them. Names begin with
 
 The spare gates are dont_touch, and their outputs stay open. The spare
 flip-flops are not, because a dont_touch flip-flop stops the tree builder
-(ODB-0370). They are clocked from ``clk`` like the ungated registers, so the
-tree builder hangs them on the nearest leaf of the ungated register tree, and
-scan stitching makes them links of the chains. A change that uses one rewires D
+(ODB-0370). On B0 and B1 they are clocked from ``clk`` like the ungated
+registers, so the tree builder hangs them on the nearest leaf of the ungated
+register tree. From C0 on they sit behind their region's closed clock gate
+(section Stepping C0), and a change that uses one also opens that gate. Scan
+stitching makes them links of the chains. A change that uses one rewires D
 and takes QN, which already drives the next link's SI: QN is inverted, and the
 new loads on that net change its shift hold. ``make spare-check`` checks every
 group's contents, ties and connections on the layout, measures the reach, and
