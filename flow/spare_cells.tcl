@@ -201,7 +201,7 @@ foreach region [lsort -integer [dict keys $region_flops]] {
   [$enable_flop findITerm SE] connect $scan_enable
   [$enable_flop findITerm D] connect $high
   $high setDoNotTouch 1
-  set enable [odb::dbNet_create $block "${name}_enable"]
+  set enable [odb::dbNet_create $block "${name}_open"]
   [$enable_flop findITerm QN] connect $enable
   $enable_flop setLocation $x [expr {$y + $row_height}]
   $enable_flop setPlacementStatus PLACED

@@ -449,9 +449,10 @@ def main():
                     pending.extend(o.getNet() for o in iterm.getInst().getITerms() if o.isOutputSignal())
                 else:
                     loads.append(iterm.getInst())
-        # A lockup latch where a chain leaves the region's flip-flops takes the gate's clock too
+        # A lockup latch where a chain leaves the region's flip-flops takes the gate's clock too, and the
+        # tree builder's dummy loads balance the gate's tree
         strangers = [inst.getName() for inst in loads
-                     if not re.match(r"^(spare_\d+_sdfh_\d+|scan_lockup_\d+_\d+)$", inst.getName())]
+                     if not re.match(r"^(spare_\d+_sdfh_\d+|scan_lockup_\d+_\d+|clkload\d+)$", inst.getName())]
         if strangers:
             failures.append(f"{name} clocks {len(strangers)} cells that are no spare flip-flops, {strangers[0]} first")
         if not sinks:
