@@ -200,6 +200,24 @@ an estimate. Before the clock tree, clocks are ideal.
      - 0
      - 8,504.4
      - :doc:`b1-spare-trial`
+   * - b1 at full load, release 1.3's layout measured on three windows of the workload run
+     - sign-off power and IR only
+     - not run
+     - 
+     - not run
+     - 
+     - 
+     - 8,504.4
+     - :doc:`power-b1`
+   * - c0, first layout of stepping C0 (clock gates, revision 0x20)
+     - GDS and sign-off (FAIL: slack, clocks, equiv; own checks pass)
+     - -4.0
+     - -6.6
+     - -1.8 (shift, fast)
+     - 0
+     - 0
+     - 8,038.3
+     - :doc:`c0`
 
 Cell areas exclude taps and macros. Routed figures are the sign-off
 command's, from extracted parasitics at the slow corner (setup) and the worst

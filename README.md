@@ -10,32 +10,121 @@ the demapper. It is one flat ASAP7 block at 1.024 GHz with about 50,000
 standard cells and 14 SRAM macros. A 100 MHz register ring writes the Wiener
 weights and the noise tables.
 
-![Routed layout of B1, free spare cells in red, used ones in cyan](runs/images/b1_spares.png)
+![Routed layout of C0's first build, spare cells in red](runs/images/c0_spares.png)
 
-Main holds stepping B1, release 1.3: B0 after its first metal-only change,
-which adds the counter freeze register `FREEZE` at 0x18. `ID` bits 15:8 read
-0x11. The change is 29 of B0's spare cells and 17 moved pins, routed by the
-router's incremental mode on B0's final database, and sign-off's `frozen`
-check keeps B0's cells, fill, ports, pins, outline, clock tree and the layers
-M8, M9, V7 and V8. Release 1.3 is **signed off**: one clean `make signoff SIGNOFF_ARGS=--release`
-of commit 17619fa in a fresh clone with an empty build folder built B0 from
-release 1.2's commit, patched and routed B1, and ended B1's sign-off run in
-SIGNOFF PASS (31 checks, `lock`, `frozen` with `base_layers`, `equiv`, `lvs`,
-`drc`, `rebuilt`, `goals` and `record` among them), and every own check passed,
-the revision check and the spare check with the binding list included
-(runs/b1.rst, section Clean run). B0's own headroom targets still hold on B1:
-insertion delay 305.3 ps against 340 ps, and hold at least +8.8 ps in both
-modes at every corner.
+Release 1.3 (stepping B1, commit 17619fa) is still the release and is
+**signed off**. Main holds stepping C0 in progress: B1's function with `ID`
+bits 15:8 reading 0x20, on a new base that recovers power at full load, with
+B0's ports, pins and outline so that it drops into B1's place. C0 is **not
+signed off**; its first layout and what it misses are in runs/c0.rst.
+
+Release 1.3 was measured at full load (runs/power-b1.rst). On the workload
+run's traffic window, 16 full minislots at the 288-cycle spacing, it takes
+93.3 mW, against the 69.2 mW that it signed off as the whole run's average,
+and its standard cells take 37.4 mW of that. Its static IR drop at full load is
+1.58% on VDD and 1.52% on VSS, within the specification's 3%, so release 1.3
+meets the IR limit at full load.
 
 Every timing figure that touches the memories rests on their typical-only
-views and on an estimate of their internal clock delay, so those figures are
-estimates.
+views and on an estimate of their internal clock delay, and every power and IR
+figure on the memories' views and the specification's memory power, so those
+figures are estimates.
+
+## Stepping C0 (in progress)
+
+C0's configuration (`signoff/jayapura_eq_c0.toml`) includes the specification's
+C0 limits, which take power and static IR on the traffic window, and holds the
+standard cells (`power_mw` less `macro_power_mw`) on that window to at most
+33.66 mW, 10% under B1's 37.40 mW, as the goal `standard_cell_power_mw`.
+`[frozen]` keeps ports, pins, pin order and outline against B0's final
+database, which `make b0-start` builds from commit 37fdfdf.
+
+Closed so far:
+
+- **B1 at full load** (runs/power-b1.rst): power and IR on the traffic window,
+  the idle phase and the whole run, broken down by class and by unit
+  (`scripts/power_breakdown.py`). The clock tree (10.3 mW) and the registers
+  (10.8 mW) are more than half of B1's standard cells at full load, and the
+  largest part is the weight fetch's 2,448 flip-flops on the ungated clock,
+  which load rarely. Hold buffers take 0.50 mW and are left alone.
+- **Revision 0x20** in the RTL's revision cells, the model, the bench's
+  expected `ID` and the interface document.
+- **Clock gates** (plan, section Stepping C0). Each lane's read word
+  (enable `read_pending`), tap word (`datapath_ready`) and four first-tap
+  words (`first_load`, decoded a cycle ahead into flip-flops) sit behind gates
+  fed from `clk`, without a reset term, since none of them is reset. The 190
+  spare flip-flops sit behind eight regional gates, closed by a flip-flop whose
+  D is on a tie-high cell and opened by `scan_en` in shift; a metal-only change
+  opens a region's gate by moving that D to the tie-low cell beside it. The
+  expected saving was about 6 mW.
+- **Bench**: the revision and two added checks (`ring_traffic` reads weight
+  words of every lane under traffic, `wset_rewrite` reads every set's word 0),
+  which catch gate faults that escaped in some lanes. Nothing else in `tb/`
+  or `tests/cases/` changed since release 1.3. The mutant check ran on the
+  gating RTL at the default draw (29 of 30, 18 of 20) and at seeds 2 (25 of 30,
+  under the bar, with B1's six older survivors) and 3 (28 of 30, with one
+  survivor in the new gates that no port can see); doc/verification.rst,
+  section Clock gates of stepping C0.
+- **First C0 layout**, built by the committed flow from commit 9fe3919 and
+  judged by `make signoff-layout SIGNOFF_ARGS=--record` (runs/c0.rst). Its
+  standard cells take 30.18 mW on the traffic window, 19.3% under B1, so the
+  goal passes. The sign-off run ends in SIGNOFF FAIL: 27 checks pass (`power`,
+  `ir`, `goals`, `frozen`, `drc`, `lvs`, `routing`, `gatesim`, `rtl`,
+  `mutants` among them), and `slack`, `clocks` and `equiv` fail. Every own
+  check passes.
+
+Targets of C0's first layout against release 1.3, from the sign-off run and
+the own checks of that layout (`runs/worst-paths-c0.txt`,
+`runs/clock-report-c0.txt`):
+
+| Target | Limit | C0 first layout | B1 (release 1.3) | Met |
+| --- | --- | --- | --- | --- |
+| Standard-cell power, traffic window | at most 33.66 mW (10% under B1) | 30.18 mW | 37.40 mW | yes |
+| Static IR drop, traffic window | at most 3% per rail | 1.55% VDD, 1.37% VSS | 1.58%, 1.52% | yes |
+| Core clock, setup at the slow corner | met; plan +10 ps | -4.0 ps | +23.3 ps | **no** |
+| Hold, functional mode | met; own target +5 ps at every corner | +10.1 (fast), +35.2 (slow), +19.7 ps (typical) | +9.8, +37.1, +23.1 ps | yes |
+| Hold, shift mode | met; own target +5 ps at every corner | -1.8 (fast), +12.7 (slow), +5.6 ps (typical) | +8.8, +37.1, +21.6 ps | **no** |
+| Clock-pin slew, typical corner | at most 60 ps | 65.7 ps | 48.8 ps | **no** |
+| Core skew, SRAM clock pins included | at most 80 ps | 71.4 ps | 57.0 ps | yes |
+| Insertion delay, slow corner | at most 350 ps; own target 340 ps | 317.6 ps | 305.3 ps | yes |
+| Equivalence with the synthesized netlist | proved | 5 spare flip-flops undecided | proved | **no** |
+| SLVT share of cells | at most 25% | 7.21% | 10.83% | yes |
+| Hold-fix buffers | under 10% of cell area | 5.01% (5,523) | 5.11% (5,967) | yes |
+| Throughput, latency | 500 per 1000 cycles, 310 cycles | 500.000, 305 | 500.000, 305 | yes |
+| Scan chains | 16, balanced within 10% | 456 or 457 (0.22%) | 454 or 455 | yes |
+| Utilization of the placed design | 52% start | 51.57% without the spares | 52.84% | yes |
+| DRC and LVS | no error beyond a stock block's | pass | pass | yes |
+| Drop-in | ports, pins, pin order and outline of B0 | 0 changes | 0 changes | yes |
+
+Open:
+
+- The first layout misses setup at the slow corner by 4.0 ps, on the
+  scheduler's `tap_slot` select into the lanes' Booth operands, and shift hold
+  at the fast corner by 1.8 ps (`scan_in[14]`). The reset synchronizer's
+  clock pin reaches 65.7 ps of slew at the typical corner (limit 60 ps).
+- Sign-off's equivalence check leaves 5 spare flip-flops undecided, each of
+  which feeds the lockup latch at the end of its region's chain part. The
+  cause was not traced.
+- `make handoff` fails its own comparison of the timing models with flat
+  timing on `ring_out_valid` at the fast corner (5.95 ps, 3.3%, against 2 ps
+  or 3%).
+- Skew headroom for later metal changes is 8.6 ps (71.4 against 80 ps).
+- The mutant draw at seed 2 misses its bar (25 of 30) with B1's six older
+  survivors, and seed 3 keeps one survivor in the new gates (a first-tap
+  gate's clock inverted), which no traffic at the ports can show. A read
+  gate's enable stuck open, tried by hand, escapes the bench for the same
+  kind of reason (doc/verification.rst).
+- C0's power was measured on the traffic window only; its idle phase and
+  whole run were not measured.
+- The closure of C0, its power work on the layout and release 1.4 follow,
+  from a bench that is locked as it stands.
 
 ## Releases
 
 Each release rebuilds from its own commit, in a clean checkout with an empty
-`build/`, with the command given here. Main builds only B1, and it builds B0,
-its start, from release 1.2's commit in a worktree under `build/b0`.
+`build/`, with the command given here. Main builds only C0, which is not
+released, and it builds B0, the start that C0's `[frozen]` check reads, from
+release 1.2's commit in a worktree under `build/b0`.
 
 | Release | Stepping | `ID` [15:8] | Commit | Command | Record |
 | --- | --- | --- | --- | --- | --- |
@@ -47,7 +136,9 @@ its start, from release 1.2's commit in a worktree under `build/b0`.
 ## Release 1.3 (stepping B1)
 
 B1 is B0 with the counter freeze, a change requested after the RTL freeze and
-made in the RTL, model, testbench and interface document like any change.
+made in the RTL, model, testbench and interface document like any change. The
+files named in this section (B1's patch script, binding list, route step,
+configuration and views) are at commit 17619fa; main no longer carries them.
 While `FREEZE` bit 0 is 1 none of the six counters at 0x10 to 0x15 counts, a
 write to a counter still clears it, and `EVENTS` and `LAST_REFUSED` still
 follow their events. Software sets it, reads the counters as one snapshot and
@@ -78,7 +169,7 @@ clears it (doc/interface.rst). 0x18 was refused in every earlier revision.
 - **Checks.** `make revision-check` and `make spare-check` read the binding
   list, so they expect the moved bit and the used spares, and each runs on a
   wrong binding too, where it must fail. The spare list
-  (`views/b1/spare_cells.csv`) gains each spare's use and binding and the
+  (`views/b1/spare_cells.csv` at 17619fa) gains each spare's use and binding and the
   pins over which B0 routed another net (0 in plane, 2,456 on the layer
   above, in all 95 groups).
 
@@ -143,7 +234,7 @@ is in `runs/worst-paths-b1.txt` and the slow-corner clock report in
 | Latency | at most 310 cycles at six lanes | 305 | 305 | yes |
 | SLVT share of cells | at most 25% | 10.83% | 10.83% | yes |
 | Hold-fix buffers | under 10% of cell area | 5.11% (5,967) | 5.11% (5,967) | yes |
-| Static IR drop | at most 3% per rail | 1.56% | 1.56% | yes |
+| Static IR drop | at most 3% per rail | 1.56% whole run; 1.58% at full load (runs/power-b1.rst) | 1.56% | yes |
 | Scan chains | 16, balanced within 10% | 16 of 454 or 455 | 16 of 454 or 455 | yes |
 | Cells | about 50,000 (ceiling 100,000) | 60,151 placed, as B0 | 48,778 logic cells, 60,151 placed | yes |
 | Utilization of the placed design | 52% start | 52.84% without the spares (B0's placement) | 52.84% | yes |
@@ -158,7 +249,7 @@ memories' internal clock delay (64.3 ps for a 256x128 and 52.7 ps for a
 the kit's buffer and wire delays (the plan, section Clock tree). A metal-only
 change places no cell, so the placed utilization is B0's.
 
-Open items:
+Open items of release 1.3:
 
 - Sign-off's `frozen` figures give B1 1 cell added and 1 removed, although
   its `base_layers` item finds 0 changes and the instance lists of B0 and B1
@@ -194,7 +285,7 @@ Open items:
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `scripts/` | CI sequence, LANES check, floorplan check, own sign-off scripts |
 | `doc/` | specification (`plan.rst`), interface, integration, design review, verification results |
-| `views/b1/` | B1's LEF abstract, Liberty models and spare list with the binding, as `make views` copies them |
+| `views/c0/` | C0's LEF abstract, Liberty models and spare list of its first layout, as `make views` copies them |
 | `runs/` | the run table and a record of each decisive run |
 
 ## Tools
@@ -219,34 +310,36 @@ estimator assertions, the flow through global placement with its checks, and
 
 Other targets: `make lint`, `make bench`, `make lanes`, `make place` (through
 detailed placement), `make early`, `make cases` (regenerates the bench vectors
-from the model), `make signoff` (B0's final database from commit 37fdfdf, B1's
-synthesis, patch, route, final database and GDS, the hand-off views, then the
-whole sign-off run and the project's own checks:
-reset X simulation, scan shift through every chain, clock report with the
-memory clock pins, SLVT share, hold-buffer area, chain balance, utilization,
-revision cells and spare cells), `make signoff-layout` (the same run and
-checks on an existing layout; `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`), `make handoff` (GDS, LEF abstract, Liberty per corner,
-netlists with and without fill, SPEF, stand-alone SDC per mode, the spare
-list and the clock reports under `build/handoff/`, with their checks),
-`make views` (copies the abstract, the models and the spare list into
-`views/b1/`), `make b0-start`, `make b1-patch`, `make b1-timing` (the patch's
-paths at the slow corner before the route), `make b1-route`, `make b1-finish`,
-`make b1-layout` (all three, skipped when their inputs' content is unchanged),
-`make b1-masks` (the layers that differ from B0), `make spare-picture` (the routed layout with the spare cells
-marked), `make metal-route`, `make metal-reroute`, `make metal-finish`,
-`make metal-compare`, `make metal-null` and `make metal-spare-trial` (the
-metal-only route step, its second round, its finish and wire comparison, and
-its two trials), `make assertions` (the estimator assertions beside the
-bench) and `make memory-clock-delay` (the memories' internal clock delay
-estimates).
+from the model), `make signoff` (B0's final database from commit 37fdfdf,
+then every stage of C0 to the GDS, the hand-off views, the whole sign-off run
+and the project's own checks: reset X simulation, scan shift through every
+chain, clock report with the memory clock pins, SLVT share, hold-buffer area,
+chain balance, utilization, revision cells and spare cells), `make
+signoff-layout` (the same run and checks on an existing layout;
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), `make handoff` (GDS, LEF
+abstract, Liberty per corner, netlists with and without fill, SPEF,
+stand-alone SDC per mode, the spare list and the clock reports under
+`build/handoff/`, with their checks), `make views` (copies the abstract, the
+models and the spare list into `views/c0/`), `make b0-start`, `make b1-power`
+(release 1.3's power and IR on the three windows, with `B1_BUILD` naming a
+finished build of 17619fa or else rebuilding it), `make power-breakdown` (the
+judged layout's power by class and unit), `make gate-timing
+GATE_STAGE=3_place` or `4_cts` (every clock gate's enable slack),
+`make spare-picture` (the routed layout with the spare cells marked), `make
+metal-route`, `make metal-reroute`, `make metal-finish`, `make metal-compare`,
+`make metal-null` and `make metal-spare-trial` (release 1.2's metal-only route
+step and its trials, which no later target uses), `make assertions` (the
+estimator assertions beside the bench) and `make memory-clock-delay` (the
+memories' internal clock delay estimates).
 
-`make signoff` (variant b1) runs from the committed files, with 8 threads,
-in about 105 minutes: B0's build takes 48 minutes and its detailed routing
-24 GB, and B1's route 21 minutes and 24 GB.
-`make compare-builds BUILD_A=... BUILD_B=...` compares two builds' netlists
-and DEFs stage by stage. `signoff run signoff/jayapura_eq_b1.toml` alone
-judges `build/flow/results/asap7/jayapura_eq/b1`.
+`make signoff` (variant c0) runs from the committed files with 8 threads. On
+C0's first layout the stages from global placement to the hand-off views took
+about 66 minutes, the detailed route 39 minutes and 24 GB, and the sign-off
+run with the own checks about 25 minutes; B0's build from 37fdfdf adds about
+48 minutes in an empty build folder. `make compare-builds BUILD_A=...
+BUILD_B=...` compares two builds' netlists and DEFs stage by stage. `signoff
+run signoff/jayapura_eq_c0.toml` alone judges
+`build/flow/results/asap7/jayapura_eq/c0`.
 
 The project's own checks cover only what `signoff` does not measure. Where a
 figure is an estimate (the memories' typical-only views and their estimated
