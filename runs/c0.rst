@@ -254,6 +254,9 @@ What is open
   (65.7 ps), the undecided spare flip-flops in ``equiv`` and the hand-off
   model of ``ring_out_valid`` are misses of this layout.
 - Skew headroom is down to 8.6 ps (71.4 against 80 ps).
+- The four misses that sign-off judges stand in ``signoff/pending`` with their
+  figures. A run of ``--only slack,clocks,equiv`` with those rows reports each
+  of the three checks as OPEN.
 - The power figures rest on the memories' views and the specification's
   memory power, and were taken on the traffic window only.
 - ``drc`` ran on the release draw of 79 windows only.

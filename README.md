@@ -68,7 +68,7 @@ Closed so far:
 - **First C0 layout**, built by the committed flow from commit 9fe3919 and
   judged by `make signoff-layout SIGNOFF_ARGS=--record` (runs/c0.rst). Its
   standard cells take 30.18 mW on the traffic window, 19.3% under B1, so the
-  goal passes. The sign-off run ends in SIGNOFF FAIL: 27 checks pass (`power`,
+  goal passes. Its sign-off run ended in SIGNOFF FAIL: 27 checks pass (`power`,
   `ir`, `goals`, `frozen`, `drc`, `lvs`, `routing`, `gatesim`, `rtl`,
   `mutants` among them), and `slack`, `clocks` and `equiv` fail. Every own
   check passes.
@@ -96,7 +96,8 @@ the own checks of that layout (`runs/worst-paths-c0.txt`,
 | DRC and LVS | no error beyond a stock block's | pass | pass | yes |
 | Drop-in | ports, pins, pin order and outline of B0 | 0 changes | 0 changes | yes |
 
-Open:
+Open (the misses that sign-off judges stand in `signoff/pending` with their
+figures, so C0's sign-off run ends in SIGNOFF OPEN):
 
 - The first layout misses setup at the slow corner by 4.0 ps, on the
   scheduler's `tap_slot` select into the lanes' Booth operands, and shift hold
