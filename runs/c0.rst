@@ -46,7 +46,7 @@ came from an earlier build of 37fdfdf in the same build folder.
      - about 15
      - 2.6
    * - sign-off run and own checks
-     - about 25
+     - 21
      - 
 
 The detailed route took 38.7 minutes against B0's 24, in more iterations

@@ -335,8 +335,8 @@ memories' internal clock delay estimates).
 
 `make signoff` (variant c0) runs from the committed files with 8 threads. On
 C0's first layout the stages from global placement to the hand-off views took
-about 66 minutes, the detailed route 39 minutes and 24 GB, and the sign-off
-run with the own checks about 25 minutes; B0's build from 37fdfdf adds about
+about 62 minutes, the detailed route 39 minutes and 24 GB, and the sign-off
+run with the own checks 21 minutes; B0's build from 37fdfdf adds about
 48 minutes in an empty build folder. `make compare-builds BUILD_A=...
 BUILD_B=...` compares two builds' netlists and DEFs stage by stage. `signoff
 run signoff/jayapura_eq_c0.toml` alone judges
