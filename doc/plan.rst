@@ -1281,7 +1281,8 @@ spare-grid points (about 67 by 67 µm). Each gate's test enable is
 flip-flop of its own on the ungated clock, whose D sits on a tie-high cell, so
 the gate stays closed in function. A tie cell straight on the enable would
 stop the spares' clock in the timer as well, and leave their pins and the
-chain links after them unconstrained (216 endpoints on the first placement).
+chain links after them unconstrained (199 endpoints and a scan input on the
+first placement).
 A tie-low cell sits beside each tie-high cell. A metal-only change that uses a
 spare flip-flop opens its region's gate by moving the enable flip-flop's D
 from the tie-high to that tie-low cell, and the gate opens one cycle later.

@@ -39,7 +39,7 @@ came from an earlier build of 37fdfdf in the same build folder.
    * - global route and its repair
      - 3.0
      - 2.2
-   * - detailed route (14,000, 1,551, 887 ... 1, 0 violations)
+   * - detailed route (14,000, 1,551, 887, 20, 1, 1, 0 violations)
      - 38.7
      - 23.7
    * - fill, final report, GDS and hand-off views
@@ -49,8 +49,8 @@ came from an earlier build of 37fdfdf in the same build folder.
      - 21
      - 
 
-The detailed route took 38.7 minutes against B0's 24, in more iterations
-(B0 went 13,640, 1,514, 737, 14, 0).
+The detailed route took 38.7 minutes against B0's 28.9, in two more
+iterations (B0 went 13,640, 1,514, 737, 14, 0).
 
 Spare gates
 -----------
@@ -76,8 +76,8 @@ The first routed layout then stopped sign-off's netlist readers::
 
 The enable flip-flop and its output net had the same name. The net is now
 ``spare_gate_N_open``, and the layout was built again from global placement.
-That first layout's timing, clock and parasitics checks ran and are kept
-below where they differ.
+The new final netlist equals the first one's except for that net name, and
+only the new layout's figures are used below.
 
 Gate enables
 ------------
@@ -110,9 +110,8 @@ The sign-off run ends in ``SIGNOFF FAIL`` with 27 checks passed and
 ``mutants`` pass. The equivalence check proves every output, clock and reset
 and every functional register. The five undecided registers are spare
 flip-flops whose output feeds the lockup latch that ends their region's chain
-part, so that part of their next state is no longer a plain hold. Three more
-spare flip-flops sit ahead of a lockup latch and were decided. The cause was
-not traced further.
+part. Three more spare flip-flops sit ahead of a lockup latch and were
+decided. The cause was not traced.
 
 The setup miss runs from the scheduler's ``tap_slot``, which selects the tap
 in every lane through three buffer levels (51, 33 and 17 loads), into a
