@@ -90,7 +90,7 @@ those of its own patched bench and sign-off configuration.
        a read's data slot right after its address could not be filled.
      - medium
      - The packet format is derived from the handshake. Eight gap bytes put
-       every response 5 ring cycles ahead of its slot, one idle cycle between
+       every response 4 ring cycles ahead of its slot, one idle cycle between
        packets is enough, and an access that finds the bridge busy is refused
        with 0x03.
      - ``+test=ring_spacing`` (least spacing, reads at the least offset,

@@ -182,7 +182,8 @@ minislot is 1 to 144 elements, with ``in_first`` on its first element and
 ``in_last`` on its last (a one-element minislot has both). ``in_channel``,
 ``in_minislot`` and ``in_wset`` are taken from the first element and ignored on
 later ones. Elements normally arrive in consecutive cycles, and ``in_valid``
-may also be low between two elements of a minislot. Position p is the
+may also be low between two elements of a minislot, as long as its last element
+is at the input port at most 143 cycles after its first. Position p is the
 (p+1)-th element taken. Pilots are the elements with ``in_pilot`` at 1, and
 pilot k is the (k+1)-th of them. Minislots must start at least 288 cycles
 apart, which is the legal spacing.
@@ -224,7 +225,8 @@ Each rule below is counted in a core register. Rules F1 to F3 count in
      - More than 12 pilots
      - Pilots after the 12th are not captured, and their positions stay pilot
        positions with no output. The minislot is otherwise processed
-       normally.
+       normally. A 145th element is handled by F3 alone, even when it is a
+       pilot.
      - ``PILOT_OVERFLOWS`` +1 at the 13th pilot, once per minislot
    * - F5
      - No pilot
@@ -233,8 +235,8 @@ Each rule below is counted in a core register. Rules F1 to F3 count in
      - none
    * - F6
      - Overrun, as defined below
-     - The minislot is dropped whole with no output. Its elements are ignored
-       up to ``in_last`` or the next ``in_first``.
+     - The minislot is dropped whole with no output. Its elements are
+       ignored, and not counted, up to ``in_last`` or the next ``in_first``.
      - ``OVERRUN_DROPS`` +1
 
 A minislot with no data element gives no output. ``MINISLOTS`` counts every
@@ -284,6 +286,10 @@ spacing. A full minislot that ends with a data element and finds the estimator
 idle has a latency of 2 + ⌈1728 / LANES⌉ + 15 cycles, which is 305 at six
 lanes.
 
+The word of position p is at the output port in cycle
+S + ⌊(12p + 11) / LANES⌋ + 15, where S is the cycle in which its minislot
+starts estimation (section Overrun).
+
 At six lanes with full minislots at the legal spacing the block keeps up
 exactly, which the workload run reports as 500 elements per 1000 cycles.
 
@@ -325,7 +331,8 @@ eight lanes.
 A ring write to a word of set s (address bits 7:6) is refused with status
 0x02 and not carried out if ``WSET_ENABLE[s]`` is 1 or the set is in use. A set
 is in use from the first element of a minislot that was accepted with the set
-enabled until the estimation of that minislot has ended. Ring reads of weight
+enabled until its staging bank is free again (section Overrun), or until the
+minislot is discarded (F2, F3) or lost to a core reset. Ring reads of weight
 words are always served.
 
 Noise tables
@@ -486,7 +493,8 @@ Register ring
 
 The node forwards every byte it receives: ``ring_out_data`` and
 ``ring_out_valid`` are ``ring_in_data`` and ``ring_in_valid`` delayed by
-exactly two ``ring_clk`` cycles. On the way out it replaces these bytes:
+exactly two ``ring_clk`` cycles, and ``ring_out_data`` is 0 in every cycle in
+which ``ring_out_valid`` is 0. On the way out it replaces these bytes:
 
 - Byte 0 of every packet, the hop count, leaves as hop−1 modulo 256.
 - In a packet whose hop count is 0, which the node serves, the read-data slots
@@ -517,7 +525,8 @@ Ring packets
      - Address: register address, or word address 0 to 255
 
 The payload is 4 bytes for a core register or a noise entry and 16 bytes for a
-weight word, least significant byte first.
+weight word, least significant byte first. A command with the reserved target
+has the layout of a register access, so its status slot is byte 15.
 
 .. list-table::
    :header-rows: 1
@@ -577,24 +586,32 @@ due, as the specification derives in its section Register bridge.
        use
    * - 0x03
      - Refused, not carried out: the node sees the core in reset, the bridge
-       is not idle, or the response was not back before the first read-data
+       is busy, or the response was not back before the first read-data
        slot (a read) or the status slot (a write)
    * - 0x04
-     - Refused, not carried out: a bad command, which is the reserved target,
+     - Refused, not carried out: a bad command byte (the reserved target,
        bits [4:3] not 0, a lane of ``LANES`` or more, a channel index above
-       3, a nonzero index for a core register, or an address that is not
-       mapped or is read only for a write
+       3, a nonzero index for a core register), or a register address that is
+       not mapped or is read only for a write
+
+A bad command byte is answered 0x04 in every case. An unmapped or read-only
+register address is found by the core, so it is answered 0x03 wherever a
+mapped address would be refused with 0x03 (the core seen in reset, the bridge
+busy, or a core reset during the access), and 0x04 otherwise.
 
 A refused read returns 0x00 in every read-data slot. A write is carried out
 if and only if its status slot says 0x01, except that a status lost to a ring
 reset tells you nothing. At the timing below a response is late only when a
 core reset interrupts the access, and the core side then refuses it as well.
 
-Packets need one idle ring cycle between them and no more. With that spacing
-the bridge is always idle when the next access starts, and every response is
-back 5 ring cycles before the slot that carries it. An access that still finds
-the bridge busy (its request or the synchronized acknowledge high) is refused
-with 0x03 and not carried out.
+The node raises an access's request to the core at its request edge, the ring
+edge after the one that captures its last needed byte (byte 2 of a read, the
+last data byte of a write). It judges the bridge busy (its request or the
+synchronized acknowledge high) once, at the edge that captures the packet's
+byte 2, and an access that finds it busy is refused with 0x03 and not carried
+out. Packets need one idle ring cycle between them and no more. With that
+spacing the node always finds the bridge idle, and every response is back 4
+ring cycles before the slot that carries it.
 
 Requests that meet
 ==================
@@ -637,9 +654,8 @@ Datapath and ring on one resource
        is free.
    * - ``WSET_ENABLE`` bit cleared
      - A minislot in flight that uses the set
-     - The minislot keeps the set's taps. The set stays in use, and weight
-       writes to it are refused with 0x02 until that minislot's estimation
-       has ended.
+     - The minislot keeps the set's taps, and the set stays in use (section
+       Weight memories), so weight writes to it are refused with 0x02.
    * - A counter, ``FREEZE`` 0
      - A ring write that clears it and an event in one cycle
      - The counter reads 0 or 1 afterwards, and the order is free.
@@ -671,8 +687,8 @@ Datapath and ring on one resource
        free.
    * - Bridge
      - Two core accesses closer than the least spacing
-     - The second is refused with 0x03 if the bridge is not idle when it
-       needs it. Accesses are never queued.
+     - The second is refused with 0x03 if the bridge is busy at the edge that
+       captures its byte 2. Accesses are never queued.
    * - Staging bank
      - The arriving minislot's writes and the estimated minislot's reads
      - Never in one bank, because each minislot has its own bank. The ring
@@ -682,9 +698,10 @@ Ring access during each reset
 -----------------------------
 
 The ring node sees the core's reset state through a two-flop synchronizer, 2 to
-3 ring cycles after the core's internal reset rises or falls. Which of two
-outcomes applies to an access whose request falls inside that uncertainty is
-free, but each access is reported exactly as it was carried out.
+3 ring cycles after the core's internal reset rises or falls, and judges it at
+each access's request edge (section Ring packets). Which of two outcomes
+applies to an access whose request edge falls inside that uncertainty is free,
+but each access is reported exactly as it was carried out.
 
 .. list-table::
    :header-rows: 1

@@ -357,13 +357,15 @@ The reserve is for the equalizer or for a repeater stage on a long east-west
 wire. The demapper's burst timing fixes latency, so the long wires cannot buy
 more stages.
 
-Under any sequence that keeps the 288-cycle spacing, latency does not grow. A
+Under any sequence that keeps the 288-cycle spacing and has every minislot's
+last element at most 143 cycles after its first, latency does not grow. A
 complete minislot starts estimation 3 cycles after its last element (and not
 before its noise entry is read, 5 cycles after its first element), or in the
 cycle after the previous minislot's last estimation cycle, whichever is later.
 At six lanes that start is at most 146 cycles after the minislot's first
-element, by induction over the sequence, because every minislot needs at most
-288 estimation cycles. A minislot of L elements then has a latency of at most
+element, by induction over the sequence, because its last element is at most
+143 cycles after its first and every minislot needs at most 288 estimation
+cycles. A minislot of L elements then has a latency of at most
 146 + 2L + 15 − L = 161 + L cycles, which is 305 at L = 144, and its estimation
 ends at most 433 cycles after its first element, before the next minislot but
 one can arrive. With full minislots at exactly 288 cycles the estimator is busy
@@ -544,18 +546,18 @@ Handshake timing
 ----------------
 
 Number the ring cycles by the bytes of a packet, so byte n is at the port in
-cycle n and is captured by the edge that ends it, edge n. The ring side raises
-``req`` at the edge that captures the last byte an access needs, which is byte
-2 of a read and the last data byte of a write. Call that byte b, so ``req`` is
-high from cycle b+1. The core side sees ``req`` after its synchronizer within 3
+cycle n and is captured by the edge that ends it, edge n. The node decodes each
+byte in its input register, so it raises ``req`` at the edge after the one that
+captures the last byte an access needs, which is byte 2 of a read and the last
+data byte of a write. Call that byte b, so ``req`` rises at edge b+1 and is high
+from cycle b+2. The core side sees ``req`` after its synchronizer within 3
 core cycles and answers within 6 more, which are taking the command (1),
 waiting for a cycle without a datapath read (at most 1), the memory access (1),
 the read-data register (1), the completion register (1) and the response and
 acknowledge register (1). ``ack`` therefore rises at most 9 core cycles,
-8.8 ns, after ``req``, which is before edge b+1. The completion register was
-added after the RTL freeze, because the memory arbiters' completion enabled all
-131 response flip-flops in the same cycle and set the worst setup path of the
-final2 layout.
+8.8 ns, after ``req``, which is before edge b+2. The completion register keeps
+the memory arbiters' late completion off the enables of the 131 response
+flip-flops.
 
 .. list-table:: Bridge timeline, in ring cycles after the last needed byte
    :header-rows: 1
@@ -565,20 +567,20 @@ final2 layout.
      - Earliest
      - Latest
    * - First ring synchronizer stage samples ``ack`` high
-     - edge b+1
      - edge b+2
-   * - Ring side sees ``ack``, captures the response, drops ``req``
      - edge b+3
+   * - Ring side sees ``ack``, captures the response, drops ``req``
      - edge b+4
+     - edge b+5
    * - Response held in the node's registers
-     - cycle b+4
      - cycle b+5
-   * - Core sees ``req`` low and drops ``ack``, within 4 core cycles
-     - cycle b+4
-     - cycle b+5
-   * - Ring side sees ``ack`` low, bridge idle
      - cycle b+6
-     - cycle b+8
+   * - Core sees ``req`` low and drops ``ack``, within 4 core cycles
+     - cycle b+5
+     - cycle b+6
+   * - Ring side sees ``ack`` low, bridge idle
+     - cycle b+7
+     - cycle b+9
 
 The latest column allows one missed edge at each ring synchronizer stage. A
 core access thus holds the bridge for 5 to 7 ring cycles.
@@ -588,22 +590,23 @@ Packet format derived from the handshake
 
 A slot byte at the port in ring cycle s leaves the node in cycle s+2 from an
 output register loaded at the end of cycle s+1, so the response must be held
-by cycle s+1. With the latest timing that needs s ≥ b+4. The packet puts 8 gap
+by cycle s+1. With the latest timing that needs s ≥ b+5. The packet puts 8 gap
 bytes between the last needed byte and the first slot that carries the
 response, and the bytes are laid out in the interface document, section Ring
 packets.
 
 - In a read, b is byte 2 and the first read-data slot is byte 11, so the
-  response is there 5 ring cycles (50 ns) early.
+  response is there 4 ring cycles (40 ns) early.
 - In a write of N data bytes, b is byte N+2 and the status slot is byte N+11,
-  again 5 ring cycles early.
+  again 4 ring cycles early.
 - Packets need only one idle ring cycle between them. A write packet is N+12
-  bytes long, so the next packet starts at byte N+13 and its earliest request
-  edge is byte N+15, 5 ring cycles after the bridge is idle at the latest
-  (b+8 = N+10). After a read the margin is N+5 ring cycles.
+  bytes long, so the next packet starts at byte N+13. The node judges the
+  bridge busy at the edge that captures that packet's byte 2, edge N+15, which
+  is 4 ring cycles after the bridge is idle at the latest (b+9 = N+11). After a
+  read of N bytes the margin is N+4 ring cycles.
 
-With no margin the gap would be 3 bytes. The 5 ring cycles of margin absorb a
-core answer that is up to 51 core cycles late before any access is refused. An
+With no margin the gap would be 4 bytes. The 4 ring cycles of margin absorb a
+core answer that is up to 40 core cycles late before any access is refused. An
 access that nonetheless finds the bridge busy, or a slot that arrives before
 its response, is refused with status 0x03 as the interface document states.
 
@@ -1333,13 +1336,13 @@ Main sizes and margins
      - 2⁻¹³
      - 28%
    * - Bridge response ahead of its slot
-     - b+5
-     - slot at b+9
-     - 5 ring cycles
+     - held in cycle b+6
+     - cycle b+10, for the slot at b+9
+     - 4 ring cycles
    * - Bridge idle ahead of the next access
-     - b+8
+     - cycle b+9
      - b+13 at the least spacing
-     - 5 ring cycles
+     - 4 ring cycles
    * - ``rst_n`` minimum
      - 48 core cycles
      - 45 needed

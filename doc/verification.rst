@@ -178,10 +178,11 @@ section Counter freeze describes.
 The cycle in which a register write acts cannot be seen at the ports, so the
 clear in the same cycle as an event is found by a sweep. For each of bits 0 to
 3 an event is placed at each core cycle from 8 cycles before the first core
-edge after the clearing write's request edge, and every placement is run
-twice with the same timing: once clearing the class's counter and once
-clearing its bit. The request edge is kept between 0.1 and 0.7 of a core cycle
-after a core edge, so both runs see the same number of core edges. A counter
+edge after the ring edge that captures the clearing write's last data byte, and
+every placement is run twice with the same timing: once clearing the class's
+counter and once clearing its bit. That ring edge is kept between 0.1 and 0.7
+of a core cycle after a core edge, so both runs see the same number of core
+edges. A counter
 may keep or lose an event of its clearing cycle, but a counter that keeps the
 event was cleared no later than the event, so the bit must keep it too. The
 run fails if the bit loses an event that the counter kept, if the bit or the
