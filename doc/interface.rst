@@ -341,7 +341,8 @@ Noise tables
 Channel c has a table of 256 words of 32 bits, addressed by minislot index.
 Bits 31:16 hold 1/σ² (Q10.6 unsigned) and bits 15:0 hold σ² (Q0.16
 unsigned). Software writes both values, and the block uses them as written.
-Ring reads and writes of noise entries are always served.
+Ring reads and writes of noise entries are always served, and are answered in
+time whatever the element input.
 
 Core registers
 ==============
@@ -475,17 +476,20 @@ from stepping B0 on is a metal-only change:
    * - B1
      - 0x11
      - 1.3
-     - as this document, which is B0 with ``FREEZE`` at 0x18 added by a
-       metal-only change
+     - B0 with ``FREEZE`` at 0x18 added by a metal-only change, as this
+       document but for the noise-table access of C0
    * - C0
      - 0x20
      - 1.4
-     - as B1, on a new base with lower power at full load; only the revision
-       differs
+     - B1 on a new base with lower power at full load, as this document. On
+       B1 and earlier, first elements in consecutive cycles can hold off a
+       ring access to a noise entry past its status slot, so a write reported
+       0x03 can still be carried out, and after a ring reset a later access
+       can get that access's answer
 
 You can tell A0 from the later revisions by ``EVENTS`` or the revision, B1
-from the earlier ones by ``FREEZE`` or the revision, and A1 from B0 and B1
-from C0 only by the revision. No driver of an earlier revision writes 0x18, so such a driver
+from the earlier ones by ``FREEZE`` or the revision, A1 from B0 only by the
+revision, and B1 from C0 by the revision. No driver of an earlier revision writes 0x18, so such a driver
 never freezes the counters of a B1.
 
 Register ring

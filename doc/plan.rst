@@ -407,11 +407,19 @@ Its contents survive both resets.
      - 4
      - One word per minislot index, {1/σ², σ²}
      - Read once at a minislot's first element, a ring access takes the next
-       cycle without one
+       cycle without one, or the next cycle after waiting one
 
 A lane reads its weight memory once every six estimation cycles, so at full
 rate five cycles in six are free for ring accesses and a ring access waits at
-most one cycle. The read data go into a register with nothing in front of it
+most one cycle. The noise tables share one port between the ring and the
+first-element reads, which under the legal spacing come at least 288 cycles
+apart. First elements in consecutive cycles break framing (F2, F6) but can
+still arrive, so a ring access that has waited one cycle takes the port ahead
+of a first-element read. That read is held for one cycle, or replaced by a
+newer one whose first element has discarded its minislot, and the minislot is
+not handed to the estimator until its entry is in. A ring access thus never
+waits more than one cycle, and under the legal spacing the two never meet in
+consecutive cycles, so no estimation start moves. The read data go into a register with nothing in front of it
 but a load-enable select, and are captured only in the cycle after a read,
 because the kit's behavioural model drives its output unknown after a cycle
 without ``ce_in``. The kit's timing view is typical only (0.7 V, 25 °C) and

@@ -122,6 +122,7 @@ module jayapura_eq (
   logic [1:0]  nt_rd_channel;
   logic [7:0]  nt_rd_addr;
   logic [31:0] nt_rd_data;
+  logic        nt_rd_pending;
   logic        nmem_req;
   logic        nmem_we;
   logic [1:0]  nmem_channel;
@@ -195,6 +196,7 @@ module jayapura_eq (
     .nt_rd_channel        (nt_rd_channel),
     .nt_rd_addr           (nt_rd_addr),
     .nt_rd_data           (nt_rd_data),
+    .nt_rd_pending        (nt_rd_pending),
     .ms_ready             (ms_ready),
     .ms_bank              (ms_bank),
     .ms_length            (ms_length),
@@ -303,6 +305,7 @@ module jayapura_eq (
     .nt_rd_channel (nt_rd_channel),
     .nt_rd_addr    (nt_rd_addr),
     .nt_rd_data    (nt_rd_data),
+    .nt_rd_pending (nt_rd_pending),
     .nmem_req      (nmem_req),
     .nmem_we       (nmem_we),
     .nmem_channel  (nmem_channel),

@@ -75,6 +75,7 @@ module jeq_bridge_core (
   logic [127:0] wdata;
   logic         capture;
   logic         memory_finish;
+  logic         withdrawn;
 
   assign capture = request & !bridge_ack & !busy & !memory_finish & !rst;
 
@@ -180,12 +181,25 @@ module jeq_bridge_core (
     end
   end
 
+  // Note a request that fell before its access finished
+  // A ring reset withdraws a request, and the next access can raise it again before the old
+  // access finishes, so the request alone cannot tell whose result is ready.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      withdrawn <= 1'b1;
+    end else if (capture) begin
+      withdrawn <= 1'b0;
+    end else if (!request) begin
+      withdrawn <= 1'b1;
+    end
+  end
+
   // Answer once, and hold the response while the acknowledge is high
-  // A request withdrawn by a ring reset is still carried out, but not acknowledged.
+  // A withdrawn access is still carried out, but not acknowledged.
   always_ff @(posedge clk) begin
     if (!request) begin
       bridge_ack <= 1'b0;
-    end else if (finish) begin
+    end else if (finish & !withdrawn) begin
       bridge_ack <= 1'b1;
     end
   end

@@ -22,6 +22,7 @@ module jeq_input_stage (
   output logic [1:0]   nt_rd_channel,
   output logic [7:0]   nt_rd_addr,
   input  logic [31:0]  nt_rd_data,
+  input  logic         nt_rd_pending,
 
   output logic         ms_ready,
   output logic [1:0]   ms_bank,
@@ -93,7 +94,6 @@ module jeq_input_stage (
   logic [3:0] pilot_count;
   logic       overflow_seen;
   logic [1:0] bank;
-  logic       noise_wait;
 
   // Bank contexts
   logic [3:0] bank_busy;
@@ -260,10 +260,8 @@ module jeq_input_stage (
   always_ff @(posedge clk) begin
     if (rst) begin
       nt_rd_en <= 1'b0;
-      noise_wait <= 1'b0;
     end else begin
       nt_rd_en <= start;
-      noise_wait <= nt_rd_en;
     end
   end
 
@@ -337,7 +335,7 @@ module jeq_input_stage (
   end
 
   // Hand over a complete minislot once its noise entry is in
-  assign ms_ready = complete & !nt_rd_en & !noise_wait;
+  assign ms_ready = complete & !nt_rd_en & !nt_rd_pending;
   assign ms_bank = bank;
   assign ms_length = position;
   assign ms_enabled = enabled;

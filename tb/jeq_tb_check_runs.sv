@@ -126,6 +126,96 @@ module jeq_tb_check_runs;
     end
     steps.check_status_registers();
     steps.check_register(REG_ID);
+
+    noise_starve();
+  endtask
+
+  // Ring edges from byte 0 to the cycle that raises the request of a 4-byte write
+  localparam int WRITE_REQUEST = 7;
+
+  // First elements from 5 cycles before the request edge of a noise write, for 120 cycles
+  localparam int BURST_LEAD = 5;
+  localparam int BURST_CYCLES = 120;
+
+  // Noise writes while a first element comes in every core cycle
+  task automatic noise_starve();
+    element_t elements[$];
+    access_t write;
+    access_t readback;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    longint start_cycle;
+    string what;
+    string outcome;
+    int channels [4] = '{0, 1, 3, 2};
+    int burst_channel;
+    int channel;
+    int index;
+    int p0;
+    int id;
+    int window;
+
+    $display("protocol_errors: noise writes under a burst of %0d first elements", BURST_CYCLES);
+    burst_channel = 2;
+    for (int trial = 0; trial < 4; trial++) begin
+      channel = channels[trial];
+      index = 110 + trial;
+      old_value = steps.random_noise_entry();
+      new_value = ~old_value;
+      steps.noise_write(channel, index, old_value);
+
+      // time the burst from the request edge of the write
+      p0 = ring.edge_count + 4;
+      start_cycle = steps.cycle_at(steps.ring_edge_time(p0 + WRITE_REQUEST)) - BURST_LEAD;
+      steps.first_burst(elements, BURST_CYCLES, burst_channel, 100, 0);
+      noise_windows.push_back('{t_from: $realtime, t_to: NEVER, channel: channel, index: index});
+      window = noise_windows.size() - 1;
+      fork
+        stream.drive_at(elements, start_cycle);
+        begin
+          ring.access_at(p0, 1, TARGET_NOISE, 3'(channel), 8'(index), {96'h0, new_value}, id);
+          ring.finish_access(id, write);
+        end
+      join
+
+      if (write.whole && stream.last_element_time < write.t_deadline)
+        stimulus_fault("the burst of first elements ended before the status slot of the noise write");
+
+      // read the entry back once the bridge is idle
+      ring.wait_edge(ring.edge_count + 10);
+      ring.start_access(0, TARGET_NOISE, 3'(channel), 8'(index), '0, 8'h00, id);
+      ring.finish_access(id, readback);
+      noise_windows[window].t_to = $realtime;
+
+      // A write is carried out if and only if its status says 0x01.
+      what = $sformatf("noise write %0d/%0d under first elements on channel %0d from cycle %0d", channel, index,
+                       burst_channel, start_cycle);
+      steps.check_status(what, write, STATUS_DONE);
+      steps.check_status($sformatf("read back of noise entry %0d/%0d after the burst", channel, index), readback,
+                         STATUS_DONE);
+      if (!write.whole || !readback.whole || readback.status != STATUS_DONE)
+        continue;
+      value = readback.data[31:0];
+      checks++;
+      if (write.status == STATUS_DONE && value != new_value)
+        fail($sformatf("%s: answered 0x01, but the entry reads %08h, expected the new %08h (old %08h)", what, value,
+                       new_value, old_value));
+      else if (write.status != STATUS_DONE && value != old_value)
+        fail($sformatf("%s: answered 0x%02h, but the entry reads %08h, expected the old %08h (new %08h)", what,
+                       write.status, value, old_value, new_value));
+      noise_image[channel][index] = value;
+      noise_known[channel][index] = 1;
+      outcome = "neither";
+      if (value == new_value)
+        outcome = "the new";
+      else if (value == old_value)
+        outcome = "the old";
+      $display("protocol_errors: noise write %0d/%0d under the burst answered 0x%02h, entry reads %s value",
+               channel, index, write.status, outcome);
+    end
+    steps.settle();
+    steps.check_status_registers();
   endtask
 
   // Taps for the extreme positions of set 0: twelve equal taps, or one tap alone

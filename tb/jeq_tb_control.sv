@@ -127,6 +127,15 @@ module jeq_tb_control (
     ring_rst_n = 1'b1;
   endtask
 
+  // Ring reset asserted now, at any phase
+  task automatic ring_reset_now(int cycles);
+    ring_rst_n = 1'b0;
+    repeat (cycles)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
   // Ring reset sampled low from ring edge first for the given number of edges
   task automatic ring_reset_at(int first, int edges);
     ring.wait_edge(first - 1);

@@ -7,7 +7,7 @@ module jeq_tb_event_runs;
   import jeq_tb_model_pkg::*;
 
   // Ring edges from byte 0 to the edge that captures the last byte of a 4-byte write
-  localparam int REQUEST_EDGE = 6;
+  localparam int LAST_BYTE_EDGE = 6;
 
   // Ring edges from byte 0 to the cycle that raises the request of a 4-byte write
   localparam int WRITE_REQUEST = 7;
@@ -15,7 +15,7 @@ module jeq_tb_event_runs;
   // Ring cycles of a core reset that outlasts the packet of the write it interrupts
   localparam int LONG_RESET_EDGES = 100;
 
-  // Event offsets from the first core edge after the request edge
+  // Event offsets from the first core edge after the last-byte edge
   localparam int SWEEP_FIRST = -8;
   localparam int SWEEP_LAST = 24;
 
@@ -98,14 +98,14 @@ module jeq_tb_event_runs;
     return cycles - $floor(cycles);
   endfunction
 
-  // One event at core edge reference + offset, and a register write whose request edge is at a
+  // One event at core edge reference + offset, and a register write whose last-byte edge is at a
   // fixed phase to the core clock. Returns the register that the write cleared, read afterwards.
   task automatic clear_trial(input int index, input int offset, input logic [7:0] address, input logic [31:0] value,
                              output logic [31:0] seen);
     element_t elements[$];
     access_t result;
     realtime edge_time;
-    realtime request_time;
+    realtime last_byte_time;
     longint edge_number;
     longint reference;
     int lead;
@@ -120,15 +120,15 @@ module jeq_tb_event_runs;
     edge_number = stream.cycle;
     edge_time = $realtime - 0.25 * clock_period;
 
-    // The request edge must fall between 0.1 and 0.7 of a core cycle, so that it and the next
+    // The last-byte edge must fall between 0.1 and 0.7 of a core cycle, so that it and the next
     // ring edge are clear of every core edge and each trial sees the same number of core edges.
     p0 = ring.edge_count + 4;
-    request_time = ring.last_edge_time + (p0 + REQUEST_EDGE - ring.edge_count) * 10.0;
-    while (core_phase(request_time, edge_time) < 0.1 || core_phase(request_time, edge_time) > 0.7) begin
+    last_byte_time = ring.last_edge_time + (p0 + LAST_BYTE_EDGE - ring.edge_count) * 10.0;
+    while (core_phase(last_byte_time, edge_time) < 0.1 || core_phase(last_byte_time, edge_time) > 0.7) begin
       p0++;
-      request_time += 10.0;
+      last_byte_time += 10.0;
     end
-    reference = edge_number + longint'($floor((request_time - edge_time) / clock_period)) + 1;
+    reference = edge_number + longint'($floor((last_byte_time - edge_time) / clock_period)) + 1;
 
     fork
       ring.access_at(p0, 1, TARGET_REGISTER, 3'd0, address, {96'h0, value}, id);

@@ -487,6 +487,145 @@ module jeq_tb_reset_runs;
     join
     steps.settle();
     steps.check_status_registers();
+
+    starved_write_reset();
+    steps.check_status_registers();
+  endtask
+
+  // First elements from 5 cycles before the request edge of a noise write
+  localparam int BURST_LEAD = 5;
+
+  // Ring reset 30 core cycles after the request edge of a noise write that first elements in every core
+  // cycle keep from its table, then a WSET_ENABLE write. The burst ends a few cycles after the second
+  // request edge, while the node still waits for that write's response.
+  task automatic starved_write_reset();
+    element_t elements[$];
+    logic [7:0] bytes[$];
+    access_t result;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] refused;
+    logic [31:0] last;
+    logic [3:0] enables_before;
+    logic [3:0] enables_after;
+    longint start_cycle;
+    longint end_cycle;
+    realtime reset_time;
+    string what;
+    string outcome;
+    int gaps [6] = '{0, 0, 150, 150, 280, 280};
+    int ends [6] = '{3, 53, 3, 28, 11, 53};
+    int channel;
+    int index;
+    int p0;
+    int request_first;
+    int first_low;
+    int release_edge;
+    int second_start;
+    int request_second;
+    int id_first;
+    int id_second;
+    int noise_window;
+    int enable_window;
+
+    $display("ring_reset: ring reset while a noise write waits behind first elements, then a register write");
+    for (int trial = 0; trial < 6; trial++) begin
+      channel = trial % 4;
+      index = 160 + trial;
+      old_value = steps.random_noise_entry();
+      new_value = ~old_value;
+      steps.noise_write(channel, index, old_value);
+      enables_before = wset_enable;
+      enables_after = wset_enable ^ 4'b1000;
+
+      // plan the noise write, the ring reset, the register write and the burst
+      p0 = ring.edge_count + 4;
+      request_first = p0 + WRITE_REQUEST;
+      reset_time = steps.ring_edge_time(request_first) + 30.0 * clock_period;
+      first_low = request_first + int'($floor(30.0 * clock_period / 10.0)) + 1;
+      release_edge = first_low + RING_RESET_CYCLES;
+      second_start = release_edge + 4 + gaps[trial];
+      request_second = second_start + WRITE_REQUEST;
+      start_cycle = steps.cycle_at(steps.ring_edge_time(request_first)) - BURST_LEAD;
+      end_cycle = steps.cycle_at(steps.ring_edge_time(request_second)) + ends[trial];
+      steps.first_burst(elements, int'(end_cycle - start_cycle), (channel + 1) % 4, 90, 0);
+
+      // cut the noise write where the ring reset begins
+      ring.build_packet(1, TARGET_NOISE, 3'(channel), 8'(index), {96'h0, new_value}, 8'h00, bytes);
+      while (bytes.size() > first_low - p0)
+        void'(bytes.pop_back());
+
+      noise_windows.push_back('{t_from: $realtime, t_to: NEVER, channel: channel, index: index});
+      noise_window = noise_windows.size() - 1;
+      enable_windows.push_back('{t_from: $realtime, t_to: NEVER, bits: enables_before ^ enables_after});
+      enable_window = enable_windows.size() - 1;
+      fork
+        stream.drive_at(elements, start_cycle);
+        begin
+          ring.drive_packet(bytes, p0, id_first);
+          ring.access_at(second_start, 1, TARGET_REGISTER, 3'd0, REG_WSET_ENABLE, {124'h0, enables_after}, id_second);
+          ring.finish_access(id_second, result);
+        end
+        begin
+          ring.wait_edge(request_first);
+          #(reset_time - $realtime);
+          control.ring_reset_now(RING_RESET_CYCLES);
+        end
+      join
+      if (result.whole && (stream.last_element_time < result.t_request
+                           || stream.last_element_time > result.t_request + (ends[trial] + 1) * clock_period))
+        stimulus_fault($sformatf("the burst ended %0.1f ns after the request edge of the register write, planned %0d cycles",
+                                 stream.last_element_time - result.t_request, ends[trial]));
+
+      // read back both targets once the bridge is idle
+      ring.wait_edge(ring.edge_count + 10);
+      read_retry(TARGET_REGISTER, 0, REG_WSET_ENABLE, value);
+      enable_windows[enable_window].t_to = $realtime;
+
+      // The register write is carried out if and only if its status says 0x01.
+      what = $sformatf("WSET_ENABLE write of %04b after a ring reset, first elements from cycle %0d until %0d cycles after its request edge",
+                       enables_after, start_cycle, ends[trial]);
+      steps.check_status(what, result, STATUS_DONE);
+      checks++;
+      if (result.whole && result.status == STATUS_DONE && value[3:0] != enables_after)
+        fail($sformatf("%s: answered 0x01, but WSET_ENABLE reads %04b, expected the new %04b", what, value[3:0],
+                       enables_after));
+      else if (result.whole && result.status != STATUS_DONE && value[3:0] != enables_before)
+        fail($sformatf("%s: answered 0x%02h, but WSET_ENABLE reads %04b, expected the old %04b", what, result.status,
+                       value[3:0], enables_before));
+      wset_enable = value[3:0];
+
+      // The status of the noise write is lost, so its entry may hold either value.
+      read_retry(TARGET_NOISE, channel, 8'(index), value);
+      noise_windows[noise_window].t_to = $realtime;
+      checks++;
+      if (value != old_value && value != new_value)
+        fail($sformatf("noise entry %0d/%0d after a ring reset during its write is %08h, neither old %08h nor new %08h",
+                       channel, index, value, old_value, new_value));
+      noise_image[channel][index] = value;
+
+      // A refused noise write is counted and not carried out.
+      read_retry(TARGET_REGISTER, 0, REG_REFUSED_WRITES, refused);
+      read_retry(TARGET_REGISTER, 0, REG_LAST_REFUSED, last);
+      checks++;
+      if (refused == counters[COUNT_REFUSED] + 1) begin
+        check_equal("LAST_REFUSED after a refused noise write", longint'(last), longint'({2'b10, 3'(channel), 8'(index)}));
+        check_equal($sformatf("noise entry %0d/%0d after its write was refused", channel, index), longint'(value),
+                    longint'(old_value));
+        events[COUNT_REFUSED - COUNT_FRAMING] = 1'b1;
+      end else if (refused != counters[COUNT_REFUSED]) begin
+        fail($sformatf("REFUSED_WRITES is %0d after the noise write, expected %0d or %0d", refused,
+                       counters[COUNT_REFUSED], counters[COUNT_REFUSED] + 1));
+      end
+      counters[COUNT_REFUSED] = refused;
+      last_refused = last[15:0];
+
+      outcome = (value == new_value) ? "the new" : "the old";
+      $display("ring_reset: %0d first elements, register write answered 0x%02h, WSET_ENABLE %04b, noise entry holds %s value, REFUSED_WRITES %0d",
+               end_cycle - start_cycle + 1, result.status, wset_enable, outcome, refused);
+    end
+    steps.settle();
   endtask
 
   // Both resets from an unknown state, then across a ring-to-core transfer

@@ -289,6 +289,31 @@ module jeq_tb_steps (
     end
   endfunction
 
+  // First elements in consecutive cycles, then a one-element minislot
+  // Every first element but the last is discarded by the next one (F2), and each reads its noise table.
+  function automatic void first_burst(output element_t elements[$], input int length, input int channel,
+                                      input int index, input int wset);
+    /* verilator no_inline_task */
+    bit pilot [POSITIONS];
+    foreach (pilot[n])
+      pilot[n] = 0;
+    make_minislot(elements, length + 1, channel, index, wset, pilot, 2047);
+    foreach (elements[n]) begin
+      elements[n].first = 1;
+      elements[n].last = (n == length);
+    end
+  endfunction
+
+  // Time of a ring edge, from the edge counter and a ring clock that is not moved
+  function automatic realtime ring_edge_time(int edge_number);
+    return ring.last_edge_time + 10.0 * (edge_number - ring.edge_count);
+  endfunction
+
+  // Number of the first clk rising edge at or after a given time
+  function automatic longint cycle_at(realtime when);
+    return stream.cycle + longint'($ceil((when - stream.cycle_time) / clock_period - 0.001));
+  endfunction
+
   task automatic send(input element_t elements[$]);
     stream.send(elements, SPACING);
   endtask

@@ -24,6 +24,7 @@ module jeq_tb_stream (
   import jeq_tb_model_pkg::*;
 
   longint cycle = 0;
+  realtime cycle_time = 0;
   int low_edges = 0;
   int high_edges = 0;
   bit armed = 0;
@@ -124,6 +125,7 @@ module jeq_tb_stream (
   always @(posedge clk) begin
     element_t element;
     cycle++;
+    cycle_time = $realtime;
     if (rst_n !== 1'b1) begin
       high_edges = 0;
       low_edges++;
