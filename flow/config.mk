@@ -87,6 +87,9 @@ export SLEW_MARGIN = 25
 # chain links, ring-to-core words) have ample setup slack, so their margin is wider.
 export HOLD_SLACK_MARGIN = 15
 export SHIFT_HOLD_SLACK_MARGIN = 20
+# Setup is repaired to 10 ps, the margin that the plan keeps for extraction: the first C0 layout was
+# repaired to 0 and missed by 4.0 ps after routing, on the scheduler's tap select into every lane.
+export SETUP_SLACK_MARGIN = 10
 
 # Routing layers
 # Signals stay on M1 to M7, routed from M2 up, and M8 and M9 carry only the power mesh.

@@ -413,6 +413,28 @@ puts "Clock tree: [$inst getName] clocked from [$parent getName], one level abov
 global_connect
 detailed_placement
 
+# Size up the driver of that upper net until its clock pins are within the sink target
+# The upper net was built for buffers alone, and on the first C0 layout the register's clock pin saw
+# 65.7 ps of slew at the typical corner, over the limit of 60.
+set parent_driver [[net_driver $parent] getInst]
+while 1 {
+  estimate_parasitics -placement
+  set slew [clock_net_slew $parent]
+  set master [[$parent_driver getMaster] getName]
+  set index [lsearch $clock_buffer_sizes $master]
+  if {$slew <= $sink_slew_target || $index < 0 || $index == [llength $clock_buffer_sizes] - 1} break
+  set larger [lindex $clock_buffer_sizes [expr {$index + 1}]]
+  $parent_driver swapMaster [[ord::get_db] findMaster $larger]
+  puts [format "Clock tree: net %s (%.1f ps) driver %s from %s to %s" \
+    [$parent getName] $slew [$parent_driver getName] $master $larger]
+}
+puts [format "Clock tree: net %s at %.1f ps with driver %s" [$parent getName] $slew $master]
+if {$slew > $sink_slew_target} {
+  error [format "Clock tree: net %s stays at %.1f ps of slew, over the sink target of %.1f ps" \
+    [$parent getName] $slew $sink_slew_target]
+}
+detailed_placement
+
 # Read the constraints again now that the tree is built, so port budgets count from the mean arrival
 set ::clock_tree_built 1
 if {![file exists $::env(FUNC_SDC_FILE)]} {

@@ -150,13 +150,25 @@ dict for {key cells} $groups {
   lappend ranked [list $key [expr {[lindex $key 0] eq "ring_clk" ? 1 : 0}] $mean_x]
 }
 set sequence {}
+set spare_groups {}
 foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $ranked]] {
   set key [lindex $entry 0]
   set cells [dict get $groups $key]
   puts [format "Scan stitch: group %s of %s, %d registers" [lindex $key 1] [lindex $key 0] [llength $cells]]
-  foreach cell [serpentine $cells] {
-    lappend sequence [list {*}$cell $key]
+  set ordered [lmap cell [serpentine $cells] {list {*}$cell $key}]
+  if {[string match spare_gate_* [lindex $key 1]]} {
+    lappend spare_groups $ordered
+  } else {
+    lappend sequence {*}$ordered
   }
+}
+
+# End chains with the spare flip-flops' groups, from west to east, and never the ring's chain
+# A spare group's lockup latch then feeds nothing but the scan output. Where it fed a functional
+# register's scan input, sign-off's equivalence check left that spare flip-flop's next state undecided.
+set spare_ends [dict create]
+for {set index 0} {$index < [llength $spare_groups]} {incr index} {
+  dict lappend spare_ends [expr {$index * ($chain_count - 1) / [llength $spare_groups]}] {*}[lindex $spare_groups $index]
 }
 
 # Cut chains of equal length, each a list of parts of one clock group
@@ -164,8 +176,10 @@ set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-  set piece [lrange $sequence $start [expr {$start + $length - 1}]]
-  incr start $length
+  set spares [expr {[dict exists $spare_ends $chain] ? [dict get $spare_ends $chain] : {}}]
+  set functional [expr {$length - [llength $spares]}]
+  set piece [concat [lrange $sequence $start [expr {$start + $functional - 1}]] $spares]
+  incr start $functional
   set parts {}
   set part {}
   foreach cell $piece {

@@ -13,10 +13,14 @@ if {![file exists $::env(SHIFT_SDC_FILE)]} {
 }
 source $::env(SHIFT_SDC_FILE)
 
-# Repair the tester inputs to 10 ps more than the margin
+# Repair the tester inputs to 10 ps more than the margin, and the scan inputs to 25 ps more
 # Their budgets count from the register nearest the mean clock arrival, so an input into a late register
-# loses the difference at sign-off: on A0, scan_in[11] had 20 ps here and +3.0 ps at sign-off.
+# loses the difference at sign-off: on A0, scan_in[11] had 20 ps here and +3.0 ps at sign-off, and on
+# the first C0 layout scan_in[14] went into a register 28.5 ps later than its reference and missed by
+# 1.8 ps with 10 ps more than the margin. A scan input feeds one register through one buffer, so the
+# wider margin costs a few buffers.
 set_input_delay {*}$tester_edge -min -10 $tester_inputs
+set_input_delay {*}$tester_edge -min -25 [get_ports scan_in*]
 
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
