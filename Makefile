@@ -6,7 +6,7 @@ THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: ci lint model cases bench mutants lanes early memory-clock-delay assertions assertions-mutants
+.PHONY: ci lint model cases bench mutants lanes early memory-clock-delay assertions assertions-mutants bridge-unit
 
 # landing checks, as CI runs them
 ci:
@@ -43,6 +43,11 @@ assertions:
 # each surviving mutant's mutation against its assertion
 assertions-mutants:
 	bash scripts/assertion_sim.sh --mutants --jobs $(THREADS)
+
+# bridge core alone, with ring and core resets during held memory accesses, then on its mutant
+bridge-unit:
+	bash scripts/bridge_unit_sim.sh --out build/bridge_unit
+	bash scripts/bridge_unit_sim.sh --mutant --out build/bridge_unit
 
 # bench at LANES 6, 7 and 8
 lanes:

@@ -183,11 +183,11 @@ module jeq_bridge_core (
 
   // Note a request that fell before its access finished
   // A ring reset withdraws a request, and the next access can raise it again before the old
-  // access finishes, so the request alone cannot tell whose result is ready.
+  // access finishes, so the request alone cannot tell whose result is ready. The flag is not
+  // reset, so a weight write that completes in the first cycle of a core reset is still
+  // acknowledged.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      withdrawn <= 1'b1;
-    end else if (capture) begin
+    if (capture) begin
       withdrawn <= 1'b0;
     end else if (!request) begin
       withdrawn <= 1'b1;

@@ -29,6 +29,7 @@ step model python3 model/test_model.py
 step bench-and-mutants make --no-print-directory mutants
 step lanes make --no-print-directory lanes
 step assertions make --no-print-directory assertions
+step bridge-unit make --no-print-directory bridge-unit
 step flow-to-global-place make --no-print-directory flow-ci
 step early make --no-print-directory early
 
