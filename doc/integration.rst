@@ -545,10 +545,12 @@ document, section Ring access during each reset.
 Scan
 ====
 
-Each instance has 16 scan chains of SDFH scan flip-flops, 7,078 registers in
-all. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+Each instance has 16 scan chains of SDFH scan flip-flops. On B1 they hold
+7,273 registers and 10 lockup latches, the same chains as B0's, since B1's
+metal change keeps every chain link. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``.
 
-.. list-table::
+.. list-table:: Scan chains of B1
    :header-rows: 1
    :widths: 20 25 25 30
 
@@ -556,32 +558,59 @@ all. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
      - Registers each
      - Data at ``scan_out``
      - Last register clocked by
-   * - 0 to 5
-     - 443
+   * - 0 to 8
+     - 455
      - inverted
      - ``clk``
-   * - 6 to 14
-     - 442
+   * - 9 to 14
+     - 454
      - as shifted in
      - ``clk``
    * - 15
-     - 442
+     - 454
      - as shifted in
      - ``ring_clk``
 
 Each register passes its data on from QN, so a chain inverts once per
-register and a chain of odd length returns its data inverted. The project's
-scan shift simulation traces each chain in the netlist and reports whether it
-inverts.
+register and a chain of odd length returns its data inverted. The table comes
+from the chain list that the flow writes when it stitches the chains, and the
+project's scan shift simulation, which traces each chain in the netlist,
+gives the same lengths and polarities on B0's clock-tree database.
 
 The chains are stitched by clock group: the registers behind each clock gate,
 the ungated registers of ``clk``, and the ring domain last. Wherever a chain
 passes into another clock group it goes through a lockup latch, an active-low
 DLLx1 on the clock of the register before it, named
 ``scan_lockup_<chain>_<position>``, where position is the number of registers
-ahead of it in the chain. There are about ten. A lockup latch adds no shift
-cycle, so the lengths above are the shift lengths. The Jayapura-EQ
-specification, section Scan, gives the ordering.
+ahead of it in the chain. A lockup latch adds no shift cycle, so the lengths
+above are the shift lengths.
+
+C0 has its own chains, 7,319 registers and 53 lockup latches, with each
+region's spare flip-flops at the end of one of chains 0, 1, 3, 5, 7, 9, 11
+and 13 behind their own lockup latch.
+
+.. list-table:: Scan chains of C0
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Chains
+     - Registers each
+     - Data at ``scan_out``
+     - Last register clocked by
+   * - 0 to 6
+     - 458
+     - as shifted in
+     - ``clk``
+   * - 7 to 14
+     - 457
+     - inverted
+     - ``clk``
+   * - 15
+     - 457
+     - inverted
+     - ``ring_clk``
+
+The Jayapura-EQ specification, section Scan, gives the ordering.
 
 To shift, set ``scan_en`` and ``test_mode`` to 1 and drive ``clk`` and
 ``ring_clk`` from one 100 MHz source. The block times both pins as one clock

@@ -890,6 +890,13 @@ one strip and down the next. The sequence is then cut into 16 chains of equal
 length. In the shift mode the groups' clocks arrive up to about 110 ps apart,
 and chains stitched by location alone ran back and forth between them.
 
+The spare flip-flops' groups, one behind each spare clock gate, are taken out
+of that sequence and end chains 0, 1, 3, 5, 7, 9, 11 and 13, from west to
+east, each chain taking that many fewer registers from the sequence. A spare
+group's lockup latch then feeds only the scan output. Where it fed a functional
+register's scan input, sign-off's equivalence check left the spare flip-flop's
+next state undecided, even with ``scan_en`` held at 0.
+
 Ordering by group did not lower the shift-mode hold repair: it added 4,154
 hold buffers on a trial layout (t1) and 4,126 on final4, against 4,069 on
 final2 with 128 fewer registers. On t1's clock-tree database before repair, 1,880 of the 3,621 scan
@@ -905,7 +912,7 @@ lockup latch (an active-low DLLx1 latch on the clock of the register before
 it). The latch holds the data through the high phase, so the register that
 follows cannot take a new value early, whatever the skew between the two
 groups. The groups' arrivals are not known when the chains are stitched, so
-every crossing gets a latch, about ten in all. No chain and no domain's part of
+every crossing gets a latch, 53 on C0's second layout. No chain and no domain's part of
 a chain ends on a synchronizer's first stage. Memories are not scanned.
 
 In the shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at
@@ -1046,7 +1053,8 @@ flip-flops are not, because a dont_touch flip-flop stops the tree builder
 registers, so the tree builder hangs them on the nearest leaf of the ungated
 register tree. From C0 on they sit behind their region's closed clock gate
 (section Stepping C0), and a change that uses one also opens that gate. Scan
-stitching makes them links of the chains. A change that uses one rewires D
+stitching makes them links of the chains, at the chains' ends from C0 on
+(section Scan). A change that uses one rewires D
 and takes QN, which already drives the next link's SI: QN is inverted, and the
 new loads on that net change its shift hold. ``make spare-check`` checks every
 group's contents, ties and connections on the layout, measures the reach, and

@@ -12,16 +12,18 @@ each other.
 
 You run the bench, coverage and mutants with ``make mutants``, and the bench
 at LANES 6, 7 and 8 with ``make lanes``. The estimator assertions of the
-section on surviving mutants run with ``make assertions``.
+section on surviving mutants run with ``make assertions``, and the bridge
+core's unit bench with ``make bridge-unit``.
 
 Results
 =======
 
 The figures below are of stepping C0's RTL, which is B1's RTL with the clock
-gates of the weight fetch and revision 0x20, and of the bench that checks it,
-with the two checks added for the gates. The bench, coverage and mutant
-figures come from ``signoff run signoff/jayapura_eq_c0.toml --only
-lock,design,bench,coverage,mutants --out build/c0_draw1 -j 4``.
+gates of the weight fetch, revision 0x20 and the noise-table port that
+answers ring accesses in time under any element input, and of the bench that
+checks it. The bench, coverage and mutant figures come from ``make mutants
+THREADS=4`` (``signoff run signoff/jayapura_eq_c0.toml --only
+lock,design,bench,coverage,mutants --out build/signoff_mutants -j 4``).
 
 .. list-table::
    :header-rows: 1
@@ -36,19 +38,19 @@ lock,design,bench,coverage,mutants --out build/c0_draw1 -j 4``.
      - 28 of 28 pass
      - ``make model``
    * - Bench, 12 runs
-     - all pass, 2.5 s of simulation in all
+     - all pass, 6.7 s of simulation in all
      - ``make bench``
    * - Line coverage
-     - 100% (988 of 988)
+     - 100% (1000 of 1000)
      - ``make mutants``
    * - Branch coverage
-     - 98.9% (279 of 282)
+     - 99.0% (286 of 289)
      - ``make mutants``
    * - Mutants, whole design
      - 29 of 30 caught
      - ``make mutants``
    * - Mutants, control logic
-     - 18 of 20 caught
+     - 17 of 20 caught
      - ``make mutants``
    * - LANES 6, 7 and 8
      - all 12 runs pass at each value
@@ -62,11 +64,15 @@ lock,design,bench,coverage,mutants --out build/c0_draw1 -j 4``.
    * - Reset X simulation on the RTL
      - no unknown output after either reset, alone or together
      - ``bash scripts/reset_xsim.sh``
+   * - Bridge core alone, 118 checks
+     - all pass, and the mutant of the withdrawn flag fails 5
+     - ``make bridge-unit``
 
-The LANES check, the estimator assertions (``bash scripts/assertion_sim.sh
---out build/h1/assertions --jobs 4``), their three mutations (``--mutants
---out build/h1/assertions_mutants``) and the reset X simulation (``--out
-build/h1/reset_xsim``) were run again on B1 and give the results above.
+The LANES check, the estimator assertions and the reset X simulation were
+run again on C0's RTL (``make lanes``, ``make assertions THREADS=4``,
+``bash scripts/reset_xsim.sh --design design.json --out
+build/own_rtl/reset_xsim``) and give the results above. The three assertion
+mutations were last run on B1.
 
 The revision cells are instances of the kit's TIEHIx1_ASAP7_75t_L and
 TIELOx1_ASAP7_75t_L. The sign-off checks take their function from the kit.
@@ -77,9 +83,10 @@ models.
 Surviving mutants
 =================
 
-Three mutants of the default draw survive, the same three on B0, B1 and C0.
-No mutant of B1's default draw falls in the freeze logic, and none of C0's
-default draw survives in the new clock gates. The port traces of
+Four mutants of the default draw survive. Three are the same on B0, B1 and
+C0, and the fourth is in C0's bridge acknowledge (below). No mutant of B1's
+default draw falls in the freeze logic, and none of C0's default draw
+survives in the new clock gates. The port traces of
 each survivor were compared cycle by cycle with and without the mutant in the
 workload, ring_traffic, wset_rewrite, core_reset and ring_spacing runs, and
 were the same, so no test at the ports can catch them. Each one breaks a rule that
@@ -139,6 +146,51 @@ and tie-cell instances keep their names. With the checker added to the bench
 list, the design check failed and the three mutants still survived. They are
 within the allowance of the mutant check, which needs 26 of the 30 mutants
 over the whole design and 14 of the 20 in control logic.
+
+The fourth survivor holds ``withdrawn`` off in the bridge acknowledge
+(``finish & !withdrawn`` read as ``finish``). The flag keeps the core from
+acknowledging a request with the result of an access that it captured under
+an earlier request, which needs a ring reset to lower the request and a new
+access to raise it again before the old access finishes. A ring access now
+finishes within a few core cycles of its capture, and a ring reset holds the
+request low for at least 40 core cycles, so no input at the ports reaches that
+state. The bridge core's unit bench (``tb/checks/jeq_bridge_unit_tb.sv``,
+``make bridge-unit``) drives ``jeq_bridge_core`` alone, with memory
+responders that copy the noise-table and weight-port timing and can hold a
+completion back. It lowers the request for 20 cycles during a held noise
+write and during a held weight read, raises it for a second access, and
+checks that only the second access is acknowledged, with its own result. It
+also checks a core reset whose first cycle is a weight write's memory cycle
+(acknowledged 0x01, carried out, no refusal) and one a cycle earlier (refused
+0x03, not carried out). ``make bridge-unit`` runs it on the RTL (118 checks
+pass) and on a copy with the mutation, where 5 checks fail. An earlier form
+of the flag that core reset also set failed the memory-cycle case with 0x03
+for a write that was carried out.
+
+Noise-table port under first elements
+=====================================
+
+First elements in consecutive cycles break framing, but the ring's status
+rules must still hold. ``+test=protocol_errors`` ends with four noise writes,
+to channels 0, 1, 3 and 2, each under a burst of 120 first elements on
+channel 2 that starts 5 core cycles before the write's request edge and ends
+with a one-element minislot. Each write must be answered 0x01 and read back
+with its new value. ``+test=ring_reset`` ends with six trials in which a
+noise write is starved by such a burst, a ring reset of 4 ring cycles starts
+30 core cycles after its request edge, and a register write of
+``WSET_ENABLE`` follows. The burst ends 3 to 53 core cycles after that
+write's request edge, and the write must be carried out if and only if its
+status says 0x01.
+
+On the RTL before the noise-table mend both checks failed at 6, 7 and 8
+lanes, for example::
+
+    MISMATCH at 38850.624 ns: noise write 0/110 under first elements on channel 2 from cycle 39342: status 0x03, expected 0x01
+    MISMATCH at 37365.850 ns: WSET_ENABLE write of 1001 after a ring reset, first elements from cycle 37648 until 3 cycles after its request edge: answered 0x01, but WSET_ENABLE reads 0001, expected the new 1001
+
+With the noise-table port alone mended, the ring-reset trials pass whatever
+the bridge acknowledge does, because the starved write finishes long before
+the ring reset ends. That part of the mend rests on the unit bench above.
 
 Uncovered code
 ==============
