@@ -41,16 +41,20 @@ foreach opposite [$block getInsts] {
     for {set step 1} {$step < 400 && !$placed} {incr step} {
       foreach dy [list 0 $height [expr {-$height}]] {
         set y [expr {[$box yMin] + $dy}]
-        set row ""
+
+        # Take the row segments at this height, since macros split rows
+        set segments {}
         foreach candidate [$block getRows] {
-          set row_box [$candidate getBBox]
-          if {[$row_box yMin] == $y} { set row $candidate }
+          if {[[$candidate getBBox] yMin] == $y} { lappend segments $candidate }
         }
-        if {$row eq ""} continue
-        set row_box [$row getBBox]
         foreach dx [list [expr {$step * $site}] [expr {-$step * $site}]] {
           set x [expr {[$box xMin] + $dx}]
-          if {$x < [$row_box xMin] || $x + $pair_width > [$row_box xMax]} continue
+          set row ""
+          foreach candidate $segments {
+            set row_box [$candidate getBBox]
+            if {$x >= [$row_box xMin] && $x + $pair_width <= [$row_box xMax]} { set row $candidate }
+          }
+          if {$row eq ""} continue
           if {[pair_blocked $x $y [expr {$x + $pair_width}] [expr {$y + $height}] $own]} continue
           $cell setOrient [$row getOrient]
           $cell setLocation $x $y
