@@ -390,7 +390,8 @@ those of its own patched bench and sign-off configuration.
        of their enables, each new enable comes from a flip-flop, and the
        enables are timed against the gate's clock before the RTL lands.
      - ``make gate-timing`` at placement and after the tree, setup at the
-       slow corner of the first C0 layout (runs/c0)
+       slow corner of the first and second C0 layouts (runs/c0,
+       runs/c0-second)
    * - C0-2
      - B1 has 23 ps of skew headroom (57.0 against 80 ps) and 34.7 ps of
        insertion headroom (305.3 against the own 340 ps). A gate in series
@@ -403,8 +404,8 @@ those of its own patched bench and sign-off configuration.
        lane gate. The spare gate is split into eight regions of about 67 by
        67 µm, each with a local tree. The SLVT clock buffers stay.
      - ``make clock-report`` and ``slack`` (hold, both modes, every corner)
-       of the first C0 layout, ``make spare-check`` (span of each spare
-       gate's flip-flops)
+       of the first and second C0 layouts, ``make spare-check`` (span of each
+       spare gate's flip-flops)
    * - C0-3
      - A gate enable stuck open is invisible at the ports, B1's default draw
        already keeps a gate-enable survivor, and a locked bench cannot answer

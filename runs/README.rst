@@ -218,6 +218,15 @@ an estimate. Before the clock tree, clocks are ideal.
      - 0
      - 8,038.3
      - :doc:`c0`
+   * - c0, second layout of stepping C0 (noise-table mend, flow fixes for the first layout's misses)
+     - GDS and sign-off (PASS, 30 checks; own checks pass)
+     - +6.7
+     - 0
+     - +9.1 (shift, fast)
+     - 0
+     - 0
+     - 8,104.8
+     - :doc:`c0-second`
 
 Cell areas exclude taps and macros. Routed figures are the sign-off
 command's, from extracted parasitics at the slow corner (setup) and the worst

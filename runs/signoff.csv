@@ -61,21 +61,21 @@ jayapura_eq_c0,bench_lanes,6
 jayapura_eq_c0,bench_latency_cycles,305
 jayapura_eq_c0,bench_traffic_end_ns,91583.5
 jayapura_eq_c0,bench_traffic_start_ns,86919.3
-jayapura_eq_c0,cell_area_um2,8038.33
+jayapura_eq_c0,cell_area_um2,8104.77
 jayapura_eq_c0,core_area_um2,36013.8
 jayapura_eq_c0,die_area_um2,37772.7
 jayapura_eq_c0,excepted_endpoints,626
 jayapura_eq_c0,exceptions,16
-jayapura_eq_c0,hold_slack_ns,-0.001796
+jayapura_eq_c0,hold_slack_ns,0.00906
 jayapura_eq_c0,latency_over_limit_cycles,-5
 jayapura_eq_c0,max_delays_ns,10.9766
 jayapura_eq_c0,period_ns,0.976562
-jayapura_eq_c0,power_mw,86.0539
-jayapura_eq_c0,setup_slack_ns,-0.003989
-jayapura_eq_c0,standard_cell_power_mw,30.1808
-jayapura_eq_c0,synth_cells,46853
-jayapura_eq_c0,timed_endpoints,31536
-jayapura_eq_c0,wire_length_um,343605
+jayapura_eq_c0,power_mw,86.296
+jayapura_eq_c0,setup_slack_ns,0.006724
+jayapura_eq_c0,standard_cell_power_mw,30.4169
+jayapura_eq_c0,synth_cells,47039
+jayapura_eq_c0,timed_endpoints,31586
+jayapura_eq_c0,wire_length_um,348135
 jayapura_eq_eco1,bench_elements_per_kcycle,500
 jayapura_eq_eco1,bench_lanes,6
 jayapura_eq_eco1,bench_latency_cycles,305

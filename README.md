@@ -10,13 +10,16 @@ the demapper. It is one flat ASAP7 block at 1.024 GHz with about 50,000
 standard cells and 14 SRAM macros. A 100 MHz register ring writes the Wiener
 weights and the noise tables.
 
-![Routed layout of C0's first build, spare cells in red](runs/images/c0_spares.png)
+![Routed layout of C0's second build, spare cells in red](runs/images/c0_second_spares.png)
 
 Release 1.3 (stepping B1, commit 17619fa) is still the release and is
-**signed off**. Main holds stepping C0 in progress: B1's function with `ID`
-bits 15:8 reading 0x20, on a new base that recovers power at full load, with
-B0's ports, pins and outline so that it drops into B1's place. C0 is **not
-signed off**; its first layout and what it misses are in runs/c0.rst.
+**signed off**. Main holds stepping C0: B1's function with `ID` bits 15:8
+reading 0x20, on a new base that recovers power at full load, with B0's ports,
+pins and outline so that it drops into B1's place, and with ring accesses to
+the noise tables answered in time whatever the element input. C0 is not
+released. Its second layout is **signed off**: `make signoff-layout
+SIGNOFF_ARGS=--record` ends in SIGNOFF PASS with 30 checks passed and no
+pending row (runs/c0-second.rst).
 
 Release 1.3 was measured at full load (runs/power-b1.rst). On the workload
 run's traffic window, 16 full minislots at the 288-cycle spacing, it takes
@@ -30,7 +33,7 @@ views and on an estimate of their internal clock delay, and every power and IR
 figure on the memories' views and the specification's memory power, so those
 figures are estimates.
 
-## Stepping C0 (in progress)
+## Stepping C0
 
 C0's configuration (`signoff/jayapura_eq_c0.toml`) includes the specification's
 C0 limits, which take power and static IR on the traffic window, and holds the
@@ -38,8 +41,6 @@ standard cells (`power_mw` less `macro_power_mw`) on that window to at most
 33.66 mW, 10% under B1's 37.40 mW, as the goal `standard_cell_power_mw`.
 `[frozen]` keeps ports, pins, pin order and outline against B0's final
 database, which `make b0-start` builds from commit 37fdfdf.
-
-Closed so far:
 
 - **B1 at full load** (runs/power-b1.rst): power and IR on the traffic window,
   the idle phase and the whole run, broken down by class and by unit
@@ -55,70 +56,83 @@ Closed so far:
   fed from `clk`, without a reset term, since none of them is reset. The 190
   spare flip-flops sit behind eight regional gates, closed by a flip-flop whose
   D is on a tie-high cell and opened by `scan_en` in shift; a metal-only change
-  opens a region's gate by moving that D to the tie-low cell beside it. The
-  expected saving was about 6 mW.
-- **Bench**: the revision and two added checks (`ring_traffic` reads weight
-  words of every lane under traffic, `wset_rewrite` reads every set's word 0),
-  which catch gate faults that escaped in some lanes. Nothing else in `tb/`
-  or `tests/cases/` changed since release 1.3. The mutant check ran on the
-  gating RTL at the default draw (29 of 30, 18 of 20) and at seeds 2 (25 of 30,
-  under the bar, with B1's six older survivors) and 3 (28 of 30, with one
-  survivor in the new gates that no port can see); doc/verification.rst,
-  section Clock gates of stepping C0.
-- **First C0 layout**, built by the committed flow from commit 9fe3919 and
-  judged by `make signoff-layout SIGNOFF_ARGS=--record` (runs/c0.rst). Its
-  standard cells take 30.18 mW on the traffic window, 19.3% under B1, so the
-  goal passes. Its sign-off run ended in SIGNOFF FAIL: 27 checks pass (`power`,
-  `ir`, `goals`, `frozen`, `drc`, `lvs`, `routing`, `gatesim`, `rtl`,
-  `mutants` among them), and `slack`, `clocks` and `equiv` fail. Every own
-  check passes.
+  opens a region's gate by moving that D to the tie-low cell beside it.
+- **Noise-table port** (plan, section Memories). A ring access that has waited
+  a cycle for the noise tables' port takes it ahead of a first-element read,
+  which is held a cycle and keeps its minislot from the estimator until the
+  entry is in. First elements in consecutive cycles no longer hold a ring
+  access past its status slot, and under the legal spacing no output or
+  estimation start moves. The bridge does not acknowledge an access whose
+  request fell before it finished. On B1 and earlier such a burst can leave a
+  noise write reported 0x03 and carried out (interface document, section
+  Revisions).
+- **Bench**: the revision, two checks for the clock gates (`ring_traffic`
+  reads weight words of every lane under traffic, `wset_rewrite` reads every
+  set's word 0), and the noise-port cases in `protocol_errors` (noise writes
+  under 120 first elements in consecutive cycles) and `ring_reset` (a starved
+  noise write cut by a ring reset, then a register write checked against its
+  status). Both cases fail on the earlier RTL. The bridge core also has a unit
+  bench (`make bridge-unit`), which holds memory completions back across ring
+  and core resets and catches the one mutant of the bridge acknowledge that
+  no port can reach. `tests/cases/` is unchanged since release 1.3
+  (doc/verification.rst).
+- **Second C0 layout** (runs/c0-second.rst), built by the committed flow from
+  the mended RTL and judged by `make signoff-layout SIGNOFF_ARGS=--record`.
+  Its flow repairs setup to a 10 ps margin and scan inputs to 25 ps over the
+  shift hold margin, holds the reset synchronizer's early clock net to the
+  sink slew target, places the ring output buffers at their pins, and ends
+  chains with the spare groups, so that each miss of the first layout
+  (runs/c0.rst) is closed. Its sign-off run ends in SIGNOFF PASS, with 30 checks passed
+(`frozen` with 0 changes against B0, `equiv` with every register decided,
+`slack`, `clocks`, `power`, `ir`, `goals`, `drc` and `lvs` among them), and
+every own check passes.
 
-Targets of C0's first layout against release 1.3, from the sign-off run and
-the own checks of that layout (`runs/worst-paths-c0.txt`,
-`runs/clock-report-c0.txt`):
+Targets of C0's second layout against release 1.3, from the sign-off run and
+the own checks of that layout (`runs/worst-paths-c0-second.txt`,
+`runs/clock-report-c0-second.txt`):
 
-| Target | Limit | C0 first layout | B1 (release 1.3) | Met |
+| Target | Limit | C0 second layout | B1 (release 1.3) | Met |
 | --- | --- | --- | --- | --- |
-| Standard-cell power, traffic window | at most 33.66 mW (10% under B1) | 30.18 mW | 37.40 mW | yes |
-| Static IR drop, traffic window | at most 3% per rail | 1.55% VDD, 1.37% VSS | 1.58%, 1.52% | yes |
-| Core clock, setup at the slow corner | met; plan +10 ps | -4.0 ps | +23.3 ps | **no** |
-| Hold, functional mode | met; own target +5 ps at every corner | +10.1 (fast), +35.2 (slow), +19.7 ps (typical) | +9.8, +37.1, +23.1 ps | yes |
-| Hold, shift mode | met; own target +5 ps at every corner | -1.8 (fast), +12.7 (slow), +5.6 ps (typical) | +8.8, +37.1, +21.6 ps | **no** |
-| Clock-pin slew, typical corner | at most 60 ps | 65.7 ps | 48.8 ps | **no** |
-| Core skew, SRAM clock pins included | at most 80 ps | 71.4 ps | 57.0 ps | yes |
-| Insertion delay, slow corner | at most 350 ps; own target 340 ps | 317.6 ps | 305.3 ps | yes |
-| Equivalence with the synthesized netlist | proved | 5 spare flip-flops undecided | proved | **no** |
-| SLVT share of cells | at most 25% | 7.21% | 10.83% | yes |
-| Hold-fix buffers | under 10% of cell area | 5.01% (5,523) | 5.11% (5,967) | yes |
+| Standard-cell power, traffic window | at most 33.66 mW (10% under B1) | 30.42 mW | 37.40 mW | yes |
+| Static IR drop, traffic window | at most 3% per rail | 1.55% VDD, 1.38% VSS | 1.58%, 1.52% | yes |
+| Core clock, setup at the slow corner | met; plan +10 ps | +6.7 ps | +23.3 ps | yes (plan margin not reached) |
+| Hold, functional mode | met; own target +5 ps at every corner | +9.6 (fast), +34.4 (slow), +23.0 ps (typical) | +9.8, +37.1, +23.1 ps | yes |
+| Hold, shift mode | met; own target +5 ps at every corner | +9.1 (fast), +34.4 (slow), +23.0 ps (typical) | +8.8, +37.1, +21.6 ps | yes |
+| Clock-pin slew, typical corner | at most 60 ps | 45.7 ps | 48.8 ps | yes |
+| Core skew, SRAM clock pins included | at most 80 ps | 63.9 ps | 57.0 ps | yes |
+| Insertion delay, slow corner | at most 350 ps; own target 340 ps | 304.5 ps | 305.3 ps | yes |
+| Equivalence with the synthesized netlist | proved | proved | proved | yes |
+| SLVT share of cells | at most 25% | 6.95% | 10.83% | yes |
+| Hold-fix buffers | under 10% of cell area | 5.55% (6,168) | 5.11% (5,967) | yes |
 | Throughput, latency | 500 per 1000 cycles, 310 cycles | 500.000, 305 | 500.000, 305 | yes |
-| Scan chains | 16, balanced within 10% | 456 or 457 (0.22%) | 454 or 455 | yes |
-| Utilization of the placed design | 52% start | 51.57% without the spares | 52.84% | yes |
+| Scan chains | 16, balanced within 10% | 457 or 458 (0.22%) | 454 or 455 | yes |
+| Utilization of the placed design | 52% start | 51.62% without the spares | 52.84% | yes |
 | DRC and LVS | no error beyond a stock block's | pass | pass | yes |
 | Drop-in | ports, pins, pin order and outline of B0 | 0 changes | 0 changes | yes |
 
-Open (the misses that sign-off judges stand in `signoff/pending` with their
-figures, so C0's sign-off run ends in SIGNOFF OPEN):
+Skew, insertion, SLVT share, hold-buffer area, chain balance and placed
+utilization come from the project's own checks, the rest from `signoff`.
 
-- The first layout misses setup at the slow corner by 4.0 ps, on the
-  scheduler's `tap_slot` select into the lanes' Booth operands, and shift hold
-  at the fast corner by 1.8 ps (`scan_in[14]`). The reset synchronizer's
-  clock pin reaches 65.7 ps of slew at the typical corner (limit 60 ps).
-- Sign-off's equivalence check leaves 5 spare flip-flops undecided, each of
-  which feeds the lockup latch at the end of its region's chain part. The
-  cause was not traced.
-- `make handoff` fails its own comparison of the timing models with flat
-  timing on `ring_out_valid` at the fast corner (5.95 ps, 3.3%, against 2 ps
-  or 3%).
-- Skew headroom for later metal changes is 8.6 ps (71.4 against 80 ps).
-- The mutant draw at seed 2 misses its bar (25 of 30) with B1's six older
-  survivors, and seed 3 keeps one survivor in the new gates (a first-tap
-  gate's clock inverted), which no traffic at the ports can show. A read
-  gate's enable stuck open, tried by hand, escapes the bench for the same
-  kind of reason (doc/verification.rst).
+Open:
+
+- `make handoff` fails its own comparison of the stand-alone shift-mode
+  constraints with the mode's own: one reference register serves all three
+  corners, and at the fast corner its arrival is 3.85 ps off the fast corner's
+  own pick (tolerance 3 ps) on ports with over 4.5 ns of slack. `make signoff`
+  therefore stops after the views, and the layout was judged with `make
+  signoff-layout`. The timing models match flat timing within tolerance.
+- Setup is met with 6.7 ps, short of the plan's 10 ps margin.
+- On the first C0 RTL, the mutant draw at seed 2 missed its bar (25 of 30)
+  with B1's six older survivors, and seed 3 kept one survivor in the clock
+  gates (a first-tap gate's clock inverted), which no traffic at the ports can
+  show; neither draw was repeated on the mended RTL. A read gate's enable
+  stuck open, tried by hand, escapes the bench for the same kind of reason.
+  The default draw on the mended RTL leaves four survivors, the fourth in the
+  bridge acknowledge, which the unit bench catches (doc/verification.rst).
 - C0's power was measured on the traffic window only; its idle phase and
   whole run were not measured.
-- The closure of C0, its power work on the layout and release 1.4 follow,
-  from a bench that is locked as it stands.
+- The power work on the layout and release 1.4 follow, from a bench that is
+  locked as it stands.
 
 ## Releases
 
@@ -286,7 +300,7 @@ Open items of release 1.3:
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `scripts/` | CI sequence, LANES check, floorplan check, own sign-off scripts |
 | `doc/` | specification (`plan.rst`), interface, integration, design review, verification results |
-| `views/c0/` | C0's LEF abstract, Liberty models and spare list of its first layout, as `make views` copies them |
+| `views/c0/` | C0's LEF abstract, Liberty models and spare list of its second layout, as `make views` copies them |
 | `runs/` | the run table and a record of each decisive run |
 
 ## Tools
@@ -305,7 +319,8 @@ make ci
 
 It runs the lock check, the RTL lint, the model's checks, the bench with
 coverage and mutants under `signoff`, the bench at LANES 6, 7 and 8, the
-estimator assertions, the flow through global placement with its checks, and
+estimator assertions, the bridge core's unit bench and its mutant, the flow
+through global placement with its checks, and
 `signoff run --early` on the placed database, and ends with a line
 `ci: N passed, M failed`. `.ci/run` calls it.
 
@@ -330,14 +345,17 @@ GATE_STAGE=3_place` or `4_cts` (every clock gate's enable slack),
 metal-route`, `make metal-reroute`, `make metal-finish`, `make metal-compare`,
 `make metal-null` and `make metal-spare-trial` (release 1.2's metal-only route
 step and its trials, which no later target uses), `make assertions` (the
-estimator assertions beside the bench) and `make memory-clock-delay` (the
+estimator assertions beside the bench), `make bridge-unit` (the bridge core
+alone, on the RTL and on its surviving mutant) and `make memory-clock-delay` (the
 memories' internal clock delay estimates).
 
 `make signoff` (variant c0) runs from the committed files with 8 threads. On
-C0's first layout the stages from global placement to the hand-off views took
-about 62 minutes, the detailed route 39 minutes and 24 GB, and the sign-off
-run with the own checks 21 minutes; B0's build from 37fdfdf adds about
-48 minutes in an empty build folder. `make compare-builds BUILD_A=...
+C0's second layout the stages from global placement to the GDS took about
+80 minutes, the detailed route 56 minutes and 24 GB of them, the hand-off
+views about 17 minutes, and the sign-off run 19 minutes before the own checks;
+B0's build from 37fdfdf adds about 48 minutes in an empty build folder. Until
+the hand-off shift constraints pass their own comparison, `make signoff`
+stops after the views, so run `make signoff-layout` after it. `make compare-builds BUILD_A=...
 BUILD_B=...` compares two builds' netlists and DEFs stage by stage. `signoff
 run signoff/jayapura_eq_c0.toml` alone judges
 `build/flow/results/asap7/jayapura_eq/c0`.
