@@ -136,9 +136,10 @@ models and the spare list in ``views/b1/``.
        timing
    * - ``build/handoff/jayapura_eq_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - Parasitics of the routed layout
-   * - ``build/handoff/jayapura_eq_func.sdc``, ``_shift.sdc``
-     - Constraints of each mode with their values as numbers, reading no
-       other file
+   * - ``build/handoff/jayapura_eq_func_slow.sdc`` and the rest of
+       ``_{func,shift}_{slow,typ,fast}.sdc``
+     - Constraints of each mode at each corner with their values as numbers,
+       reading no other file
    * - ``build/handoff/jayapura_eq.gds``
      - Filled layout, as signed off
    * - ``build/handoff/spare_cells.csv``
@@ -649,7 +650,7 @@ What the views leave out
    * - Timing models
      - The shift mode. The models cover the functional mode only.
      - Time the shift mode with the netlist, the SPEF and
-       ``jayapura_eq_shift.sdc``
+       ``jayapura_eq_shift_<corner>.sdc``
    * - Timing models
      - The earliest output delay. The model has one delay per output arc, the
        latest, and the outputs can change up to about 22 ps (slow), 12 ps
@@ -669,8 +670,10 @@ What the views leave out
      - Use the power figure under Supplies
    * - Stand-alone constraints
      - A form that suits the timing models. Each port delay keeps
-       ``-reference_pin`` on one internal register, picked with all three
-       corners loaded, so port slacks come within 3 ps of the sign-off's.
+       ``-reference_pin`` on one internal register, the one nearest the mean
+       clock arrival at the file's corner, as sign-off picks it, so port
+       slacks come within 3 ps of the sign-off's. Release 1.3's commit writes
+       one file per mode, picked with all three corners loaded.
      - Use them with the netlist and SPEF, not with the models
    * - Parasitics
      - A separate extraction per corner. ASAP7 has one extraction rule set.

@@ -21,8 +21,9 @@ LIBERTY_TOLERANCE := 2.0
 LIBERTY_PERCENT := 3
 
 # Port slacks under the hand-off constraints against the mode's own constraints, in ps
-# The copy holds one reference register for all corners, the one nearest the mean arrival at every
-# corner, where sign-off picks the nearest at each corner alone. On final2 that moved slacks by up to 2.3 ps.
+# Each copy is written at its own corner, as sign-off picks the reference register at each corner alone.
+# One copy for all corners moved slacks by up to 2.3 ps on final2 and by 3.85 ps in the shift mode of C0's
+# second layout.
 SDC_TOLERANCE := 3.0
 
 HANDOFF_SESSION = HANDOFF_DB=$(OWN_RESULTS)/6_final.odb HANDOFF_SPEF=$(OWN_RESULTS)/6_final.spef \
@@ -31,7 +32,8 @@ HANDOFF_SESSION = HANDOFF_DB=$(OWN_RESULTS)/6_final.odb HANDOFF_SPEF=$(OWN_RESUL
 HANDOFF_SOURCES = $(OWN_RESULTS)/6_final.odb $(OWN_RESULTS)/6_final.spef flow/handoff.tcl
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/jayapura_eq,.lef .v _nofill.v \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
 HANDOFF_PORTS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ports/nominal_$(corner).tsv \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/ports/signoff_$(mode)_$(corner).tsv \
 	$(HANDOFF_WORK)/ports/handoff_$(mode)_$(corner).tsv))
@@ -58,7 +60,7 @@ handoff-views:
 	  "jayapura_eq.v                    netlist with fill, decap and tap cells" \
 	  "jayapura_eq_nofill.v             netlist without physical-only cells" \
 	  "jayapura_eq_{slow,typ,fast}.spef parasitics" \
-	  "jayapura_eq_{func,shift}.sdc     constraints of each mode, reading no other file" \
+	  "jayapura_eq_{func,shift}_{slow,typ,fast}.sdc  constraints of each mode at each corner, reading no other file" \
 	  "spare_cells.csv                  every spare cell with its group, type and place" \
 	  "clock_report/                    insertion delay at every memory clock pin and sink group" \
 	  "liberty_comparison.txt           timing models against flat timing of the ports" "" \
@@ -81,10 +83,15 @@ $(HANDOFF_DIR)/jayapura_eq_%.lib: $(HANDOFF_SOURCES) flow/handoff.sdc
 	HANDOFF_STEP=model HANDOFF_CORNER=$* $(HANDOFF_SESSION) > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 
-# Stand-alone constraints of one mode
-$(HANDOFF_DIR)/jayapura_eq_%.sdc: $(HANDOFF_SOURCES) constraints/%.sdc constraints/common.sdc
-	HANDOFF_STEP=sdc HANDOFF_MODE=$* $(HANDOFF_SESSION) > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+# Stand-alone constraints of one mode at one corner, a corner a session
+# Each port budget counts from the register nearest the mean clock arrival. One register for all three
+# corners put the shift mode's budgets 3.85 ps off the fast corner's own at C0's second layout.
+$(HANDOFF_DIR)/jayapura_eq_func_%.sdc: $(HANDOFF_SOURCES) constraints/func.sdc constraints/common.sdc
+	HANDOFF_STEP=sdc HANDOFF_MODE=func HANDOFF_CORNER=$* $(HANDOFF_SESSION) > $(HANDOFF_WORK)/sdc_func_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_func_$*.log; exit 1; }
+$(HANDOFF_DIR)/jayapura_eq_shift_%.sdc: $(HANDOFF_SOURCES) constraints/shift.sdc constraints/common.sdc
+	HANDOFF_STEP=sdc HANDOFF_MODE=shift HANDOFF_CORNER=$* $(HANDOFF_SESSION) > $(HANDOFF_WORK)/sdc_shift_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_shift_$*.log; exit 1; }
 
 # Flat port timing under the model's own conditions
 $(HANDOFF_WORK)/ports/nominal_%.tsv: $(HANDOFF_SOURCES) flow/handoff.sdc
@@ -102,13 +109,13 @@ $(HANDOFF_WORK)/ports/signoff_shift_%.tsv: $(HANDOFF_SOURCES) constraints/shift.
 	mkdir -p $(@D)
 	HANDOFF_STEP=ports HANDOFF_CORNER=$* HANDOFF_PORT_SDC=constraints/shift.sdc HANDOFF_PORT_OUT=$@ \
 	  $(HANDOFF_SESSION) > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
-$(HANDOFF_WORK)/ports/handoff_func_%.tsv: $(HANDOFF_SOURCES) $(HANDOFF_DIR)/jayapura_eq_func.sdc
+$(HANDOFF_WORK)/ports/handoff_func_%.tsv: $(HANDOFF_SOURCES) $(HANDOFF_DIR)/jayapura_eq_func_%.sdc
 	mkdir -p $(@D)
-	HANDOFF_STEP=ports HANDOFF_CORNER=$* HANDOFF_PORT_SDC=$(HANDOFF_DIR)/jayapura_eq_func.sdc HANDOFF_PORT_OUT=$@ \
+	HANDOFF_STEP=ports HANDOFF_CORNER=$* HANDOFF_PORT_SDC=$(HANDOFF_DIR)/jayapura_eq_func_$*.sdc HANDOFF_PORT_OUT=$@ \
 	  $(HANDOFF_SESSION) > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
-$(HANDOFF_WORK)/ports/handoff_shift_%.tsv: $(HANDOFF_SOURCES) $(HANDOFF_DIR)/jayapura_eq_shift.sdc
+$(HANDOFF_WORK)/ports/handoff_shift_%.tsv: $(HANDOFF_SOURCES) $(HANDOFF_DIR)/jayapura_eq_shift_%.sdc
 	mkdir -p $(@D)
-	HANDOFF_STEP=ports HANDOFF_CORNER=$* HANDOFF_PORT_SDC=$(HANDOFF_DIR)/jayapura_eq_shift.sdc HANDOFF_PORT_OUT=$@ \
+	HANDOFF_STEP=ports HANDOFF_CORNER=$* HANDOFF_PORT_SDC=$(HANDOFF_DIR)/jayapura_eq_shift_$*.sdc HANDOFF_PORT_OUT=$@ \
 	  $(HANDOFF_SESSION) > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 
 # Check the views, then write the clock reports into the hand-off folder
@@ -125,10 +132,12 @@ handoff-checks:
 	  $(HANDOFF_WORK)/ports/nominal_$(corner).tsv $(HANDOFF_WORK)/ports/signoff_func_$(corner).tsv) \
 	  || failed="$$failed liberty"; \
 	for mode in $(HANDOFF_MODES); do \
-	  echo "handoff: checking the $$mode constraints"; \
-	  $(PYTHON_EXE) scripts/check_sdc.py --sdc $(HANDOFF_DIR)/jayapura_eq_$$mode.sdc --tolerance $(SDC_TOLERANCE) \
-	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_WORK)/ports/signoff_$${mode}_$(corner).tsv \
-	    $(HANDOFF_WORK)/ports/handoff_$${mode}_$(corner).tsv) || failed="$$failed sdc/$$mode"; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: checking the $$mode constraints at the $$corner corner"; \
+	    $(PYTHON_EXE) scripts/check_sdc.py --sdc $(HANDOFF_DIR)/jayapura_eq_$${mode}_$${corner}.sdc --tolerance $(SDC_TOLERANCE) \
+	      --corner $$corner $(HANDOFF_WORK)/ports/signoff_$${mode}_$${corner}.tsv \
+	      $(HANDOFF_WORK)/ports/handoff_$${mode}_$${corner}.tsv || failed="$$failed sdc/$$mode/$$corner"; \
+	  done; \
 	done; \
 	echo "handoff: clock reports"; \
 	rm -rf $(HANDOFF_WORK)/clock $(HANDOFF_DIR)/clock_report; \

@@ -173,16 +173,16 @@ switch $step {
   }
 
   sdc {
-    # Resolve the mean-arrival reference registers with every corner loaded
-    # With all three corners in one session, the reference register is the one nearest the mean
-    # at every corner, so a single file serves them all.
+    # Resolve the mean-arrival reference registers at one corner
+    # Each corner gets its own file, since the register nearest the mean arrival differs by corner.
     set mode [need HANDOFF_MODE]
-    read_corner_libraries {slow typ fast}
+    set corner [need HANDOFF_CORNER]
+    read_corner_libraries $corner
     read_design
     set ::clock_tree_built 1
     source constraints/$mode.sdc
-    write_sdc -no_timestamp $out/jayapura_eq_$mode.sdc
-    say "constraints of mode $mode written"
+    write_sdc -no_timestamp $out/jayapura_eq_${mode}_$corner.sdc
+    say "constraints of mode $mode at the $corner corner written"
   }
 
   ports {

@@ -200,10 +200,10 @@ Power and IR are on the workload run's traffic window at the typical corner.
      - 2 ps or 3%
      - ring_out_valid 3.3% early
      - pass
-   * - hand-off shift constraints against the mode's
+   * - hand-off constraints against the mode's
      - 3 ps
      - pass
-     - **3.85 ps on 144 port figures at the fast corner**
+     - 0.00 ps (one file per mode and corner)
 
 The worst setup path now runs from the bridge's captured address through the
 register read multiplexer into the response register
@@ -222,22 +222,24 @@ Hand-off
 
 ``make handoff-views`` built every view. The timing models now match flat
 timing within the tolerance at every corner, ``ring_out_valid`` included. The
-stand-alone shift-mode constraints fail the own comparison::
+stand-alone constraints, one file per mode, failed the own comparison in the
+shift mode::
 
     check_sdc: FAIL corner fast: in_channel[0] setup to scan_clk: 4585.50 ps here, 4589.35 ps in the mode's constraints
     check_sdc: 144 failures
 
-Each port budget of the stand-alone file counts from one register, the one
-nearest the mean clock arrival at every corner, while sign-off picks the
-nearest at each corner alone. In the shift mode that register's fast-corner
-arrival is 3.85 ps off the fast corner's own pick, over the 3 ps tolerance, on
-ports with more than 4.5 ns of slack. Because ``make handoff`` fails on it,
-``make signoff`` stops before its sign-off run, and the layout was judged with
-``make signoff-layout``.
+Each port budget of the file counted from one register, the one nearest the
+mean clock arrival at every corner, while sign-off picks the nearest at each
+corner alone, and in the shift mode that register's fast-corner arrival was
+3.85 ps off the fast corner's own pick (tolerance 3 ps). The hand-off now
+writes one file per mode and corner, each from a session with that corner
+alone. On the same layout every port slack under each file equals the
+mode's own at its corner (0.00 ps of difference at all six), and ``make
+handoff-views`` passes. The layout, models and spare list are unchanged by
+that.
 
 What is open
 ------------
 
-- The hand-off shift-mode constraints are 3.85 ps off at the fast corner.
 - Setup is met with 6.7 ps, not the plan's 10 ps.
 - Power was measured on the traffic window only.

@@ -115,12 +115,6 @@ utilization come from the project's own checks, the rest from `signoff`.
 
 Open:
 
-- `make handoff` fails its own comparison of the stand-alone shift-mode
-  constraints with the mode's own: one reference register serves all three
-  corners, and at the fast corner its arrival is 3.85 ps off the fast corner's
-  own pick (tolerance 3 ps) on ports with over 4.5 ns of slack. `make signoff`
-  therefore stops after the views, and the layout was judged with `make
-  signoff-layout`. The timing models match flat timing within tolerance.
 - Setup is met with 6.7 ps, short of the plan's 10 ps margin.
 - On the first C0 RTL, the mutant draw at seed 2 missed its bar (25 of 30)
   with B1's six older survivors, and seed 3 kept one survivor in the clock
@@ -334,7 +328,7 @@ chain balance, utilization, revision cells and spare cells), `make
 signoff-layout` (the same run and checks on an existing layout;
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), `make handoff` (GDS, LEF
 abstract, Liberty per corner, netlists with and without fill, SPEF,
-stand-alone SDC per mode, the spare list and the clock reports under
+stand-alone SDC per mode and corner, the spare list and the clock reports under
 `build/handoff/`, with their checks), `make views` (copies the abstract, the
 models and the spare list into `views/c0/`), `make b0-start`, `make b1-power`
 (release 1.3's power and IR on the three windows, with `B1_BUILD` naming a
@@ -353,9 +347,7 @@ memories' internal clock delay estimates).
 C0's second layout the stages from global placement to the GDS took about
 80 minutes, the detailed route 56 minutes and 24 GB of them, the hand-off
 views about 17 minutes, and the sign-off run 19 minutes before the own checks;
-B0's build from 37fdfdf adds about 48 minutes in an empty build folder. Until
-the hand-off shift constraints pass their own comparison, `make signoff`
-stops after the views, so run `make signoff-layout` after it. `make compare-builds BUILD_A=...
+B0's build from 37fdfdf adds about 48 minutes in an empty build folder. `make compare-builds BUILD_A=...
 BUILD_B=...` compares two builds' netlists and DEFs stage by stage. `signoff
 run signoff/jayapura_eq_c0.toml` alone judges
 `build/flow/results/asap7/jayapura_eq/c0`.
