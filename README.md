@@ -82,10 +82,10 @@ database, which `make b0-start` builds from commit 37fdfdf.
   shift hold margin, holds the reset synchronizer's early clock net to the
   sink slew target, places the ring output buffers at their pins, and ends
   chains with the spare groups, so that each miss of the first layout
-  (runs/c0.rst) is closed. Its sign-off run ends in SIGNOFF PASS, with 30 checks passed
-(`frozen` with 0 changes against B0, `equiv` with every register decided,
-`slack`, `clocks`, `power`, `ir`, `goals`, `drc` and `lvs` among them), and
-every own check passes.
+  (runs/c0.rst) is closed. Its sign-off run ends in SIGNOFF PASS, with 30
+  checks passed (`frozen` with 0 changes against B0, `equiv` with every
+  register decided, `slack`, `clocks`, `power`, `ir`, `goals`, `drc` and
+  `lvs` among them), and every own check passes.
 
 Targets of C0's second layout against release 1.3, from the sign-off run and
 the own checks of that layout (`runs/worst-paths-c0-second.txt`,
