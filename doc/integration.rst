@@ -53,7 +53,8 @@ stepping and whose low nibble is the revision on that base.
    * - C0
      - 0x4A4520LL
      - not released
-     - a new base with B1's function and lower power at full load, with B0's
+     - a new base with B1's function, the noise-table access of the
+       interface's revision table and lower power at full load, with B0's
        ports, pins and outline
 
 B0 drops into release 1.0's place: its die, core, ports and every pin's layer,

@@ -248,11 +248,13 @@ Overrun
 
 The block holds one complete minislot waiting for the estimator at most. A
 complete minislot of L elements whose first and last elements are at the input
-port in cycles a and c starts estimation in the latest of three cycles: c+3,
-a+5 (its noise entry has then been read, which matters for one or two
-elements) and the cycle after the previous minislot's last estimation cycle.
-It is estimated for ⌈12L / LANES⌉ cycles, and its staging bank is free again
-from the second cycle after its last estimation cycle.
+port in cycles a and c starts estimation in the latest of three cycles: c+3;
+a+5 (its noise entry has then been read), or a+6 when that read yields to a
+ring access to the noise tables that has waited a cycle, which only first
+elements in consecutive cycles cause; and the cycle after the previous
+minislot's last estimation cycle. It is estimated for ⌈12L / LANES⌉ cycles,
+and its staging bank is free again from the second cycle after its last
+estimation cycle.
 
 A first element at the input port in cycle f is judged in cycle f+1. The
 minislot is dropped (F6) if the last complete minislot starts estimation after
@@ -646,12 +648,16 @@ Datapath and ring on one resource
      - A ring write and the first element of a minislot that reads the same
        entry
      - The minislot uses the old or the new entry, never a mix, and the order
-       is free. In one cycle the first-element read goes first and sees the
-       old entry.
+       is free. The first-element read goes first and sees the old entry,
+       unless the ring write has already waited a cycle behind the previous
+       first element's read. Then the write goes first, the first-element
+       read takes the next cycle and sees the new entry.
    * - Noise table
      - A ring read and a first-element read in one cycle
      - The first-element read goes first and the ring read takes the next
-       cycle.
+       cycle, unless the ring read has already waited a cycle behind the
+       previous first element's read. Then the ring read goes first, and the
+       first-element read takes the next cycle.
    * - ``WSET_ENABLE``
      - A ring write and a first element
      - The minislot uses the enable before or after the write, and the order

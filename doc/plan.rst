@@ -419,15 +419,15 @@ of a first-element read. That read is held for one cycle, or replaced by a
 newer one whose first element has discarded its minislot, and the minislot is
 not handed to the estimator until its entry is in. A ring access thus never
 waits more than one cycle, and under the legal spacing the two never meet in
-consecutive cycles, so no estimation start moves. The read data go into a register with nothing in front of it
-but a load-enable select, and are captured only in the cycle after a read,
-because the kit's behavioural model drives its output unknown after a cycle
-without ``ce_in``. The kit's timing view is typical only (0.7 V, 25 °C) and
-gives 218 ps from the clock pin to the read data, with 50 ps of setup and hold
-on every input. The read path is planned with that access time derated by
-10%, 240 ps, which leaves the register beside the read pins the rest of the
-cycle's first half. These figures are estimates, since they rest on the
-typical-only view.
+consecutive cycles, so no estimation start moves. The read data go into a
+register with nothing in front of it but a load-enable select, and are
+captured only in the cycle after a read, because the kit's behavioural model
+drives its output unknown after a cycle without ``ce_in``. The kit's timing
+view is typical only (0.7 V, 25 °C) and gives 218 ps from the clock pin to the
+read data, with 50 ps of setup and hold on every input. The read path is
+planned with that access time derated by 10%, 240 ps, which leaves the
+register beside the read pins the rest of the cycle's first half. These
+figures are estimates, since they rest on the typical-only view.
 
 The kit's behavioural model ORs written data into the old word and starts with
 unknown contents. Any simulation of the block must use a memory model that
@@ -1201,15 +1201,16 @@ corner on the edited netlist before the route, with placement estimates.
 Stepping C0
 ===========
 
-C0 is a new base, on every layer, with B1's function and ``ID`` bits 15:8
-reading 0x20 (base C, revision 0). It recovers power at full load. Every
-earlier release took its power and static IR drop as the average of the whole
-workload run, whose first 87 of 93 µs are power-on and ring programming with
-the core idle. C0's limits take both on the traffic window, from the workload
-run's FIGURE ``traffic_start_ns`` to its FIGURE ``traffic_end_ns`` (16 full
-minislots at the 288-cycle spacing). Its configuration keeps ``ports``,
-``pins``, ``pin_order`` and ``outline`` against B0's final database, so C0
-drops into B1's place, and spare cells and revision cells are as on B0.
+C0 is a new base, on every layer, with B1's function, the noise-table access
+of the interface's revision table, and ``ID`` bits 15:8 reading 0x20 (base C,
+revision 0). It recovers power at full load. Every earlier release took its
+power and static IR drop as the average of the whole workload run, whose first
+87 of 93 µs are power-on and ring programming with the core idle. C0's limits
+take both on the traffic window, from the workload run's FIGURE
+``traffic_start_ns`` to its FIGURE ``traffic_end_ns`` (16 full minislots at
+the 288-cycle spacing). Its configuration keeps ``ports``, ``pins``,
+``pin_order`` and ``outline`` against B0's final database, so C0 drops into
+B1's place, and spare cells and revision cells are as on B0.
 
 Power at full load
 ------------------

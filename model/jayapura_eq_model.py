@@ -183,7 +183,10 @@ def taps_from_image(image, lanes, weight_set):
 # and last elements are at the port in cycles f and c starts estimation in the
 # latest of cycle c + 3, cycle f + 5 (its noise entry is read by then) and the
 # cycle after the previous minislot's last estimation cycle, and is estimated
-# for ceil(12 L / LANES) cycles.
+# for ceil(12 L / LANES) cycles. The block takes f + 6 instead of f + 5 when the
+# noise read yields to a ring access that has waited a cycle, which only first
+# elements in consecutive cycles cause; this model does not time ring
+# accesses, so it always takes f + 5.
 
 # plan timing, in core cycles
 START_DELAY = 3
