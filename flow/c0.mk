@@ -6,7 +6,7 @@ B0_TREE := build/b0/src
 B0_RESULTS := $(B0_TREE)/build/flow/results/asap7/jayapura_eq/b0
 B0_START := $(B0_RESULTS)/6_final.odb
 
-.PHONY: b0-start b1-power
+.PHONY: b0-start b1-power c0-power
 b0-start: $(B0_START)
 $(B0_START):
 	rm -rf $(B0_TREE)
@@ -41,3 +41,21 @@ b1-power:
 power-breakdown:
 	python3 scripts/power_breakdown.py --netlist $(OWN_RESULTS)/6_final.v \
 	  --instances $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json
+
+# C0's power and static IR on the traffic window (the sign-off configuration), the idle phase and
+# the whole workload run, on the layout that make signoff-layout judges; the idle and whole-run
+# configurations are written into the output folder by scripts/window_config.py
+C0_POWER_OUT := build/c0_power
+c0-power:
+	rm -rf $(C0_POWER_OUT)
+	mkdir -p $(C0_POWER_OUT)
+	python3 scripts/window_config.py --config $(CONFIG) --window idle --out $(C0_POWER_OUT)/config
+	python3 scripts/window_config.py --config $(CONFIG) --window whole --out $(C0_POWER_OUT)/config
+	signoff run $(CONFIG) --only power,ir --out $(C0_POWER_OUT)/traffic -j 4
+	signoff run $(C0_POWER_OUT)/config/jayapura_eq_c0_idle.toml --only power,ir --out $(C0_POWER_OUT)/idle -j 4
+	signoff run $(C0_POWER_OUT)/config/jayapura_eq_c0_whole.toml --only power,ir --out $(C0_POWER_OUT)/whole -j 4
+	for window in traffic idle whole; do \
+	  python3 scripts/power_breakdown.py --netlist $(OWN_RESULTS)/6_final.v \
+	    --instances $(C0_POWER_OUT)/$$window/power/instances.tsv --report $(C0_POWER_OUT)/$$window/report.json \
+	    > $(C0_POWER_OUT)/$$window.txt || exit 1; \
+	done

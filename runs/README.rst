@@ -227,6 +227,15 @@ an estimate. Before the clock tree, clocks are ideal.
      - 0
      - 8,104.8
      - :doc:`c0-second`
+   * - c0 by window, the second layout measured on three windows of the workload run
+     - sign-off power and IR only
+     - not run
+     - 
+     - not run
+     - 
+     - 
+     - 8,104.8
+     - :doc:`power-c0`
 
 Cell areas exclude taps and macros. Routed figures are the sign-off
 command's, from extracted parasitics at the slow corner (setup) and the worst

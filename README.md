@@ -95,6 +95,7 @@ the own checks of that layout (`runs/worst-paths-c0-second.txt`,
 | --- | --- | --- | --- | --- |
 | Standard-cell power, traffic window | at most 33.66 mW (10% under B1) | 30.42 mW | 37.40 mW | yes |
 | Static IR drop, traffic window | at most 3% per rail | 1.55% VDD, 1.38% VSS | 1.58%, 1.52% | yes |
+| Standard-cell power, idle phase and whole run | none | 5.12 and 6.40 mW (runs/power-c0.rst) | 12.18 and 13.44 mW | not a limit |
 | Core clock, setup at the slow corner | met; plan +10 ps | +6.7 ps | +23.3 ps | yes (plan margin not reached) |
 | Hold, functional mode | met; own target +5 ps at every corner | +9.6 (fast), +34.4 (slow), +23.0 ps (typical) | +9.8, +37.1, +23.1 ps | yes |
 | Hold, shift mode | met; own target +5 ps at every corner | +9.1 (fast), +34.4 (slow), +23.0 ps (typical) | +8.8, +37.1, +21.6 ps | yes |
@@ -123,8 +124,6 @@ Open:
   stuck open, tried by hand, escapes the bench for the same kind of reason.
   The default draw on the mended RTL leaves four survivors, the fourth in the
   bridge acknowledge, which the unit bench catches (doc/verification.rst).
-- C0's power was measured on the traffic window only; its idle phase and
-  whole run were not measured.
 - The power work on the layout and release 1.4 follow, from a bench that is
   locked as it stands.
 
@@ -332,8 +331,9 @@ stand-alone SDC per mode and corner, the spare list and the clock reports under
 `build/handoff/`, with their checks), `make views` (copies the abstract, the
 models and the spare list into `views/c0/`), `make b0-start`, `make b1-power`
 (release 1.3's power and IR on the three windows, with `B1_BUILD` naming a
-finished build of 17619fa or else rebuilding it), `make power-breakdown` (the
-judged layout's power by class and unit), `make gate-timing
+finished build of 17619fa or else rebuilding it), `make c0-power` (the
+judged layout's power and IR on the same three windows), `make
+power-breakdown` (the judged layout's power by class and unit), `make gate-timing
 GATE_STAGE=3_place` or `4_cts` (every clock gate's enable slack),
 `make spare-picture` (the routed layout with the spare cells marked), `make
 metal-route`, `make metal-reroute`, `make metal-finish`, `make metal-compare`,
