@@ -528,6 +528,12 @@ domain's clock that samples the reset port high, which is edge 1.
    * - ``rst_n``
      - The core leaves reset after edge 2. An element at the input port for
        edge 3 or later is taken, and those at edges 1 and 2 are ignored.
+   * - ``rst_n`` with ``test_mode`` at 1
+     - The synchronizer is bypassed, so the core is in reset at every edge
+       that samples ``rst_n`` low and leaves it at edge 1. An element at
+       edge 1 is taken, and one at the last edge that samples ``rst_n`` low
+       is ignored. ``out_valid`` is 0 from the second edge that samples
+       ``rst_n`` low.
    * - ``ring_rst_n``
      - The node leaves reset after edge 2 and then waits until it samples
        ``ring_in_valid`` low (edge 3 or later). A packet whose byte 0 is at

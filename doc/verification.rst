@@ -38,13 +38,13 @@ lock,design,bench,coverage,mutants --out build/signoff_mutants -j 4``).
      - 28 of 28 pass
      - ``make model``
    * - Bench, 12 runs
-     - all pass, 6.7 s of simulation in all
+     - all pass, 7.0 s of simulation in all
      - ``make bench``
    * - Line coverage
      - 100% (1000 of 1000)
      - ``make mutants``
    * - Branch coverage
-     - 99.0% (286 of 289)
+     - 99.3% (287 of 289)
      - ``make mutants``
    * - Mutants, whole design
      - 29 of 30 caught
@@ -200,15 +200,14 @@ Uncovered code
 
    * - Place
      - Reason
-   * - Reset synchronizer, test-mode bypass arm
-     - ``test_mode`` is held at 0 in every bench run. Scan mode is tested by
-       the scan shift simulation instead.
    * - Ring node, byte counter saturation
      - Needs a packet of 32 bytes or more; the longest packet has 28.
    * - Weight fetch, tap slot past the sixth
      - The slot counter never exceeds five.
 
-The last two places are defensive code that no legal stimulus reaches. The
+Both places are defensive code that no legal stimulus reaches. The test-mode
+arm of the reset synchronizer is reached by the core resets in test mode at
+the end of ``+test=core_reset`` (section Clock gates of stepping C0). The
 node's refusal of an access that meets a bridge still finishing an access
 interrupted by a core reset is reached by a sweep in ``+test=core_reset``:
 the second access's command byte is moved over ring cycles -4 to +10 around
@@ -314,7 +313,9 @@ the revision cells or the counter freeze added. On B1 the figures are the
 same as on B0 (``--out build/h1/mutants_seed2`` and
 ``build/h1/mutants_seed3``). The seed 3 draw places one mutant in the freeze
 gate (``count_event[3]`` stuck at 1 where ``FREEZE`` gates it), which
-``ring_spacing`` catches. These survivors are open weaknesses of the bench.
+``ring_spacing`` catches. These survivors were open weaknesses of the bench.
+The same survivors on C0, and the checks that now catch four of them, are in
+the section Clock gates of stepping C0.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +462,7 @@ Each lane's read word, tap word and four first-tap words sit behind clock
 gates whose enables are their own load enables (``read_pending``,
 ``datapath_ready`` and ``first_load``), so an enable stuck open or closed
 changes what the words hold. The mutant check ran on the gating RTL at the
-default draw and at seeds 2 and 3, with the bench as it stands
+default draw and at seeds 2 and 3, with the bench as it stood then
 (``--out build/c0_draw1``, ``build/c0_draw2`` with ``--seed 2`` and
 ``build/c0_draw3`` with ``--seed 3``).
 
@@ -491,8 +492,10 @@ default draw and at seeds 2 and 3, with the bench as it stands
        ``equalizer_busy`` stuck at 0 and a ring node case match stuck at 1
        (older)
 
-The seed 2 draw misses the bar with the same six survivors that it left on
-B1, none of them in the gates, so it stays an open weakness of the bench.
+The seed 2 draw missed the bar with the same six survivors that it left on
+B1, none of them in the gates. Checks added since catch four of the eight
+survivors of the two draws, and the other four change nothing at the ports
+(section Survivors of the review draws below).
 
 The new survivor inverts the clock of one first-tap gate, so the set's first
 taps load half a cycle early, from the same write data, which the bridge holds
@@ -525,3 +528,158 @@ the cycles between changes nothing at the ports. The other hand faults
 address compare stuck, the tap gate's clock inverted, both enables stuck
 closed) were already caught. These trials were run on a copy of the RTL
 outside the repository, and are not repeated by any make target.
+
+Survivors of the review draws
+-----------------------------
+
+Each survivor of the seed 2 and seed 3 draws was worked through against the
+interface document. Four of them change what the ports show, and each is now
+caught by a check at the end of one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Survivor
+     - Run
+     - Check
+   * - Ring node command check, the case match of the core-register target
+       stuck at 1 (seed 3)
+     - ``+test=protocol_errors``
+     - The mutant takes a command with the reserved target, index 0 and
+       bits 4:3 at 0 as a noise access of channel 0, which answers 0x01 and
+       writes the entry. The run now sends bad command bytes of every target
+       (the reserved target with and without an index or bits 4:3, a core
+       register with index 1, 4 or 7, noise channels 4 and 7, bits 4:3 on
+       the weight and noise targets), requires 0x04 for each, and then reads
+       back every register, noise entry and weight word that one of them
+       could reach. The ring monitor checks a reserved-target packet's bytes
+       as those of a register access.
+   * - Ring node's view of the core reset stuck at 0 (seed 2)
+     - ``+test=core_reset``
+     - Four accesses (a register write, a noise write, a weight write and a
+       register read) whose request edges fall well inside a core reset of
+       about 900 ns must be refused with 0x03 by the node itself, so none is
+       counted. With the mutant the first write's request waits through the
+       reset and the core then refuses it as stale, so ``REFUSED_WRITES``,
+       ``LAST_REFUSED`` and ``EVENTS`` read 1, 0x0001 and 0x10 after the
+       reset instead of 0.
+   * - Core reset synchronizer, ``test_mode`` stuck at 0 (seed 2)
+     - ``+test=core_reset``
+     - With ``test_mode`` at 1 the synchronizer is bypassed, so a core reset
+       acts from the first edge that samples ``rst_n`` low and ends at the
+       first edge that samples it high. The run resets twice in test mode,
+       each time at the minimum length while a minislot gives outputs, and
+       requires ``out_valid`` at 0 from the second edge of the reset. A
+       one-element minislot at the first edge after the release must be
+       taken, and one at the last edge of the reset ignored. With the mutant
+       the first is ignored too, so its word never comes and ``MINISLOTS``
+       reads 0.
+   * - Equalizer symbol adder tree, bit 14 of a partial-product row stuck
+       at 1 (seed 2)
+     - ``+test=arith_extremes``
+     - The stuck bit adds 2\ :sup:`15` to the product of the imaginary
+       numerator and the reciprocal when the three partial-product bits that
+       it meets are 0, 0 and 1. One step of ``out_q`` is 2\ :sup:`35` of that
+       product, so the change shows only when the product lies less than
+       2\ :sup:`15` below a rounding half-way point, which a random word
+       does with a chance of 2\ :sup:`-20` before the bit condition. The
+       run now ends with a minislot on set 1 whose twelve data elements,
+       taps and noise entry give such products with those bits, and every
+       word is checked against the scoreboard.
+
+The checks were added to existing runs, so the bench keeps its 12 runs. Each
+mutation was applied by hand to a copy of the RTL outside the repository and
+built with the bench at six lanes. Each copy fails its run and ends in
+``BENCH FAIL``, and the RTL itself passes every run at LANES 6, 7 and 8
+(``make lanes``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Mutation by hand
+     - Run
+     - First mismatch
+   * - Reserved target taken as a core register's command
+     - ``+test=protocol_errors``
+     - ``read with the reserved target: status 0x01, expected 0x04``, then
+       the write's status and noise entry 0/100 (3 mismatches)
+   * - ``core_in_reset`` tied to 0 in the ring node
+     - ``+test=core_reset``
+     - ``register 0x15: expected 0x0, got 0x1``, then ``LAST_REFUSED`` and
+       ``EVENTS`` (3 mismatches)
+   * - ``test_mode`` tied to 0 at the core reset synchronizer
+     - ``+test=core_reset``
+     - ``1 expected outputs missing after 4000 cycles``, then ``MINISLOTS``
+       and ``DISABLED_SET`` read 0 (22 mismatches)
+   * - Bit 14 of row 1 forced to 1 where it meets row 2 in the first
+       carry-save adder of the imaginary symbol tree
+     - ``+test=arith_extremes``
+     - ``minislot 18 position 0: expected i=dd33 q=fde5 scale=0fb tag=01,
+       got i=dd33 q=fde6 scale=0fb tag=01``, and ``out_q`` one step high in
+       all 12 words
+
+The other four survivors change nothing at the ports. Each was also applied
+by hand, and the ports' traces (every output word with its cycle and every
+ring output byte) were compared with those of the RTL in all 12 runs. They
+were the same in every run, so the bench has no check for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Survivor
+     - Why it is invisible at the ports
+   * - ``equalizer_busy`` stuck at 0 in the equalizer clock-gate enable
+       (seeds 2 and 3)
+     - After a tap cycle T, ``equalizer_busy`` is high in cycles T+5 to T+14
+       while the estimate passes the equalizer, and ``datapath_busy`` is high
+       in cycles T+1 to T+15. Estimates come only from tap cycles, and a core
+       reset clears both, so the gate's enable is the same in every cycle.
+   * - Scheduler, reset value of ``product_pending`` inverted (seed 2)
+     - The flag only opens the lane clock gates, which a core reset holds
+       open anyway, so the mutant adds one lane clock edge, the first after
+       the internal reset ends. No minislot is ready then, so the pilot
+       registers keep their value, and the operand and product registers are
+       loaded again in a minislot's tap cycles before the lane sum takes
+       them. It is the default draw's lane gate enable stuck at 1, for one
+       cycle.
+   * - Ring node, ``accepted`` stuck at 1 in the data-byte strobe (seed 2)
+     - The request edge still needs ``accepted``, so only the write-data
+       register changes. It also loads the data bytes of packets that the
+       node refused, and those of packets for other nodes after a served
+       write. An accepted write loads its whole payload itself before its
+       request edge, and the core copies the register within three core
+       cycles of that edge, while the first data byte of a later packet
+       comes at least five ring cycles after it. Only a core reset holds the
+       capture back longer, and the core then refuses the access as stale
+       without using its data.
+   * - Lane 3's ``first_word[0]`` gate with its clock inverted (seed 3)
+     - The set's first taps load half a cycle early from the same write
+       data, and a set whose first taps are read is enabled or in use, so a
+       write to it is refused (above).
+
+These four stay survivors of the sign-off mutant check. With the new checks
+the draws give the figures below (``--out build/bench_survivors/draw1``,
+``draw2`` with ``--seed 2`` and ``draw3`` with ``--seed 3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Whole design
+     - Control logic
+     - Survivors
+   * - default
+     - 29 of 30 caught
+     - 17 of 20 caught
+     - the four of the section Surviving mutants, as before
+   * - seed 2
+     - 28 of 30 caught, over the bar of 26
+     - 19 of 20 caught
+     - ``equalizer_busy``, ``accepted`` and ``product_pending``
+   * - seed 3
+     - 28 of 30 caught
+     - 20 of 20 caught
+     - ``equalizer_busy`` and lane 3's ``first_word[0]`` gate

@@ -10,6 +10,7 @@ module jayapura_eq_tb;
   logic        ring_clk;
   logic        rst_n;
   logic        ring_rst_n;
+  logic        test_mode;
 
   logic        in_valid;
   logic        in_first;
@@ -38,12 +39,14 @@ module jayapura_eq_tb;
     .clk        (clk),
     .ring_clk   (ring_clk),
     .rst_n      (rst_n),
-    .ring_rst_n (ring_rst_n)
+    .ring_rst_n (ring_rst_n),
+    .test_mode  (test_mode)
   );
 
   jeq_tb_stream stream (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .in_valid    (in_valid),
     .in_first    (in_first),
     .in_last     (in_last),
@@ -94,7 +97,7 @@ module jayapura_eq_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );

@@ -20,11 +20,12 @@ module jeq_tb_check_runs;
   endfunction
 
   // A raw packet whose status must be a given code
-  task automatic expect_refusal(input logic [7:0] command, input logic [7:0] address, input logic [7:0] wanted, input string what);
+  task automatic expect_refusal(input logic [7:0] command, input logic [7:0] address, input logic [7:0] wanted, input string what,
+                                input logic [127:0] data = 128'h1);
     logic [7:0] bytes[$];
     access_t result;
     int id;
-    ring.build_packet(command[7], command[6:5], command[2:0], address, 128'h1, 8'h00, bytes);
+    ring.build_packet(command[7], command[6:5], command[2:0], address, data, 8'h00, bytes);
     bytes[1] = command;
     ring.drive_packet(bytes, 0, id);
     ring.finish_access(id, result);
@@ -128,6 +129,48 @@ module jeq_tb_check_runs;
     steps.check_register(REG_ID);
 
     noise_starve();
+    bad_commands();
+  endtask
+
+  // Bad command bytes of every target, each refused with 0x04 and carried out nowhere
+  task automatic bad_commands();
+    logic [127:0] word;
+    logic [127:0] other;
+
+    $display("protocol_errors: bad command bytes of every target");
+    word = {$urandom, $urandom, $urandom, $urandom};
+    other = ~word;
+    steps.weight_write(1, 192, word);
+
+    // reserved target, with index 0 and with a nonzero index
+    expect_refusal(8'b0110_0000, 8'd100, STATUS_BAD_COMMAND, "read with the reserved target");
+    expect_refusal(8'b1110_0000, 8'd100, STATUS_BAD_COMMAND, "write with the reserved target", other);
+    expect_refusal(8'b0110_0010, REG_ID, STATUS_BAD_COMMAND, "read with the reserved target and index 2");
+    expect_refusal(8'b1110_0101, 8'd101, STATUS_BAD_COMMAND, "write with the reserved target and index 5", other);
+    expect_refusal(8'b1111_1000, 8'd100, STATUS_BAD_COMMAND, "write with the reserved target and bits 4:3 set", other);
+
+    // core register with a nonzero index
+    expect_refusal(8'b0000_0001, REG_ID, STATUS_BAD_COMMAND, "register read with index 1");
+    expect_refusal(8'b1000_0100, REG_WSET_ENABLE, STATUS_BAD_COMMAND, "register write with index 4", 128'he);
+    expect_refusal(8'b1000_0111, REG_FRAMING_ERRORS, STATUS_BAD_COMMAND, "register write with index 7", 128'h0);
+
+    // noise table with a channel above 3 or bits 4:3 set
+    expect_refusal(8'b0100_0100, 8'd100, STATUS_BAD_COMMAND, "noise read of channel 4");
+    expect_refusal(8'b1100_0111, 8'd100, STATUS_BAD_COMMAND, "noise write of channel 7", other);
+    expect_refusal(8'b1101_0001, 8'd100, STATUS_BAD_COMMAND, "noise write with command bits 4:3 set", other);
+
+    // weight memory with bits 4:3 set
+    expect_refusal(8'b0010_1001, 8'd192, STATUS_BAD_COMMAND, "weight read with command bits 4:3 set");
+    expect_refusal(8'b1011_0001, 8'd192, STATUS_BAD_COMMAND, "weight write with command bits 4:3 set", other);
+
+    // none of them changed a register or a memory
+    steps.check_register(REG_WSET_ENABLE);
+    for (int c = 0; c < 4; c++) begin
+      steps.check_noise(c, 100);
+      steps.check_noise(c, 101);
+    end
+    steps.check_weight(1, 192);
+    steps.check_status_registers();
   endtask
 
   // Ring edges from byte 0 to the cycle that raises the request of a 4-byte write
@@ -339,6 +382,47 @@ module jeq_tb_check_runs;
     if (extremes_seen != '1)
       fail($sformatf("arith_extremes: the stimulus missed extremes (reached %b of h_high h_low h_zero den_zero sigma_zero out_high out_low scale_full hh_large weak_clamp)",
                      extremes_seen));
+    steps.check_status_registers();
+
+    near_half_rounding();
+  endtask
+
+  // Tap 0 (i, q) and element (i, q) of data positions 0 to 11, for pilot 0 at (-1500, 700) and sigma2 300.
+  // Each product of the imaginary numerator and the reciprocal lies less than 2^15 below a rounding
+  // half-way point of its 2^35 step, and its low partial products carry into bit 15.
+  int near_half [12][4] = '{
+    '{-191, -281, -2011, -1368}, '{249, 448, 910, -1737}, '{-8, 267, 1100, -1859},
+    '{-253, -242, -1844, 1269}, '{-509, -502, -1968, 66}, '{-379, 167, -1767, -1571},
+    '{122, 215, -1966, -1549}, '{114, 472, -1867, -1451}, '{220, 315, 732, -1532},
+    '{-494, 415, -1970, 1436}, '{374, -326, 705, 1617}, '{230, -209, -1779, 2016}
+  };
+
+  // Symbols just below a rounding half-way point, on set 1
+  task automatic near_half_rounding();
+    element_t elements[$];
+    bit pilot [POSITIONS];
+
+    $display("arith_extremes: symbols just below a rounding half-way point");
+    for (int t = 0; t < TAPS_PER_SET; t++)
+      tap_plan[1][t] = 20'h0;
+    for (int p = 0; p < 12; p++)
+      tap_plan[1][PILOTS * p] = {10'(near_half[p][0]), 10'(near_half[p][1])};
+    steps.program_weights(1, 24);
+    steps.noise_write(1, 112, steps.noise_entry(300));
+    steps.set_enables(4'b0111);
+
+    // twelve data elements, then pilot 0 and eleven pilots whose taps are zero
+    foreach (pilot[n])
+      pilot[n] = (n >= 12);
+    steps.make_minislot(elements, 24, 1, 112, 1, pilot, 2047);
+    for (int p = 0; p < 12; p++) begin
+      elements[p].i = 12'(near_half[p][2]);
+      elements[p].q = 12'(near_half[p][3]);
+    end
+    elements[12].i = 12'(-1500);
+    elements[12].q = 12'(700);
+    steps.send(elements);
+    steps.settle();
     steps.check_status_registers();
   endtask
 

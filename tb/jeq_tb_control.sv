@@ -5,7 +5,8 @@ module jeq_tb_control (
   output logic clk,
   output logic ring_clk,
   output logic rst_n,
-  output logic ring_rst_n
+  output logic ring_rst_n,
+  output logic test_mode
 );
 
   import jeq_tb_pkg::*;
@@ -45,7 +46,13 @@ module jeq_tb_control (
     void'($value$plusargs("test=%s", name));
     rst_n = (name == "both_resets");
     ring_rst_n = (name == "both_resets");
+    test_mode = 1'b0;
   end
+
+  // Set test_mode only while both resets have been high for a few cycles, so that no internal reset moves
+  task automatic set_test_mode(bit value);
+    test_mode = value;
+  endtask
 
   initial begin
     read_plusargs();

@@ -372,6 +372,110 @@ module jeq_tb_reset_runs;
     mixed_traffic(3);
     steps.settle();
     steps.check_status_registers();
+
+    refusals_in_reset();
+    test_mode_resets();
+  endtask
+
+  // Ring edges from the fall of rst_n to byte 0 of the first access, and from there to the release
+  localparam int REFUSAL_LEAD = 4;
+  localparam int REFUSAL_EDGES = 90;
+
+  // Four accesses whose request edges fall well inside a long core reset. The node sees the core in reset
+  // and refuses each with 0x03 itself, so the core side never counts one as a refused write.
+  task automatic refusals_in_reset();
+    ring_request requests [4];
+    access_t result;
+    logic [31:0] noise_new;
+    logic [127:0] weight_new;
+    string names [4] = '{"register write", "noise write", "weight write", "register read"};
+    int ids [4];
+    int p0;
+
+    $display("core_reset: accesses while the node sees the core in reset");
+    noise_new = ~noise_image[1][90];
+    weight_new = ~weight_image[0][1];
+    ring.wait_edge(ring.edge_count + 2);
+    p0 = ring.edge_count + REFUSAL_LEAD;
+    fork
+      begin
+        requests[0] = ring.queue_access(1, TARGET_REGISTER, 3'd0, REG_WSET_ENABLE, 128'hf, 8'h00, p0);
+        requests[1] = ring.queue_access(1, TARGET_NOISE, 3'd1, 8'd90, {96'h0, noise_new}, 8'h00, 0);
+        requests[2] = ring.queue_access(1, TARGET_WEIGHT, 3'd0, 8'd1, weight_new, 8'h00, 0);
+        requests[3] = ring.queue_access(0, TARGET_REGISTER, 3'd0, REG_ID, '0, 8'h00, 0);
+        foreach (requests[n])
+          ring.wait_driven(requests[n], ids[n]);
+      end
+      begin
+        reset_fall = $realtime;
+        control.core_reset_until(p0 + REFUSAL_EDGES, 1.0);
+        reset_rise = $realtime;
+      end
+    join
+    foreach (ids[n]) begin
+      ring.finish_access(ids[n], result);
+      if (result.t_request < reset_fall + 40.0 || result.t_end > reset_rise)
+        stimulus_fault($sformatf("%s not within the core reset as the node sees it", names[n]));
+      steps.check_status($sformatf("%s while the node sees the core in reset", names[n]), result, STATUS_NOT_READY);
+    end
+
+    // Nothing was carried out or counted, and every register reads its reset value.
+    ring.wait_edge(ring.edge_count + 10);
+    steps.check_status_registers();
+    steps.check_register(REG_WSET_ENABLE);
+    steps.check_noise(1, 90);
+    steps.check_weight(0, 1);
+  endtask
+
+  // Core resets in test mode, where rst_n bypasses the synchronizer. Outputs stop from the first edge that
+  // samples rst_n low, an element at that edge is ignored, and one at the first edge that samples it high
+  // is taken.
+  task automatic test_mode_resets();
+    element_t elements[$];
+    bit no_pilots [POSITIONS];
+    longint start;
+    int outputs_before;
+
+    foreach (no_pilots[n])
+      no_pilots[n] = 0;
+    $display("core_reset: core resets in test mode");
+    control.set_test_mode(1'b1);
+    for (int variant = 0; variant < 2; variant++) begin
+      // reset while a minislot on set 0 gives outputs
+      steps.set_enables(4'b0001);
+      steps.usual_minislot(elements, 24, 0, 90, 0);
+      outputs_before = stream.outputs_checked;
+      steps.send(elements);
+      for (int waited = 0; stream.outputs_checked < outputs_before + 3; waited++) begin
+        if (waited == 1000) begin
+          fail("test mode: the minislot before the reset gave no outputs");
+          break;
+        end
+        stream.wait_cycles(1);
+      end
+
+      // the reset pulse starts at the next falling edge, so edges start + 2 to start + 49 sample it low
+      @(negedge control.clk);
+      start = stream.cycle;
+      steps.make_minislot(elements, 1, 1, 5, 1, no_pilots, 2047);
+      fork
+        control.core_reset_pulse(CORE_RESET_CYCLES);
+        stream.drive_at(elements, start + CORE_RESET_CYCLES + 2 - variant);
+      join
+      steps.settle();
+      steps.check_register(REG_MINISLOTS);
+      steps.check_register(REG_DISABLED_SET);
+      steps.check_register(REG_FRAMING_ERRORS);
+      if (variant == 0)
+        $display("core_reset: test mode, element at the first edge that samples rst_n high taken");
+      else
+        $display("core_reset: test mode, element at the last edge that samples rst_n low ignored");
+    end
+    control.set_test_mode(1'b0);
+    steps.set_enables(4'b0001);
+    mixed_traffic(3);
+    steps.settle();
+    steps.check_status_registers();
   endtask
 
   // Ring reset alone, released in each byte of a packet, with elements flowing

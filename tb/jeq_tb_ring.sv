@@ -68,12 +68,11 @@ module jeq_tb_ring (
     return (command[6:5] == TARGET_WEIGHT) ? 16 : 4;
   endfunction
 
+  // A command with the reserved target has the layout of a register access.
   function automatic bit is_slot(packet_c packet, int index);
     int size;
     if (index < 3)
       return 0;
-    if (packet.sent[1][6:5] == TARGET_RESERVED)
-      return 1;
     size = payload_size(packet.sent[1]);
     if (packet.sent[1][7])
       return index == 3 + size + 8;

@@ -4,6 +4,7 @@
 module jeq_tb_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic        in_valid,
   output logic        in_first,
   output logic        in_last,
@@ -122,8 +123,14 @@ module jeq_tb_stream (
   endfunction
 
   // Sample the ports at every rising edge
+  // In test mode rst_n bypasses the synchronizer, so the reset acts from the first edge that samples it
+  // low and ends at the first edge that samples it high.
   always @(posedge clk) begin
     element_t element;
+    int settling;
+    int first_taken;
+    settling = (test_mode === 1'b1) ? 1 : 3;
+    first_taken = (test_mode === 1'b1) ? 1 : 3;
     cycle++;
     cycle_time = $realtime;
     if (rst_n !== 1'b1) begin
@@ -132,7 +139,7 @@ module jeq_tb_stream (
       if (low_edges == 1)
         core_reset($realtime);
       armed = 1;
-      if (low_edges == 4) begin
+      if (low_edges == settling + 1) begin
         if (expected.size() > 0)
           $display("core reset at cycle %0d drops %0d expected outputs", cycle, expected.size());
         expected.delete();
@@ -142,17 +149,17 @@ module jeq_tb_stream (
       high_edges++;
     end
 
-    // The first three edges of a core reset may still show outputs in flight, or any value after
-    // an unknown start, so they are only matched against the queue, which is dropped at the fourth.
-    if (armed && low_edges >= 1 && low_edges <= 3) begin
+    // The first three edges of a core reset (one in test mode) may still show outputs in flight, or any
+    // value after an unknown start, so they are only matched against the queue, which is dropped after them.
+    if (armed && low_edges >= 1 && low_edges <= settling) begin
       if (out_valid === 1'b1 && matches_head())
         take_output();
     end else if (armed) begin
       judge_outputs();
     end
 
-    // an element at the port is taken from the third edge after reset
-    if (armed && in_valid === 1'b1 && high_edges >= 3) begin
+    // an element at the port is taken from the third edge after reset, or the first in test mode
+    if (armed && in_valid === 1'b1 && high_edges >= first_taken) begin
       element.first = in_first;
       element.last = in_last;
       element.pilot = in_pilot;

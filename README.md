@@ -117,13 +117,13 @@ utilization come from the project's own checks, the rest from `signoff`.
 Open:
 
 - Setup is met with 6.7 ps, short of the plan's 10 ps margin.
-- On the first C0 RTL, the mutant draw at seed 2 missed its bar (25 of 30)
-  with B1's six older survivors, and seed 3 kept one survivor in the clock
-  gates (a first-tap gate's clock inverted), which no traffic at the ports can
-  show; neither draw was repeated on the mended RTL. A read gate's enable
-  stuck open, tried by hand, escapes the bench for the same kind of reason.
-  The default draw on the mended RTL leaves four survivors, the fourth in the
-  bridge acknowledge, which the unit bench catches (doc/verification.rst).
+- The mutant draws at seeds 2 and 3 catch 28 of 30 on the mended C0 RTL,
+  where seed 2 had missed its bar (25 of 30) before the bench caught four of
+  their survivors. The other survivors, among them a first-tap gate's clock
+  inverted, change nothing at the ports. A read gate's enable stuck open,
+  tried by hand, escapes the bench for the same kind of reason. The default
+  draw leaves four survivors, the fourth in the bridge acknowledge, which the
+  unit bench catches (doc/verification.rst).
 - The power work on the layout and release 1.4 follow, from a bench that is
   locked as it stands.
 
