@@ -90,6 +90,13 @@ export SHIFT_HOLD_SLACK_MARGIN = 20
 # Setup is repaired to 10 ps, the margin that the plan keeps for extraction: the first C0 layout was
 # repaired to 0 and missed by 4.0 ps after routing, on the scheduler's tap select into every lane.
 export SETUP_SLACK_MARGIN = 10
+# After routing, the setup ECO swaps cells of the slow corner's worst paths to SLVT until they reach
+# 12 ps on extracted parasitics, 2 ps over the plan's margin. The global-route estimate had put the
+# second C0 layout's worst path (the bridge's read data) at +20.7 ps, and the extracted wires at +6.7.
+# A swap is kept only if worst hold stays at its starting value or at the hold margin.
+export ECO_SETUP_TARGET = 12
+export ECO_HOLD_FLOOR = 15
+export ECO_MAX_SWAPS = 40
 
 # Routing layers
 # Signals stay on M1 to M7, routed from M2 up, and M8 and M9 carry only the power mesh.

@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan global-place check-global-place check-floorplan place place-report flow-ci flow-images
-.PHONY: cts route finish gds do-cts do-route do-finish signoff handoff route-images signoff-layout compare-builds
+.PHONY: cts route finish gds do-cts do-route do-setup-eco do-finish signoff handoff route-images signoff-layout compare-builds
 
 synth:
 	$(ORFS) synth
@@ -70,12 +70,20 @@ do-cts:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
 
-# Global and detailed routing, then fill cells
+# Global and detailed routing, fill cells, then the setup ECO
 route: cts
 	$(MAKE) --no-print-directory do-route
 
 do-route:
 	$(ORFS) do-route
+	$(MAKE) --no-print-directory do-setup-eco
+
+# Swap cells of the worst setup paths to SLVT on the routed design, with extracted parasitics
+# Each run starts from the router's database, so it can be repeated.
+do-setup-eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_setup_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_eco.tcl RUN_LOG_NAME_STEM=5_4_setup_eco
+	cp $(FLOW_RESULTS)/5_4_setup_eco.odb $(FLOW_RESULTS)/5_route.odb
 
 # Final database, parasitics and reports
 finish: route

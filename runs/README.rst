@@ -227,6 +227,15 @@ an estimate. Before the clock tree, clocks are ideal.
      - 0
      - 8,104.8
      - :doc:`c0-second`
+   * - c0 setup ECO, one SLVT swap on the second layout's route
+     - GDS and sign-off (PASS, 30 checks; own checks pass)
+     - +29.4
+     - 0
+     - +9.1 (shift, fast)
+     - 0
+     - 0
+     - 8,104.8
+     - :doc:`c0-eco`
    * - c0 by window, the second layout measured on three windows of the workload run
      - sign-off power and IR only
      - not run

@@ -71,8 +71,8 @@ jayapura_eq_c0,latency_over_limit_cycles,-5
 jayapura_eq_c0,max_delays_ns,10.9766
 jayapura_eq_c0,period_ns,0.976562
 jayapura_eq_c0,power_mw,86.296
-jayapura_eq_c0,setup_slack_ns,0.006724
-jayapura_eq_c0,standard_cell_power_mw,30.4169
+jayapura_eq_c0,setup_slack_ns,0.029424
+jayapura_eq_c0,standard_cell_power_mw,30.417
 jayapura_eq_c0,synth_cells,47039
 jayapura_eq_c0,timed_endpoints,31586
 jayapura_eq_c0,wire_length_um,348135

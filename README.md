@@ -17,9 +17,10 @@ Release 1.3 (stepping B1, commit 17619fa) is still the release and is
 reading 0x20, on a new base that recovers power at full load, with B0's ports,
 pins and outline so that it drops into B1's place, and with ring accesses to
 the noise tables answered in time whatever the element input. C0 is not
-released. Its second layout is **signed off**: `make signoff-layout
-SIGNOFF_ARGS=--record` ends in SIGNOFF PASS with 30 checks passed and no
-pending row (runs/c0-second.rst).
+released. Its second layout, with the setup ECO that now ends the route
+stage, is **signed off**: `make signoff-layout SIGNOFF_ARGS=--record` ends in
+SIGNOFF PASS with 30 checks passed and no pending row (runs/c0-second.rst,
+runs/c0-eco.rst).
 
 Release 1.3 was measured at full load (runs/power-b1.rst). On the workload
 run's traffic window, 16 full minislots at the 288-cycle spacing, it takes
@@ -86,17 +87,25 @@ database, which `make b0-start` builds from commit 37fdfdf.
   checks passed (`frozen` with 0 changes against B0, `equiv` with every
   register decided, `slack`, `clocks`, `power`, `ir`, `goals`, `drc` and
   `lvs` among them), and every own check passes.
+- **Setup ECO** (runs/c0-eco.rst, `flow/setup_eco.tcl`). The route stage ends
+  by extracting the routed wires and swapping cells of the slow corner's worst
+  paths to SLVT until they reach 12 ps, keeping a swap only if worst hold does
+  not fall. A threshold swap moves no cell and no wire. On the second layout
+  one swap, the bridge's read-data select, took setup from +6.7 to +29.4 ps,
+  and the sign-off run on the result passes with every other figure
+  unchanged.
 
-Targets of C0's second layout against release 1.3, from the sign-off run and
-the own checks of that layout (`runs/worst-paths-c0-second.txt`,
-`runs/clock-report-c0-second.txt`):
+Targets of C0's second layout after the setup ECO against release 1.3, from
+the sign-off run and the own checks of that layout
+(`runs/worst-paths-c0-eco.txt`, `runs/clock-report-c0-second.txt`, whose
+clock tree the ECO left as it was):
 
 | Target | Limit | C0 second layout | B1 (release 1.3) | Met |
 | --- | --- | --- | --- | --- |
 | Standard-cell power, traffic window | at most 33.66 mW (10% under B1) | 30.42 mW | 37.40 mW | yes |
 | Static IR drop, traffic window | at most 3% per rail | 1.55% VDD, 1.38% VSS | 1.58%, 1.52% | yes |
 | Standard-cell power, idle phase and whole run | none | 5.12 and 6.40 mW (runs/power-c0.rst) | 12.18 and 13.44 mW | not a limit |
-| Core clock, setup at the slow corner | met; plan +10 ps | +6.7 ps | +23.3 ps | yes (plan margin not reached) |
+| Core clock, setup at the slow corner | met; plan +10 ps | +29.4 ps (+6.7 before the setup ECO) | +23.3 ps | yes |
 | Hold, functional mode | met; own target +5 ps at every corner | +9.6 (fast), +34.4 (slow), +23.0 ps (typical) | +9.8, +37.1, +23.1 ps | yes |
 | Hold, shift mode | met; own target +5 ps at every corner | +9.1 (fast), +34.4 (slow), +23.0 ps (typical) | +8.8, +37.1, +21.6 ps | yes |
 | Clock-pin slew, typical corner | at most 60 ps | 45.7 ps | 48.8 ps | yes |
@@ -116,7 +125,6 @@ utilization come from the project's own checks, the rest from `signoff`.
 
 Open:
 
-- Setup is met with 6.7 ps, short of the plan's 10 ps margin.
 - The mutant draws at seeds 2 and 3 catch 28 of 30 on the mended C0 RTL,
   where seed 2 had missed its bar (25 of 30) before the bench caught four of
   their survivors. The other survivors, among them a first-tap gate's clock
@@ -331,7 +339,8 @@ stand-alone SDC per mode and corner, the spare list and the clock reports under
 `build/handoff/`, with their checks), `make views` (copies the abstract, the
 models and the spare list into `views/c0/`), `make b0-start`, `make b1-power`
 (release 1.3's power and IR on the three windows, with `B1_BUILD` naming a
-finished build of 17619fa or else rebuilding it), `make c0-power` (the
+finished build of 17619fa or else rebuilding it), `make do-setup-eco` (the
+route stage's setup ECO again, from the router's database), `make c0-power` (the
 judged layout's power and IR on the same three windows), `make
 power-breakdown` (the judged layout's power by class and unit), `make gate-timing
 GATE_STAGE=3_place` or `4_cts` (every clock gate's enable slack),
