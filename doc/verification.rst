@@ -68,11 +68,13 @@ lock,design,bench,coverage,mutants --out build/signoff_mutants -j 4``).
      - all pass, and the mutant of the withdrawn flag fails 5
      - ``make bridge-unit``
 
-The LANES check, the estimator assertions and the reset X simulation were
-run again on C0's RTL (``make lanes``, ``make assertions THREADS=4``,
-``bash scripts/reset_xsim.sh --design design.json --out
-build/own_rtl/reset_xsim``) and give the results above. The three assertion
-mutations were last run on B1.
+The LANES check, the estimator assertions and the reset X simulation were run
+again on C0's RTL (``make lanes``, ``make assertions THREADS=4``, ``bash
+scripts/reset_xsim.sh --design design.json --out build/own_rtl/reset_xsim``)
+and give the results above. ``make assertions-mutants THREADS=4`` on C0's
+mended RTL makes each of the three mutations fire its own rule (the pilot hold
+and clock gate rules in 12 of 12 runs, the weight read rule in 11 of 12), with
+the bench as it now stands.
 
 The revision cells are instances of the kit's TIEHIx1_ASAP7_75t_L and
 TIELOx1_ASAP7_75t_L. The sign-off checks take their function from the kit.
