@@ -111,5 +111,11 @@ power record of C0 by window (runs/power-c0), made before the swap, stands.
      - 45.7 ps
      - 45.7 ps
 
+A clone of commit c55fee2 with an empty build folder ran ``make route`` (8
+threads, synthesis to the setup ECO). It made the same swap, and its
+``5_route.odb`` is byte for byte the one judged here, as are its synthesis
+netlist, placed, clock-tree, global-route and detailed-route databases. Its
+finish, GDS and sign-off were not run.
+
 Not done: the layout picture (runs/images/c0_second_spares.png) was not drawn
 again, since a threshold swap changes no shape that it shows.
